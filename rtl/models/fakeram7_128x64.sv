@@ -1,0 +1,21 @@
+// Behavioural model of the 128x64 single-port RAM: no write mask, output held during a write.
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] rows [128];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      rows[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= rows[addr_in];
+    end
+  end
+
+endmodule
