@@ -1,0 +1,284 @@
+Put aggregator plan
+===================
+
+The put aggregator (``pag``) is the one-sided put engine of one 400G scale-up port of the NIC. It takes stores of up to
+32 bytes on two ports, collects them per remote 128-byte page in context banks, and sends each page as a put-with-signal
+packet of up to four 256-bit beats. It is closed flat on ASAP7 at 1.4 GHz (714 ps) at SS, 0.63 V, 100 C. What is seen at
+the ports and registers is in the interface note, and this plan covers how it is built.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - module
+     - contents
+   * - ingress
+     - 2
+     - ``pag_ingress``
+     - two-entry skid buffer, aperture match, remote offset, byte count
+   * - steer
+     - 1
+     - ``pag_steer``
+     - in-order pair issue, bank and set hash, queue credits, fence hold, clash hold
+   * - crossbar
+     - 1
+     - ``pag_crossbar``
+     - decode of each lane's bank, fan-out to the bank queues
+   * - bank
+     - ``NUM_BANKS`` (8)
+     - ``pag_bank``
+     - input queue, 16 contexts in eight two-way sets, context update, macro write, flush queue, read sequencer, four
+       payload macros and one bitmap macro (``fakeregfile_64x64``)
+   * - flush control
+     - 1
+     - ``pag_flush_control``
+     - timeout prescaler, fence drain tracking
+   * - egress
+     - 1
+     - ``pag_egress``
+     - bank arbiter, read-data gather, packet builder with the peer table (``fakeram7_128x64``), output buffer
+   * - ring
+     - 1
+     - ``pag_ring``
+     - ring node on ``ring_clk``, request and acknowledge crossing, core-side responder, registers and counters
+
+SRAMs sit behind ``pag_regfile`` and ``pag_peer_ram``, clock gates behind ``pag_clock_gate`` and synchronizers behind
+``pag_sync``. The kit has no usable model of either macro, so ``rtl/models`` holds our own. The register file writes through
+a bit mask and returns the old row when a read and a write of one row share an edge. The single-port RAM keeps its output
+during a write.
+
+Pipeline
+--------
+
+A store that fills its context, with egress idle and its bank queue empty, goes through these cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - work
+   * - C0
+     - ingress
+     - accepted at the port into the skid buffer
+   * - C1
+     - ingress
+     - aperture match, remote offset, byte count
+   * - C2
+     - steer
+     - hash to bank and set, credit check, fence hold, issue onto a crossbar lane
+   * - C3
+     - crossbar
+     - transport to the bank, written into the bank's input queue
+   * - C4
+     - bank
+     - tag compare, hit or allocate, fill-count add, full decision, age reset, macro write registers loaded
+   * - C5
+     - bank, egress
+     - macro write, flush request, bank arbiter grant registered
+   * - C6
+     - bank, egress
+     - read address of beat 0 at the bank's macros, peer table read
+   * - C7
+     - egress
+     - read data gathered into the egress stage
+   * - C8
+     - egress
+     - header and first beat registered at the egress port
+
+So ``eg_valid`` with ``eg_sop`` is seen at the ninth edge after the acceptance edge. The limit is 10. The spare cycle is kept
+as the fallback for the far-bank gather in C7: the read data can be registered at the bank's foot without breaking the limit.
+
+The two ports accept in pairs. Both ingress units keep the same skid occupancy, push a slot whenever either port accepts,
+and move their C1 registers together. A pair keeps its order through C2, and C2 issues A before B. A store only leaves C2
+when its bank queue has a credit and every older store has left, so a stall on one port can never reorder stores between
+ports. A store that matches no aperture, or has no byte enabled, is dropped in C2. Its fence still acts.
+
+Consecutive pages of a peer go to consecutive banks, and the set is a fold of the higher page bits and the peer.
+
+.. code-block:: text
+
+   bank = (page[2:0] + peer[2:0]) mod NUM_BANKS
+   set  = page[5:3] ^ page[8:6] ^ peer[6:4]          (page bits above the bank bits)
+
+When both lanes issue to one bank in a cycle, port B's ``ready`` is held low until lane A moves to another bank, lane A is
+empty, or 16 cycles pass. Two sequential streams that meet in one bank therefore settle one bank apart and stay there,
+because both move to the next bank every 16 stores of 8 bytes.
+
+Bank queues and credits
+-----------------------
+
+Each bank has an input queue of four stores that both lanes can write in one cycle, A's entry first. Steer holds a credit
+count for each queue. It takes a credit when it issues and gets one back from a registered pulse that the bank sends per
+pop. A credit issued in cycle ``t`` is written at the end of ``t + 1``, popped at the end of ``t + 2`` at the earliest,
+returned at the end of ``t + 3``, and usable in ``t + 4``, so four entries sustain one store per cycle into one bank. The
+queue also holds stores that arrive while C4 waits for a way.
+
+Contexts
+--------
+
+Each bank has 16 contexts in eight two-way sets. A context's state, tag (peer and page, 48 bits, since the hash cannot be
+inverted), fill count, age, beat-written flags and request bit are flops. Each context is free, open or closed. Only an
+open context is hit, and only a free one is allocated.
+
+Every change from open to closed is made by C4, in the same cycle as that cycle's store.
+
+- A hit merges the store. The fill count adds the store's enabled bytes and saturates at 128, so rewritten bytes count
+  again. When it reaches 128 the context closes, cause full.
+- A hit on a context whose request bit is set merges first and closes the context in the same write.
+- A miss takes a free way of the set. Otherwise it evicts the open way (cause eviction) and waits. With both ways closed it
+  waits.
+- In a cycle in which the store closes nothing, C4 closes one open context whose request bit is set.
+
+The age sweeper and the fence only set request bits. The age counts prescaled ticks from allocation, and a tick every
+``PRESCALE + 1`` cycles comes from flush control. When the age reaches ``TIMEOUT`` the request bit is set with cause
+timeout. A fence sets the request bit of every open context with cause fence.
+
+A closed context goes on the bank's flush queue, which is first in, first out. So two packets of one page leave in store
+order. The context becomes free after its last beat has been read.
+
+Macros
+------
+
+The payload row is ``{context[3:0], beat[1:0]}``. Payload macro ``k`` holds bytes ``8k`` to ``8k + 7`` of the beat. Its bit
+write mask comes from the byte enables. The bitmap macro uses the same row, with the byte enables on bits 31:0. The first
+write to a beat after allocation writes the bitmap with a full mask, so the bits of an earlier context are never read.
+Later writes set bits through the mask. A beat that the context never wrote is sent with zero byte enables, and egress
+drives every byte with a zero enable as zero.
+
+Flush and egress
+----------------
+
+The bank arbiter grants the head of one bank's flush queue at a time, round robin, and only when the output buffer can take
+the whole packet. The bank's read sequencer then reads the packet's beats on consecutive cycles. An idle bank drives zero
+read data, so the gather is an OR of the banks, built as an AND-OR chain toward the middle of the south band. The packet
+has ``N`` beats, where ``N - 1`` is the highest written beat.
+
+The packet builder reads the peer's row of the peer table in C6, adds one to the signal counter, forms the header, and writes
+the row back. The table has no write mask, so a write-back rewrites the remote base too. Reads have priority over the
+write-back, and a bypass register gives the new counter to a following packet to the same peer. A ring access to the table
+waits while any read, increment and write-back is in flight. Once one is waiting, the builder starts no new table read until
+it has been served, so back-to-back short packets cannot starve the ring. A ring write also updates the bypass. Each ring
+access then falls wholly before or wholly after a packet's use of the row.
+
+Fence
+-----
+
+A fence store waits in C2 until every credit is home, which means every earlier store of both ports has been written into
+its context, including those that waited in a queue or in C4. It is then issued alone. When it has been written too, flush
+control sets the request bit of every open context. C2 holds every later store until every bank is empty and egress is
+idle, which is when the last packet holding an earlier store has left.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - uncertainty (hold, setup)
+   * - ``clk``
+     - 0.714 ns
+     - 10 ns
+     - 8 ps, 20 ps
+   * - ``ring_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - 10 ns
+     - 8 ps, 20 ps
+
+In ``func``, ``scan_en`` is held at 0. In ``shift`` it is held at 1 and each domain shifts on its own clock. Chains never
+mix domains and never end on a synchronizer's first stage. We plan 16 core chains and one ring chain. Clock gates are the
+kit's ``ICGx2_ASAP7_75t_L`` behind ``pag_clock_gate``, with the test enable on ``scan_en``. The wrapper ORs the domain's
+synchronized reset into the enable, because a gated flop with a synchronous reset otherwise sees no edge during reset.
+
+Every flop has a synchronous reset or none. The reset pins are asynchronous and pass through two-flop synchronizers.
+
+- ``rst_n`` into ``clk`` gives the core reset.
+- ``ring_rst_n`` into ``ring_clk`` gives the ring reset.
+- ``ring_rst_n`` into ``clk`` resets the core-side responder of the ring.
+- The ring request enters ``clk`` and the acknowledge enters ``ring_clk`` through two-flop synchronizers, as a four-phase
+  level handshake. The request and reply bundles are held in flops that only change while the handshake keeps them stable.
+
+The core-side responder is reset by the ring reset, not by the core reset. While the core is in reset it still answers each
+request, with status reset, and performs none. It decides in one cycle whether the core is in reset, so a request that meets
+the end of a core reset is either performed and answered done, or not performed and answered reset.
+
+A core reset alone empties the pipelines, frees every context without sending it and clears the registers, which disables
+the apertures. The peer table keeps its contents. Both ports hold ``ready`` low in every reset cycle, because ``ready`` is
+the skid buffer's registered room ANDed with the synchronized reset. A packet already started on egress is completed, with
+zero byte enables on its remaining beats, and its counter write-back finishes. Egress packet state must survive the core
+reset for that, and must not depend on the ring reset alone either, so it is cleared only when both synchronized resets are
+high in the ``clk`` domain. Both resets must therefore overlap at power-up, which the integration notes state.
+
+A ring reset alone clears the ring node and the core-side responder, which aborts a handshake in flight on both sides. After
+any reset the ring side starts a request only when its synchronized acknowledge is low, and the responder drops the
+acknowledge only after it has seen the request low.
+
+Derivations
+-----------
+
+Budgets at SS, with 20 ps setup uncertainty and 5% OCV on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - derivation
+     - logic and wire
+   * - C4 context update
+     - 714 less 20 uncertainty, about 35 OCV, about 55 scan-flop clock-to-output and 40 setup
+     - about 565 ps
+   * - C7 gather
+     - 714 less 240 macro clock-to-output (218 plus 10% for a typical-only view), 20 uncertainty, setup and OCV
+     - about 400 ps for up to 220 um and the OR
+   * - store inputs
+     - 714 less 285 input delay and uncertainty
+     - about 400 ps to the skid flops
+   * - egress outputs
+     - 714 less 320 output delay and uncertainty
+     - about 370 ps from the port flops
+
+The macro clock pins are hung on the tree one or two levels above the leaves, so that they see the clock about 40 ps (SS)
+before the registers that drive them, and at least 20 ps at FF. That gives the macro inputs their 50 ps of hold without
+padding 5,680 macro inputs. Only register-to-macro paths, which are short, and macro-to-gather paths, which gain, see the
+offset.
+
+The south edge carries 1,130 pins (355 for each store port, 420 for egress), about 0.25 um apart on a 290 um edge, on M5
+and M7 alternately.
+
+The outline is a 2.2:1 rectangle sized for 62% utilization from the first synthesis. It is recorded here at RTL freeze.
+
+Floorplan
+---------
+
+- South edge, west to east: ``sa_*``, ``eg_*``, ``sb_*``, each bus in ascending bit order, on M5 and M7.
+- West edge: ``clk``, ``rst_n``, ``ring_*`` and ``scan_*``, on M4 and M6.
+- A south band about 25 um tall holds the pin escapes and the ingress registers: ingress A in the west, egress and the packet
+  builder in the middle, ingress B in the east.
+- North of it a bank field holds eight bank columns, west to east, with the ring node and registers at the west end. Each
+  column stacks three macros on one side and two on the other, mirrored so that every pin edge faces the column's channel,
+  where the bank's logic sits. Macros are R0 or MY only, because their pins are on M4.
+- The crossbar runs east-west on M6 over the macros, whose obstructions stop at M4, and drops into each channel.
+- The peer table sits in the pocket beside the two-macro stacks of the two middle banks, its pins facing the channel that
+  leads down to the packet builder.
+- No macro stands in the band.
+
+Clock and power
+---------------
+
+The ``clk`` root enters on the west edge and runs unbranched to the middle of the die. From there a balanced distribution,
+with the same cells and lengths on every branch, feeds the leaf trees, so the balance holds at every corner. A trunk fed
+east from the west pin would put about 150 ps at SS between the ends of the south edge, against a 30 ps window for the port
+registers.
+
+Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
+(vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
+macro grids on M5 over the macros' M4 pins. Static IR drop is judged with 1.0 mW per 64x64 macro and 1.5 mW for the peer
+table, fed at points on the M9 straps under bump pads (16 um pads on a 50 um pitch, alternating supplies), against 2.5% per
+rail.
