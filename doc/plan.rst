@@ -105,9 +105,12 @@ Consecutive pages of a peer go to consecutive banks, and the set is a fold of th
    bank = (page[2:0] + peer[2:0]) mod NUM_BANKS
    set  = page[5:3] ^ page[8:6] ^ peer[6:4]          (page bits above the bank bits)
 
-When both lanes issue to one bank in a cycle, port B's ``ready`` is held low until lane A moves to another bank, lane A is
-empty, or 16 cycles pass. Two sequential streams that meet in one bank therefore settle one bank apart and stay there,
-because both move to the next bank every 16 stores of 8 bytes.
+When lane A issues to the bank that the B store in C2 also needs, port B's ``ready`` is held low until lane A issues to
+another bank than the one they met in, C2 is empty, or 16 cycles pass. A meeting during a hold does not restart it. Two
+sequential streams that meet in one bank therefore settle one bank apart and stay there, because both move to the next
+bank every 16 stores of 8 bytes. Setting the hold only when both lanes issue together does not work, because one credit
+comes back per cycle, so the two stores rarely issue together. That rule gave 1.1 stores per cycle in a unit test of
+ingress and steer against bank queue models, and the rule above gave 2.0.
 
 Bank queues and credits
 -----------------------
