@@ -258,8 +258,9 @@ The ring is a chain of nodes on ``ring_clk``. Each ring cycle a node takes one s
    * - 31:0
      - data: written value, or read value in the reply (0 unless status is 0)
 
-A request whose node equals ``ring_id`` is taken off the ring, and its slot leaves empty. Its reply, with the same write,
-node and address, goes out in the first empty outgoing slot after the access is done. If a second request for this node
+A request whose node equals ``ring_id`` is taken off the ring, and its slot leaves empty. Its reply, with the same write
+and address and with node ``ring_id``, goes out in the first empty outgoing slot after the access is done. The data of a
+write's reply is 0. If a second request for this node
 arrives before that reply has left, it is answered in its own slot, one cycle later, with status 2 (busy). Every request
 gets exactly one reply. Other messages pass unchanged. Replies take some ring cycles and have no fixed latency.
 
@@ -317,7 +318,8 @@ answered 0.
      - WO
      - 0
      - write 1: row ``PT_ROW`` takes ``{PT_HIGH, PT_LOW}``; write 2: ``PT_LOW`` and ``PT_HIGH`` take row ``PT_ROW``.
-       The reply comes after the access. Reads 0.
+       Other values do nothing. The reply comes after the access. A read that ends while the core is in reset is
+       answered with status 1. Reads 0.
    * - 0x10 to 0x17
      - counters
      - RO
@@ -352,8 +354,9 @@ Resets
 
 Both reset pins are asynchronous at the pin and pass through two-flop synchronizers. If ``rst_n`` is low at rising edge
 ``k`` of ``clk``, the core is in reset from edge ``k + 2``, and leaves it two edges after the first edge at which ``rst_n``
-is seen high again. ``ring_rst_n`` acts on the ring node the same way on ``ring_clk``. At power-up both resets must be low
-together for at least four cycles of the slower clock.
+is seen high again. ``ring_rst_n`` acts on the ring node the same way on ``ring_clk``. ``rst_n`` must stay low for at
+least three ``clk`` cycles and ``ring_rst_n`` for at least three ``ring_clk`` cycles. At power-up both resets must be low
+together for at least four ``ring_clk`` cycles.
 
 A core reset alone (``ring_rst_n`` high):
 
