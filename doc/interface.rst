@@ -181,7 +181,9 @@ A context is closed, and its packet queued, by the first of these events.
 
 After closing, the next store to the same page opens a new context. Packets of one page leave in the order of their stores.
 
-Stores to a bank are taken one per cycle. The two ports run at one store each per cycle when their stores go to different
+Packets leave at one beat per cycle when they are back to back, except that a new packet starts at most every second
+cycle, because each packet reads and writes its peer table row through one port. Stores to a bank are taken one per
+cycle. The two ports run at one store each per cycle when their stores go to different
 banks. Consecutive pages of a peer go to consecutive banks. When the two ports meet in one bank, port B is held (``sb_ready``
 low) for up to 16 cycles, until port A moves on.
 
@@ -368,6 +370,8 @@ A core reset alone (``ring_rst_n`` high):
   and zero data, with ``eg_eop`` on its last beat, and its signal counter write-back finishes. Egress then holds
   ``eg_valid`` low until the reset ends.
 - Ring requests are answered with status 1 and not performed.
+- Up to four packets can be granted inside egress before their first beat reaches the port. Their signal counter
+  write-backs are not undone, so after a core reset a peer's counter can be ahead of the packets that left by up to four.
 
 A ring reset alone (``rst_n`` high) clears the ring node and aborts any ring access in flight. Such an access may or may not
 have been performed, and its reply is lost. Stores and packets go on unchanged, and the registers keep their values.
