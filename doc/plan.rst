@@ -106,7 +106,9 @@ Consecutive pages of a peer go to consecutive banks, and the set is a fold of th
    set  = page[5:3] ^ page[8:6] ^ peer[6:4]          (page bits above the bank bits)
 
 When lane A issues to the bank that the B store in C2 also needs, port B's ``ready`` is held low until lane A issues to
-another bank than the one they met in, C2 is empty, or 16 cycles pass. A meeting during a hold does not restart it. Two
+another bank than the one they met in, C2 is empty, or 16 cycles pass. A meeting during a hold does not restart it, and
+a hold that ran for 16 cycles is followed by 16 cycles in which none starts, so a bank slowed by evictions cannot shut
+port B out. Two
 sequential streams that meet in one bank therefore settle one bank apart and stay there, because both move to the next
 bank every 16 stores of 8 bytes. Setting the hold only when both lanes issue together does not work, because one credit
 comes back per cycle, so the two stores rarely issue together. That rule gave 1.1 stores per cycle in a unit test of
@@ -133,8 +135,8 @@ Every change from open to closed is made by C4, in the same cycle as that cycle'
 - A hit merges the store. The fill count adds the store's enabled bytes and saturates at 128, so rewritten bytes count
   again. When it reaches 128 the context closes, cause full.
 - A hit on a context whose request bit is set merges first and closes the context in the same write.
-- A miss takes a free way of the set. Otherwise it evicts the open way (cause eviction) and waits. With both ways closed it
-  waits.
+- A miss takes a free way of the set. Otherwise it evicts an open way (way 0 when both are open, cause eviction) and waits.
+  A waiting store evicts once only, so with both ways open the second stays open. With both ways closed it waits.
 - In a cycle in which the store closes nothing, C4 closes one open context whose request bit is set.
 
 The age sweeper and the fence only set request bits. The age counts prescaled ticks from allocation, and a tick every
