@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of
+cases came later from reading the plan and the requirements. Each row below is a case that was shown to fail on the plan
+as it stood, the fix that the plan took, and what covers it now. Testbench runs are named by their ``+test`` argument.
+Flow runs are in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - A context made full in C4 stays hittable, so later stores to the page write rows that the flush has already read,
+       or a store to another page allocates it while it is being read.
+     - Contexts are free, open or closed. Only C4 closes a context, a closed one is never hit or allocated, and it is
+       freed after its last beat is read.
+     - ``latency``: seven back-to-back 32-byte stores to one page with ``eg_ready`` high and low, and a miss in the same
+       set one cycle after a fill
+   * - DR-02
+     - high
+     - The age sweeper times out a context while a store to it is in C4, so the store's bytes are lost or sent twice.
+     - The sweeper and the fence only set a request bit, which C4 applies. A store to that context merges first.
+     - ``timeout``: a second store one cycle before, on and after the timeout, at every beat
+   * - DR-03
+     - high
+     - One store per bank per cycle gives 1.875 stores per cycle with eight banks, and the rate's workload was undefined.
+     - Bank input queues written by both lanes, registered credits, and a defined workload.
+     - ``workload`` (``store_rate`` 2.000), ``random``
+   * - DR-04
+     - high
+     - A store waiting in C4 for a way has no room for the two stores behind it on the crossbar, and a one-cycle stall
+       back to C2 does not fit 714 ps.
+     - The bank input queue holds them, with credits covering the round trip.
+     - ``banks``: a miss in a full set, then stores from both ports to that bank on consecutive cycles, egress held low
+   * - DR-05
+     - high
+     - A fence is written while an earlier store waits for an eviction, and that store later opens a context that nobody
+       flushes.
+     - The fence waits until every earlier store is written, then closes every open context. Later stores wait in C2
+       until the last earlier packet has left.
+     - ``fence``: a fence on A while a B store waits on an eviction, egress stalled, timeout at its maximum
+   * - DR-06
+     - high
+     - A ring write to a peer table row between a packet's read and its write-back is overwritten with the old base.
+     - Ring accesses wait while a read, increment and write-back is in flight, and a ring write updates the bypass.
+     - ``peer_table``: a ring write of the row at each offset around a packet to that peer and between two
+   * - DR-07
+     - high
+     - A ring request during a core reset waits forever, and a request at the end of a reset can be both performed and
+       refused.
+     - The responder is reset by the ring reset, answers with status reset while the core is in reset, and decides in one
+       cycle. Four-phase level handshake.
+     - ``core_reset`` and ``reset_ring_access``: a ring write pending at each cycle of core resets of 3, 6 and 100
+       cycles, and a request in the first ring cycle after each reset
+   * - DR-08
+     - high
+     - Flops behind a clock gate with a synchronous reset see no edge during reset, so stale contexts survive and are sent.
+     - The clock gate wrapper ORs the synchronized reset into the enable.
+     - four-state run (``make xprop``), and ``core_reset``: a reset with open contexts in an idle bank, no packet after it
+   * - DR-09
+     - medium
+     - A core reset during a packet drops ``eg_valid`` before ``eg_ready`` and leaves a packet without an end.
+     - The packet in flight is completed with zero byte enables and ``eg_eop``, then egress holds ``eg_valid`` low.
+     - ``core_reset``: a reset at each beat of a packet, ``eg_ready`` high and held low
+   * - DR-10
+     - medium
+     - A ready register with a synchronous reset can be high in the first reset cycle and accept a store.
+     - ``ready`` is ANDed with the synchronized reset, so it is low in every reset cycle.
+     - ``core_reset``: a reset while both ports are valid, no acceptance in any reset cycle
+   * - DR-11
+     - medium
+     - Same-bank waits used the spare latency cycle, and the latency had no defined start.
+     - Latency runs from the filling store's acceptance to ``eg_valid`` with ``eg_sop``, egress idle, bank queue empty.
+     - ``latency``: fills from A, from B and alternating (``full_flush_latency`` 9)
+   * - DR-12
+     - medium
+     - Clocking the registers that drive macro inputs 40 ps late moves the hold fault to their own D pins and shifts the
+       mean arrival that port budgets count from.
+     - The offset is on the macro side: macro clock pins hang one or two levels above the leaves.
+     - the clock tree stage's hold report at FF, hold buffers counted by endpoint group (``runs/``)
+   * - DR-13
+     - high
+     - The bank field held 77% utilization and the band 31%, the band carried at least 968 east-west wires, and 1,130 pins
+       did not fit the edge.
+     - Band about 25 um, field about 105 um, crossbar on M6 over the macros, outline recomputed with room for the pins.
+     - utilization per region after placement and overflow per region after global routing (``runs/``)
+   * - DR-14
+     - medium
+     - The peer table's pins are on one vertical edge and it may only be R0 or MY, and in the band it blocked M1 to M4.
+     - It sits in the pocket beside the two-macro stacks of the two middle banks, pins facing a channel.
+     - the floorplan check (``make check-floorplan``) and overflow at that channel mouth
+   * - DR-15
+     - high
+     - A trunk fed east from the west pin puts about 150 ps between the ends of the south edge, against 30 ps for the port
+       registers.
+     - The root runs unbranched to the middle, then a balanced distribution feeds the leaves.
+     - port register spread at SS and FF after the clock tree, and sign-off's port skew
+   * - DR-16
+     - medium
+     - M6 and M8 are both horizontal with no M7 straps, so the grid did not connect, and one feed point per bump read about
+       2.9% of drop.
+     - M7 straps clear of the pin slots, M5 to M9 connected, feed points on the M9 straps under each bump pad.
+     - sign-off's grid and static IR checks
+   * - DR-17
+     - minor
+     - The C4 and C7 budgets were 20 to 30 ps optimistic.
+     - Restated as about 565 ps and 400 ps.
+     - placed timing at SS by stage (``runs/``)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - outcome
+     - covered by
+   * - DR-18
+     - high
+     - A stall on one port lets a younger store of the other port pass an older one, so the wrong value of a byte wins
+       and a store can pass a fence.
+     - Already handled: the ports accept in pairs that keep their order to C2, and C2 issues in order, A first.
+     - ``banks`` and ``fence``: the stall-order case with 3 to 5 filler stores, with and without a fence
+   * - DR-19
+     - high
+     - Egress state that must survive a core reset has no reset at power-up, so ``eg_valid`` can start unknown.
+     - Already handled: that state clears when both synchronized resets are high, and both resets overlap at power-up
+       (integration notes).
+     - four-state run (``make xprop``) and ``core_reset``
+   * - DR-20
+     - medium
+     - Back-to-back short packets keep a table access always in flight and lock the ring out of the peer table.
+     - Already handled: once a ring access waits, no new packet table read starts until it is served.
+     - ``peer_table``: a ring access during back-to-back one-beat packets, answered within 200 ring cycles
+   * - DR-21
+     - high
+     - With a bank per page, two sequential streams that meet stay in one bank for a whole page, and the queues would need
+       13 entries for 1.95 stores per cycle.
+     - Already handled: consecutive pages go to consecutive banks, and the clash hold keeps the streams one bank apart.
+     - ``workload`` (``store_rate`` 2.000) and the collision cases of ``banks``
+   * - DR-22
+     - medium
+     - The outcome of a store that matches no aperture was undefined, also for its fence.
+     - Specified: it is accepted, counted, dropped in C2, and its fence still acts.
+     - ``core_reset``: an unmatched fence store in the first cycle after a reset; ``ring``: aperture cases
