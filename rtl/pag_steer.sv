@@ -211,11 +211,16 @@ module pag_steer
   assign clash = |(a_take & c2_b.bank_select) & c2_b_valid & ~c2_b.drop;
   assign clash_release = (a_issue & (c2_a.bank != clash_bank)) | (~c2_a_valid & ~c2_b_valid) | (clash_cycles == '1);
 
+  // After a hold ends at the limit, port B gets the same number of cycles without one, so a bank slowed by evictions
+  // cannot shut port B out.
+  logic                           clash_rest;
+  logic [$clog2(CLASH_LIMIT)-1:0] rest_cycles;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       hold_b <= 1'b0;
     end else begin
-      hold_b <= hold_b ? ~clash_release : clash;
+      hold_b <= hold_b ? ~clash_release : clash & ~clash_rest;
     end
   end
 
@@ -225,6 +230,24 @@ module pag_steer
     end else begin
       clash_bank <= c2_a.bank;
       clash_cycles <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      clash_rest <= 1'b0;
+    end else if (hold_b && clash_cycles == '1) begin
+      clash_rest <= 1'b1;
+    end else if (rest_cycles == '1) begin
+      clash_rest <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clash_rest) begin
+      rest_cycles <= rest_cycles + 1'b1;
+    end else begin
+      rest_cycles <= '0;
     end
   end
 

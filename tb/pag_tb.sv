@@ -1698,6 +1698,24 @@ module pag_tb;
       ring_sync();
       wait_quiet("other row");
     end
+    // a command value other than 1 or 2 does nothing, and a read does not write the staged value
+    setup_peer(100, 48'h0123_4567_89AB, 16'h5A5A);
+    reg_write(REG_PT_LOW, 32'hDEAD_BEEF);
+    reg_write(REG_PT_HIGH, 32'hFEED_F00D);
+    reg_write(REG_PT_COMMAND, 3);
+    reg_keep(REG_PT_LOW);
+    reg_keep(REG_PT_HIGH);
+    ring_sync();
+    if ({read_values[REG_PT_HIGH], read_values[REG_PT_LOW]} != 64'hFEED_F00D_DEAD_BEEF)
+      fail($sformatf("command 3 changed the staged row to %h", {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]}));
+    reg_write(REG_PT_COMMAND, 2);
+    reg_keep(REG_PT_LOW);
+    reg_keep(REG_PT_HIGH);
+    ring_sync();
+    if ({read_values[REG_PT_HIGH], read_values[REG_PT_LOW]} != {16'h5A5A, 48'h0123_4567_89AB})
+      fail($sformatf("row 100 reads %h after commands 3 and 2, expected %h",
+                     {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]}, {16'h5A5A, 48'h0123_4567_89AB}));
+
     drain("peer table");
     check_counters();
     ring_sync();
