@@ -1,0 +1,114 @@
+# PROJECT CHECKS
+# These read what the flow and the last sign-off run left and build nothing, so a missing input fails the check.
+include tools/checks.mk
+
+BUILD ?= build
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_DIR ?= $(BUILD)/flow
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# LIMITS
+SLVT_LIMIT_PCT = 28
+STAGE_MARGIN_PS = 15
+RC_TOLERANCE_PCT = 15
+RC_SHARE_PCT = 90
+RC_MIN_LENGTH_UM = 20
+
+# INPUTS
+FINAL_DEF ?= $(FLOW_DIR)/13_finish.def
+GROUTE_DEF ?= $(FLOW_DIR)/10_groute.def
+GROUTE_GUIDES ?= $(FLOW_DIR)/10_groute.guide
+GROUTE_DB ?= $(FLOW_DIR)/10_groute.odb
+STITCH_LOG ?= $(FLOW_DIR)/7_scan_stitch.log
+SIGNOFF_REPORT ?= $(BUILD)/signoff/pag/report.json
+SIGNOFF_SPEF ?= $(BUILD)/signoff/pag/parasitics/SS.spef
+KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+RC_DIR = $(CHECKS_DIR)/rc
+SCAN_DIR = $(CHECKS_DIR)/scan
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+
+.PHONY: checks check-slvt check-margins check-rc check-scan rc-extract checks-selftest
+
+# Every check runs, and the target fails if any of them did.
+checks:
+	@failed=""; \
+	for check in check-slvt check-margins check-rc check-scan; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+# SLVT SHARE
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# STAGE MARGINS
+check-margins:
+	$(PYTHON) scripts/check_margins.py $(FLOW_DIR)/reports $(SIGNOFF_REPORT) --layout $(FINAL_DEF) \
+		--limit-ps $(STAGE_MARGIN_PS)
+
+# LAYER RC
+# OpenROAD estimates from the DEF and guides of global routing. RC_ESTIMATOR=flow estimates in the flow's
+# own tool on its database instead.
+ifeq ($(RC_ESTIMATOR),flow)
+RC_ESTIMATE = CHECK_RC_DB=$(GROUTE_DB) CHECK_RC_SPEF=$(RC_DIR)/estimate.spef $(PNR) -exit scripts/rc_estimate.tcl
+else
+RC_ESTIMATE = CHECK_RC_DEF=$(GROUTE_DEF) CHECK_RC_GUIDES=$(GROUTE_GUIDES) CHECK_RC_SPEF=$(RC_DIR)/estimate.spef \
+	$(OPENROAD) -exit -no_init scripts/rc_estimate.tcl
+endif
+
+check-rc: export FLOW_THREADS = $(CHECK_THREADS)
+check-rc:
+	@test -f $(SIGNOFF_SPEF) || { echo "FAIL no extracted SPEF $(SIGNOFF_SPEF)"; exit 1; }
+	rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
+	$(RC_ESTIMATE) > $(RC_DIR)/estimate.log 2>&1 || { tail -n 20 $(RC_DIR)/estimate.log; exit 1; }
+	$(PYTHON) scripts/check_rc.py --def $(GROUTE_DEF) --guides $(GROUTE_GUIDES) --estimate $(RC_DIR)/estimate_slow.spef \
+		--extracted $(SIGNOFF_SPEF) --min-length $(RC_MIN_LENGTH_UM) --tolerance-pct $(RC_TOLERANCE_PCT) \
+		--share-pct $(RC_SHARE_PCT)
+
+# Ahead of a sign-off run, the routed layout can be extracted here and passed to check-rc as SIGNOFF_SPEF.
+RC_EXTRACTED = $(CHECKS_DIR)/extracted.spef
+rc-extract:
+	mkdir -p $(CHECKS_DIR)
+	CHECK_RC_DEF=$(FINAL_DEF) CHECK_RC_SPEF=$(RC_EXTRACTED) FLOW_THREADS=$(CHECK_THREADS) \
+		$(OPENROAD) -exit -no_init scripts/rc_extract.tcl > $(CHECKS_DIR)/extract.log 2>&1 \
+		|| { tail -n 20 $(CHECKS_DIR)/extract.log; exit 1; }
+
+# SCAN SHIFT
+check-scan:
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_NETLIST_OUT=$(SCAN_DIR)/netlist.v $(OPENROAD) -exit -no_init \
+		scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(PYTHON) scripts/check_scan.py prepare --netlist $(SCAN_DIR)/netlist.v --chains $(STITCH_LOG) \
+		--kit-models $(KIT_MODELS) --out $(SCAN_DIR)
+	$(call scan_simulation,$(SCAN_DIR))
+	$(PYTHON) scripts/check_scan.py judge --chains $(STITCH_LOG) --log $(SCAN_DIR)/simulation.log
+
+# SELF-TEST
+# Each check must refuse its bad case in tests/cases, by its verdict line rather than for want of an input.
+# $(call expect_failure,NAME,VERDICT,COMMAND)
+define expect_failure
+mkdir -p $(SELFTEST_DIR); \
+if $(3) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+  cat $(SELFTEST_DIR)/$(1).log; echo "$(1): the bad case passed"; exit 1; \
+elif ! grep -q "^$(2) failed$$" $(SELFTEST_DIR)/$(1).log; then \
+  tail -n 20 $(SELFTEST_DIR)/$(1).log; echo "$(1): the bad case did not reach a verdict"; exit 1; \
+else \
+  grep -h "FAIL" $(SELFTEST_DIR)/$(1).log | head -n 3; echo "$(1): bad case refused"; \
+fi
+endef
+
+SELFTEST_MAKE = $(MAKE) --no-print-directory
+
+checks-selftest:
+	@$(call expect_failure,slvt,SLVT share,$(SELFTEST_MAKE) check-slvt FINAL_DEF=tests/cases/slvt_bad/bad.def)
+	@$(call expect_failure,margins,stage margins,$(SELFTEST_MAKE) check-margins \
+		FLOW_DIR=tests/cases/margins_bad SIGNOFF_REPORT=tests/cases/margins_bad/report.json \
+		FINAL_DEF=tests/cases/margins_bad/layout.def)
+	@$(call expect_failure,rc,layer RC correlation,$(SELFTEST_MAKE) check-rc RC_DIR=$(SELFTEST_DIR)/rc \
+		GROUTE_DEF=tests/cases/rc_bad/groute.def GROUTE_GUIDES=tests/cases/rc_bad/groute.guide \
+		SIGNOFF_SPEF=tests/cases/rc_bad/extracted.spef RC_ESTIMATOR=)
+	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
+		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
