@@ -55,3 +55,14 @@ reason = "request bundle, held from the request until the acknowledge; captured 
 scheme = "qualified"
 from = ["u_ring.u_responder.reply_status", "u_ring.u_responder.reply_data"]
 reason = "reply bundle, loaded before the acknowledge rises; captured by the ring node only after the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["eg_hdr[48]", "eg_hdr[49]", "eg_hdr[50]", "eg_hdr[51]", "eg_hdr[52]", "eg_hdr[53]", "eg_hdr[54]", "eg_hdr[55]", "eg_hdr[56]", "eg_hdr[57]", "eg_hdr[58]", "eg_hdr[59]", "eg_hdr[60]", "eg_hdr[61]", "eg_hdr[62]", "eg_hdr[63]", "eg_hdr[80]", "eg_hdr[81]", "eg_hdr[82]", "eg_hdr[83]", "eg_hdr[84]", "eg_hdr[85]", "eg_hdr[86]", "eg_hdr[87]", "eg_hdr[88]", "eg_hdr[89]", "eg_hdr[90]", "eg_hdr[91]", "eg_hdr[92]", "eg_hdr[93]", "eg_hdr[94]", "eg_hdr[95]", "eg_hdr[96]", "eg_hdr[97]", "eg_hdr[98]", "eg_hdr[99]", "eg_hdr[100]", "eg_hdr[101]", "eg_hdr[102]", "eg_hdr[103]", "eg_hdr[104]", "eg_hdr[105]", "eg_hdr[106]", "eg_hdr[107]", "eg_hdr[121]", "eg_hdr[122]", "eg_hdr[123]", "eg_hdr[124]", "eg_hdr[126]", "eg_hdr[127]"]
+reason = "reserved header fields (bits 107:80 and 63:48) and the zero bits of the opcode 0x21 are constant by the packet format"
+
+[[allow]]
+what = "unread_input"
+names = ["sa_addr[0]", "sa_addr[1]", "sa_addr[2]", "sa_addr[3]", "sa_addr[4]", "sb_addr[0]", "sb_addr[1]", "sb_addr[2]", "sb_addr[3]", "sb_addr[4]"]
+reason = "a store addresses a 32-byte block, so address bits 4:0 are ignored by the interface"
