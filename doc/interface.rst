@@ -229,7 +229,7 @@ Latency and rate
 ----------------
 
 When egress is idle and ``eg_ready`` is high, a store that fills its context, accepted in cycle 0 into an empty bank queue,
-has its packet's first beat valid (``eg_valid`` and ``eg_sop``) in cycle 9. The specification's limit is 10 cycles. The
+has its packet's first beat valid (``eg_valid`` and ``eg_sop``) in cycle 10. The specification's limit is 10 cycles. The
 testbench prints the worst measured value as ``FIGURE full_flush_latency``.
 
 The ``store_rate`` workload drives two independent streams, one on each port, of 8-byte stores written through sequential

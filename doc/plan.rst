@@ -84,14 +84,19 @@ A store that fills its context, with egress idle and its bank queue empty, goes 
      - bank, egress
      - read address of beat 0 at the bank's macros, peer table read
    * - C7
+     - bank
+     - macro read data registered at the bank's foot
+   * - C8
      - egress
      - read data gathered into the egress stage
-   * - C8
+   * - C9
      - egress
      - header and first beat registered at the egress port
 
-So ``eg_valid`` with ``eg_sop`` is seen at the ninth edge after the acceptance edge. The limit is 10. The spare cycle is kept
-as the fallback for the far-bank gather in C7: the read data can be registered at the bank's foot without breaking the limit.
+So ``eg_valid`` with ``eg_sop`` is seen at the tenth edge after the acceptance edge, which is the limit. The plan first
+gathered the macro outputs directly in C7 and kept this cycle spare. At global routing of the first layout the path from
+bank 0's macros to the gather register needed 1,218 ps, so the spare cycle went to the register at the bank's foot
+(``runs/``).
 
 The two ports accept in pairs. Both ingress units keep the same skid occupancy, push a slot whenever either port accepts,
 and move their C1 registers together. A pair keeps its order through C2, and C2 issues A before B. A store only leaves C2
@@ -159,8 +164,8 @@ Flush and egress
 ----------------
 
 The bank arbiter grants the head of one bank's flush queue at a time, round robin, and only when the output buffer can take
-the whole packet. The bank's read sequencer then reads the packet's beats on consecutive cycles. An idle bank drives zero
-read data, so the gather is an OR of the banks, built as an AND-OR chain toward the middle of the south band. The packet
+the whole packet. The bank's read sequencer then reads the packet's beats on consecutive cycles, and the bank registers
+each beat at its foot. An idle bank drives zero read data, so the gather is an OR of the banks, built as an AND-OR chain toward the middle of the south band. The packet
 has ``N`` beats, where ``N - 1`` is the highest written beat.
 
 The packet builder reads the peer's row of the peer table in C6, adds one to the signal counter, forms the header, and writes
@@ -239,9 +244,12 @@ Budgets at SS, with 20 ps setup uncertainty and 5% OCV on cells and nets.
    * - C4 context update
      - 714 less 20 uncertainty, about 35 OCV, about 55 scan-flop clock-to-output and 40 setup
      - about 565 ps
-   * - C7 gather
+   * - C7 bank foot
      - 714 less 240 macro clock-to-output (218 plus 10% for a typical-only view), 20 uncertainty, setup and OCV
-     - about 400 ps for up to 220 um and the OR
+     - about 400 ps for the AND with the read flag, in the bank's channel
+   * - C8 gather
+     - 714 less scan-flop clock-to-output, 20 uncertainty, setup and OCV
+     - about 580 ps for up to 220 um and the OR
    * - store inputs
      - 714 less 285 input delay and uncertainty
      - about 400 ps to the skid flops

@@ -278,7 +278,30 @@ module pag_bank
   );
 
   // READ DATA
-  assign read_data = {payload_read_3, payload_read_2, payload_read_1, payload_read_0} & {DATA_W{reading}};
-  assign read_be = bitmap_read[31:0] & {BE_W{beat_written}};
+  // Registered at the bank's foot, because a gather straight from the macros of the end banks does not fit one
+  // cycle. An idle bank drives zero, so the gather is an OR.
+  logic read_loaded;
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      read_loaded <= 1'b0;
+    end else begin
+      read_loaded <= reading;
+    end
+  end
+
+  pag_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (reading | read_loaded),
+    .reset     (core_reset),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= {payload_read_3, payload_read_2, payload_read_1, payload_read_0} & {DATA_W{reading}};
+    read_be <= bitmap_read[31:0] & {BE_W{beat_written & reading}};
+  end
 
 endmodule

@@ -146,14 +146,23 @@ module pag_egress
     end
   end
 
+  // The banks register their read data, so a beat reaches the gather two cycles after its read.
+  logic read_valid;
+  logic read_sop;
+  logic read_eop;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      read_valid <= 1'b0;
       arrive_valid <= 1'b0;
     end else begin
-      arrive_valid <= (read_left != '0);
+      read_valid <= (read_left != '0);
+      arrive_valid <= read_valid;
     end
-    arrive_sop <= |grant;
-    arrive_eop <= (read_left == 3'd1);
+    read_sop <= |grant;
+    read_eop <= (read_left == 3'd1);
+    arrive_sop <= read_sop;
+    arrive_eop <= read_eop;
   end
 
   // GATHER
@@ -281,7 +290,7 @@ module pag_egress
 
   // STATUS
   always_ff @(posedge clk) begin
-    idle <= !start && (read_left == '0) && !arrive_valid && !gather_valid && queue_empty && (remaining == '0);
+    idle <= !start && (read_left == '0) && !read_valid && !arrive_valid && !gather_valid && queue_empty && (remaining == '0);
   end
 
   always_ff @(posedge clk) begin
