@@ -81,7 +81,7 @@ First review
      - medium
      - Same-bank waits used the spare latency cycle, and the latency had no defined start.
      - Latency runs from the filling store's acceptance to ``eg_valid`` with ``eg_sop``, egress idle, bank queue empty.
-     - ``latency``: fills from A, from B and alternating (``full_flush_latency`` 9)
+     - ``latency``: fills from A, from B and alternating (``full_flush_latency`` 10)
    * - DR-12
      - medium
      - Clocking the registers that drive macro inputs 40 ps late moves the hold fault to their own D pins and shifts the
@@ -114,7 +114,8 @@ First review
    * - DR-17
      - minor
      - The C4 and C7 budgets were 20 to 30 ps optimistic.
-     - Restated as about 565 ps and 400 ps.
+     - Restated as about 565 ps and 400 ps. The C7 gather then missed by 504 ps at global routing, and the read data is
+       now registered at the bank's foot, using the plan's spare latency cycle.
      - placed timing at SS by stage (``runs/``)
 
 Second set of cases
