@@ -1,0 +1,406 @@
+source [file join [file dirname [info script]] lib stage.tcl]
+source [file join [file dirname [info script]] lib clock.tcl]
+
+open_stage 8_place
+estimate_parasitics -placement
+
+proc center {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc add_buffer {name master input x y} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  lappend ::distribution $inst
+  return $net
+}
+
+# MACRO CLOCK PINS OFF THE TREE
+# Macros are hung on the tree after it is built, a few levels above the leaves, so that they see the clock
+# ahead of the registers that feed them and their inputs need no hold buffers.
+set macro_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getName] in $macro_clock_pin_names} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "took [llength $macro_clock_pins] macro clock pins off the tree"
+
+# TRUNK
+# The root runs unbranched from the west pin to the middle of the die.
+set distribution {}
+set clock_net [[[block] findBTerm $core_clock_port] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set core [[block] getCoreArea]
+set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+set middle_x [expr {([lindex $core_box 0] + [lindex $core_box 2]) / 2}]
+set middle_y [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2}]
+lassign [center [lindex [[[block] findBTerm $core_clock_port] getBPins] 0]] pin_x pin_y
+
+set net $clock_net
+set step_count [expr {max(1, int(ceil(($middle_x - $pin_x) / $trunk_step)))}]
+for {set step 1} {$step < $step_count} {incr step} {
+  set x [expr {$pin_x + ($middle_x - $pin_x) * $step / $step_count}]
+  set y [expr {$pin_y + ($middle_y - $pin_y) * $step / $step_count}]
+  set net [add_buffer clock_trunk_$step $clock_buffer $net $x $y]
+}
+
+# BALANCED DISTRIBUTION
+# Every branch splits its box in two along the side with more taps, so that each level has the same cells
+# and the same lengths on every branch.
+proc branch {name input box columns rows} {
+  lassign $box x0 y0 x1 y1
+  set net [add_buffer $name $::clock_buffer $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  if {$columns == 1 && $rows == 1} {
+    return [list [list $net $box]]
+  }
+  if {$columns > $rows || ($columns == $rows && $x1 - $x0 >= $y1 - $y0)} {
+    set half [expr {($x0 + $x1) / 2}]
+    set columns [expr {$columns / 2}]
+    set halves [list [list $x0 $y0 $half $y1] [list $half $y0 $x1 $y1]]
+  } else {
+    set half [expr {($y0 + $y1) / 2}]
+    set rows [expr {$rows / 2}]
+    set halves [list [list $x0 $y0 $x1 $half] [list $x0 $half $x1 $y1]]
+  }
+  return [concat [branch ${name}_0 $net [lindex $halves 0] $columns $rows] \
+    [branch ${name}_1 $net [lindex $halves 1] $columns $rows]]
+}
+set taps [branch clock_hub $net $core_box $tap_columns $tap_rows]
+
+# Each sink moves to the tap of its own box.
+foreach iterm $sinks {
+  lassign [center [$iterm getInst]] x y
+  foreach tap $taps {
+    lassign [lindex $tap 1] x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      $iterm disconnect
+      $iterm connect [lindex $tap 0]
+      break
+    }
+  }
+}
+
+# Wires of the distribution are doubled in width and spacing.
+create_ndr -name clock_distribution -spacing *2 -width *2
+foreach inst $distribution {
+  assign_ndr -ndr clock_distribution -net [[[$inst findITerm Y] getNet] getName]
+}
+detailed_placement
+foreach inst $distribution {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+}
+set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
+set_dont_touch [get_nets [$clock_net getName]]
+foreach inst $distribution {
+  set net [[$inst findITerm Y] getNet]
+  if {[$net getName] ni $tap_nets} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# LEAF TREES
+# The tree builder keeps the fixed distribution and takes over at every tap. Given the whole clock, it also
+# balances the branches behind clock gates against the rest; given the tap nets alone, it left them unbuilt.
+set cts_options {}
+hook cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer \
+  -sink_clustering_size $sink_cluster_size {*}$cts_options
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# MACROS ON THE TREE
+# Each macro gets a clock buffer of its own beside its pins, because its clock pins load a net as much as a
+# hundred registers. The buffer hangs on the branch of the nearest leaf buffer ahead of any clock gate, at the
+# first level set above the leaves, one level higher while the macro sees the clock less early than the target
+# at either corner.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Buffers and inverters of one clock's tree ahead of its clock gates
+proc tree_cells {port} {
+  set cells {}
+  set nets [list [[[block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_passing_cell $inst] && ![dict exists $cells [$inst getName]]} {
+        dict set cells [$inst getName] 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $cells
+}
+
+proc clock_levels {} {
+  set levels {}
+  set tree [tree_cells $::core_clock_port]
+  foreach inst [[block] getInsts] {
+    if {![dict exists $tree [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        dict set levels [$inst getName] 0
+        break
+      }
+    }
+  }
+  set front [dict keys $levels]
+  while {[llength $front]} {
+    set next {}
+    foreach name $front {
+      set above [driver_inst [[[[block] findInst $name] findITerm A] getNet]]
+      if {$above eq "NULL" || ![is_passing_cell $above] || [dict exists $levels [$above getName]]} continue
+      dict set levels [$above getName] [expr {[dict get $levels $name] + 1}]
+      lappend next [$above getName]
+    }
+    set front $next
+  }
+  return $levels
+}
+
+proc nearest {names x y} {
+  set best {}
+  foreach name $names {
+    lassign [center [[block] findInst $name]] bx by
+    lappend best [list [expr {abs($bx - $x) + abs($by - $y)}] $name]
+  }
+  return [[block] findInst [lindex [lsort -real -index 0 $best] 0 1]]
+}
+
+proc sink_arrival {buffer corner} {
+  set times {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set time [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner $::core_clock_port]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+  }
+  return [mean $times]
+}
+
+set levels [clock_levels]
+set by_level {}
+dict for {name level} $levels {
+  dict lappend by_level $level $name
+}
+lassign $macro_clock_levels first_level last_level
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set offsets {}
+set index 0
+dict for {name iterms} $macro_pins {
+  set macro [[block] findInst $name]
+  set pin_box [[lindex [[[lindex $iterms 0] getMTerm] getMPins] 0] getBBox]
+  set box [$macro getBBox]
+  set pin_y [microns [expr {[$box yMin] + [$pin_box yMin]}]]
+  set pin_x [expr {[$macro getOrient] eq "MY" ? [microns [$box xMax]] + 1.0 : [microns [$box xMin]] - 1.0}]
+  set net [odb::dbNet_create [block] macro_clock_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_$index]
+  $buffer setLocation [dbu $pin_x] [dbu $pin_y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set leaf [nearest [dict get $by_level 0] $pin_x $pin_y]
+  set source $leaf
+  for {set level 1} {$level <= $last_level} {incr level} {
+    set above [driver_inst [[$source findITerm A] getNet]]
+    if {$above eq "NULL" || ![dict exists $levels [$above getName]]} break
+    set source $above
+    if {$level < $first_level} continue
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [[$source findITerm Y] getNet]
+    estimate_parasitics -placement
+    set early [dict create level $level]
+    set short 0
+    dict for {corner target} $macro_clock_early {
+      set time [expr {[sink_arrival $leaf $corner] - [clock_arrival "$name/[[[lindex $iterms 0] getMTerm] getName]" $corner $core_clock_port]}]
+      dict set early $corner $time
+      if {$time < $target} {
+        set short 1
+      }
+    }
+    if {!$short} break
+  }
+  dict set offsets $name $early
+  incr index
+}
+detailed_placement
+
+# SCAN ORDER BY CLOCK LEAF
+# Within each chain, flops on one leaf buffer of the tree now follow each other, so that most hops see neither
+# skew nor the derate of unshared clock paths and need no hold buffers. A chain keeps its flops, its ports and
+# each synchronizer pair, and its groups keep the order of the stitch.
+proc scan_successor {net path} {
+  upvar $path passed
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[is_passing_cell $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend passed $inst
+      set found [scan_successor [[$inst findITerm Y] getNet] passed]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# The element at the end of a chain that leads to its scan output: the port itself or its port buffer
+proc chain_tail {port} {
+  set sink [[block] findBTerm $port]
+  set net [$sink getNet]
+  while {[set driver [driver_inst $net]] ne "NULL" && [is_passing_cell $driver]} {
+    set sink [$driver findITerm A]
+    set net [$sink getNet]
+  }
+  return $sink
+}
+
+set passed {}
+set reordered 0
+for {set index 0} {$index <= $ring_chain} {incr index} {
+  set flops {}
+  set net [[[block] findBTerm "$scan_in_port\[$index\]"] getNet]
+  while {[set flop [scan_successor $net passed]] ne "NULL"} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  set groups {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set flop [lindex $flops $position]
+    set unit [list $flop]
+    if {[string match $sync_first_stage_pattern [$flop getName]]} {
+      lappend unit [lindex $flops [incr position]]
+    }
+    set leaf [driver_inst [[$flop findITerm CLK] getNet]]
+    dict lappend groups [expr {$leaf eq "NULL" ? "" : [$leaf getName]}] {*}$unit
+  }
+  set tail [chain_tail "$scan_out_port\[$index\]"]
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  dict for {leaf members} $groups {
+    foreach flop $members {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+  }
+  $tail disconnect
+  $tail connect $previous
+  incr reordered [llength $flops]
+}
+foreach inst [lreverse $passed] {
+  set net [[$inst findITerm Y] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "reordered $reordered scan flops by clock leaf"
+
+# TIMING REPAIR ON THE BUILT TREE
+# Port budgets count from the mean arrival at the registers, so the constraints are read again now.
+set ::clock_tree_built 1
+source $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+set before [lmap inst [[block] getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# HOLD BUFFERS BY ENDPOINT GROUP
+set known {}
+foreach name $before {
+  dict set known $name 1
+}
+set hold_groups {registers 0 macros 0 outputs 0}
+foreach inst [[block] getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set group registers
+  while {$net ne "NULL"} {
+    set next NULL
+    if {[llength [$net getBTerms]]} {
+      set group outputs
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        set group macros
+      } elseif {![dict exists $known [$load getName]] && [is_passing_cell $load]} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  dict incr hold_groups $group
+}
+
+# CLOCK REPORT
+set channel [open [file join $flow_dir reports 9_cts_clock.txt] w]
+puts $channel "hold buffers by endpoint group: $hold_groups"
+puts $channel "\nmacro clock pins, ps ahead of their nearest leaf registers:"
+dict for {macro early} $offsets {
+  set level [dict get $early level]
+  set times [dict remove $early level]
+  puts $channel [format "  %-50s level %d, %s" $macro $level [join [lmap {corner time} $times {format "%s %.1f" $corner $time}] ", "]]
+}
+puts $channel "\nport registers against the mean register arrival, ps:"
+dict for {corner groups} [port_register_skew $south_groups $core_clock_port 20] {
+  dict for {group text} $groups {
+    puts $channel [format "  %-5s %-8s %s" $corner $group $text]
+  }
+}
+close $channel
+puts [read [set channel [open [file join $flow_dir reports 9_cts_clock.txt]]]]
+close $channel
+
+close_stage 9_cts

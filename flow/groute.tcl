@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] lib stage.tcl]
+
+open_stage 9_cts 1
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion [file join $flow_dir reports 10_groute_congestion.rpt]
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -allow_congestion
+estimate_parasitics -global_routing
+report_stage 10_groute_before_repair [dict create overflow [overflow_summary $congestion]]
+
+# REPAIR ON ROUTED ESTIMATES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+estimate_parasitics -global_routing
+
+write_guides [stage_file 10_groute guide]
+set overflow [overflow_by_region $congestion]
+close_stage 10_groute [dict create overflow [overflow_summary $congestion]]
+report_regions 10_groute $overflow

@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] lib stage.tcl]
+
+open_stage 10_groute 1
+read_guides [stage_file 10_groute guide]
+
+# DETAILED ROUTE
+set violations [file join $flow_dir reports 11_route_drc.rpt]
+detailed_route -output_drc $violations -verbose 0
+check_wiring
+
+close_stage 11_route [dict create router_violations [router_violations $violations]]

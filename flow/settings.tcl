@@ -1,0 +1,120 @@
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# DESIGN
+set design_name pag
+set netlist_file [setting_from_env FLOW_NETLIST build/synth/pag.v]
+set sdc_file [setting_from_env FLOW_SDC build/synth/pag.sdc]
+set flow_dir [setting_from_env FLOW_DIR build/flow]
+set threads [setting_from_env FLOW_THREADS 8]
+
+# TECHNOLOGY
+# The generated set-up names the kit's views, layers and cells. The fast corner takes the slow corner's files
+# with the other process tag. Scan flops stay usable, because the flow itself puts them in.
+set tech_dir [setting_from_env FLOW_TECH_DIR build/tech]
+source $tech_dir/tech.tcl
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $tech_tech_lef
+set cell_lefs $tech_cell_lefs
+set macro_lefs $tech_macro_lefs
+set macro_libs $tech_macro_libs
+set corner_libs [dict create slow $tech_slow_libs fast [lmap file $tech_slow_libs {string map {_SS_ _FF_} $file}]]
+set site_name $tech_site
+set dont_use [lsearch -all -inline -not -glob $tech_dont_use SDF*]
+set signal_layers [join $tech_signal_layers -]
+set clock_layers [join $tech_clock_layers -]
+set tracks_file $tech_dir/tracks.tcl
+set rc_file $tech_dir/layer_rc.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+set fill_cells {}
+foreach lef $tech_cell_lefs {
+  regexp {_28_([A-Z]+)_1x} [file tail $lef] -> vt
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# FLOORPLAN
+set utilization 0.62
+set aspect_ratio 2.2
+set core_margin 1.08                   ;# four rows
+set die_size [setting_from_env FLOW_DIE_SIZE {}]  ;# frozen outline {width height}, empty while it follows the netlist
+set min_south_pin_pitch 0.2
+set max_utilization 75.0
+set max_region_utilization 80.0
+
+# MACROS
+set regfile_master fakeregfile_64x64
+set peer_table_master fakeram7_128x64
+set bank_count 8
+set band_height 25.0                   ;# south band free of macros, from the core's bottom edge
+set ring_strip_width 18.0              ;# ring node and registers west of bank 0
+set three_stack {payload_0 payload_1 payload_2}
+set two_stack {payload_3 bitmap}
+set two_stack_west_banks {0 2 4 6}     ;# the others keep their two-stack on the east side
+set peer_table_banks {3 4}             ;# two-stacks that the peer table sits under
+set macro_spacing 0.1                   ;# least gap between neighbouring macros
+set macro_row_halo {1.5 1.08}
+set min_pin_channel 10.0               ;# free width in front of a macro's pin edge
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.512 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 10.8 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.6 pitch 2.4 offset 0.6}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set tap_distance 25.0
+set min_row_width 2.0
+
+# PINS
+set south_groups {sa_* eg_* sb_*}
+set south_layers {M5 M7}
+set port_field_order {valid ready sop eop addr hdr data be fence in out id en}
+set west_layers {M4 M6}
+set pin_depth 0.4
+set pin_strap_clearance 0.1
+
+# SCAN
+set scan_swap_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set core_chains 16
+set ring_chain 16
+set core_clock_port clk
+set ring_clock_port ring_clk
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage_pattern {*sync_stage1*}
+set scan_enable_fanout 32
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.66
+set max_fanout 24
+
+# CLOCK TREE
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set trunk_step 40.0                    ;# buffer spacing on the unbranched trunk
+set tap_columns 1                       ;# taps of the own distribution below the hub, one for none
+set tap_rows 1
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pin_names {wclk rclk clk}
+set macro_clock_levels {2 4}           ;# first and last level above the leaves that a macro's buffer may hang on
+set sink_cluster_size 24
+set macro_clock_early {slow 40 fast 20}
+set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
+set setup_margin 0
+
+# ROUTING
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set route_iterations 64
