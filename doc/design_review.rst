@@ -146,7 +146,8 @@ Second set of cases
      - medium
      - Back-to-back short packets keep a table access always in flight and lock the ring out of the peer table.
      - Already handled: once a ring access waits, no new packet table read starts until it is served.
-     - ``peer_table``: a ring access during back-to-back one-beat packets, answered within 200 ring cycles
+     - ``ring``: a ring access during back-to-back one-beat packets to alternating peers, answered within 200 ring
+       cycles
    * - DR-21
      - high
      - With a bank per page, two sequential streams that meet stay in one bank for a whole page, and the queues would need

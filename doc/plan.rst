@@ -170,10 +170,22 @@ has ``N`` beats, where ``N - 1`` is the highest written beat.
 
 The packet builder reads the peer's row of the peer table in C6, adds one to the signal counter, forms the header, and writes
 the row back. The table has no write mask, so a write-back rewrites the remote base too. Reads have priority over the
-write-back, and a bypass register gives the new counter to a following packet to the same peer. A ring access to the table
+write-back, and a bypass register gives the new counter to a following packet to the same peer. Grants are at least two
+cycles apart, so no new table read starts while a write-back waits. The pipeline ordering model showed why: with table
+reads of one-beat packets on consecutive cycles, the first write-back never gets the port, and with one write-back register
+the third packet of peers 0, 1, 0 repeats the first one's counter. Full packets are not slowed by this. A ring access to the table
 waits while any read, increment and write-back is in flight. Once one is waiting, the builder starts no new table read until
 it has been served, so back-to-back short packets cannot starve the ring. A ring write also updates the bypass. Each ring
 access then falls wholly before or wholly after a packet's use of the row.
+
+Ordering models
+---------------
+
+Two Murphi models, run by ``make model`` outside CI, check the ordering rules: a message-level model of stores, contexts,
+queues, fences and packets, and a cycle-by-cycle model of C2 to C8 with the peer table port. Their sizes, what they check and
+what they leave out (the clash hold, C0 and C1, resets, the ring crossing, exact age timing, throughput and latency) are in
+``murphi/README.rst``. The one fault that they found is the peer table rule above. Its trace is a testbench case in the
+``ring`` run.
 
 Fence
 -----

@@ -1623,8 +1623,10 @@ module pag_tb;
     reg_write(REG_PRESCALE, 0);
     ring_sync();
     ready_mode = READY_HIGH;
+    // Peers alternate A, B, A so that back-to-back one-beat packets meet on one peer table row with another between.
     for (int i = 0; i < 3000; i++)
-      void'(put(i % 2, address_of(0, 41'h70000 + 41'(i), 0), random_data(), 32'h0000_0001 << (i % 32)));
+      void'(put(i % 2, address_of((i % 3 == 1) ? 1 : 0, 41'h70000 + 41'(i), 0), random_data(),
+                32'h0000_0001 << (i % 32)));
     wait_cycles(200);
     for (int round = 0; round < 6; round++) begin
       reg_write(REG_PT_ROW, (round % 3 == 0) ? PEER_A : (round % 3 == 1) ? 17 : 100);
