@@ -72,3 +72,9 @@ doc/layout.png: $(VIEWS_DIR)/layout.png
 	cp $< $@
 
 picture: doc/layout.png
+
+# SUPPLY FEED POINTS
+# The sign-off's feed points follow the M9 straps of the final layout and the bump pad model.
+.PHONY: power-sources
+power-sources: $(FLOW_DIR)/13_finish.def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(FLOW_DIR)/13_finish.def signoff/pag_power.toml

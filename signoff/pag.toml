@@ -1,4 +1,4 @@
-include = "signoff/pag.limits.toml"
+include = ["signoff/pag.limits.toml", "signoff/pag_power.toml"]
 design = "design.json"
 patience = 3
 
