@@ -4,11 +4,6 @@ source [file join [file dirname [info script]] lib clock.tcl]
 open_stage 8_place
 estimate_parasitics -placement
 
-proc center {object} {
-  set box [$object getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 proc add_buffer {name master input x y} {
   set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create [block] $name]
@@ -131,7 +126,7 @@ estimate_parasitics -placement
 # Each macro gets a clock buffer of its own beside its pins, because its clock pins load a net as much as a
 # hundred registers. The buffer hangs on the branch of the nearest leaf buffer ahead of any clock gate, at the
 # first level set above the leaves, one level higher while the macro sees the clock less early than the target
-# at either corner.
+# at either corner, and at the level that came nearest to the target if none reaches it.
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -239,6 +234,7 @@ dict for {name iterms} $macro_pins {
   }
   set leaf [nearest [dict get $by_level 0] $pin_x $pin_y]
   set source $leaf
+  set best {}
   for {set level 1} {$level <= $last_level} {incr level} {
     set above [driver_inst [[$source findITerm A] getNet]]
     if {$above eq "NULL" || ![dict exists $levels [$above getName]]} break
@@ -251,15 +247,25 @@ dict for {name iterms} $macro_pins {
     $input connect [[$source findITerm Y] getNet]
     estimate_parasitics -placement
     set early [dict create level $level]
-    set short 0
+    set margin {}
     dict for {corner target} $macro_clock_early {
       set time [expr {[sink_arrival $leaf $corner] - [clock_arrival "$name/[[[lindex $iterms 0] getMTerm] getName]" $corner $core_clock_port]}]
       dict set early $corner $time
-      if {$time < $target} {
-        set short 1
-      }
+      lappend margin [expr {$time - $target}]
     }
-    if {!$short} break
+    set margin [tcl::mathfunc::min {*}$margin]
+    if {$best eq "" || $margin > [lindex $best 0]} {
+      set best [list $margin $source $early]
+    }
+    if {$margin >= 0} break
+  }
+
+  # A higher branch can come later at a far macro, so the best level seen is kept.
+  lassign $best margin source early
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne [[$source findITerm Y] getNet]} {
+    $input disconnect
+    $input connect [[$source findITerm Y] getNet]
   }
   dict set offsets $name $early
   incr index

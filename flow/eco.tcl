@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] lib stage.tcl]
 open_stage 11_route 1
 
 # EXTRACTED TIMING
-# A sign-off extraction can stand in for the flow's own.
+# A sign-off extraction can stand in for the flow's own (CORNER in its name is replaced). The routing stage's
+# SPEF read back here gave other slacks than its own extraction, so it is not used.
 if {[info exists ::env(FLOW_ECO_SPEF)]} {
   foreach corner [dict keys $corner_libs] {
     read_spef -corner $corner [string map [list CORNER $corner] $::env(FLOW_ECO_SPEF)]
@@ -46,4 +47,8 @@ set violations [file join $flow_dir reports 12_eco_drc.rpt]
 detailed_route -output_drc $violations -verbose 0
 check_wiring
 
-close_stage 12_eco [dict create router_violations [router_violations $violations] rerouted_nets [dict size $touched]]
+# Extraction drops the router's patches, so the database is written first.
+write_stage 12_eco
+write_verilog [stage_file 12_eco v]
+extract_parasitics -ext_model_file $rcx_rules
+report_stage 12_eco [dict create router_violations [router_violations $violations] rerouted_nets [dict size $touched]]

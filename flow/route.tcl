@@ -8,4 +8,9 @@ set violations [file join $flow_dir reports 11_route_drc.rpt]
 detailed_route -output_drc $violations -verbose 0
 check_wiring
 
-close_stage 11_route [dict create router_violations [router_violations $violations]]
+# Extraction drops the router's patches, so the database is written first.
+write_stage 11_route
+write_verilog [stage_file 11_route v]
+extract_parasitics -ext_model_file $rcx_rules
+write_spef [stage_file 11_route spef]
+report_stage 11_route [dict create router_violations [router_violations $violations]]

@@ -15,11 +15,6 @@ proc output_net {inst} {
   return NULL
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # CLOCK DOMAINS
 # Each scan flop takes the domain of the clock port that its clock pin traces back to, through buffers,
 # inverters and clock gates.

@@ -1,6 +1,6 @@
 # LAYOUT FLOW
 # Each stage reads the database of the one before and writes its own, with a DEF and a report. A stage runs
-# again only when the content of its inputs changed: its stamp is rewritten only then.
+# again only when the content of its inputs changed, because its stamp is rewritten only then.
 BUILD ?= build
 PYTHON ?= python3
 OPENROAD ?= openroad

@@ -45,6 +45,12 @@ proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
 
+# Centre of an instance or a pin shape, in microns
+proc center {object} {
+  set box [$object getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
 # Timing set-up shared by every stage after the netlist is linked
 proc read_constraints {} {
   read_sdc $::sdc_file
@@ -65,10 +71,14 @@ proc open_stage {previous {clock_tree_built 0}} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-proc close_stage {stage {extra {}}} {
+proc write_stage {stage} {
   file mkdir $::flow_dir
   write_db [stage_file $stage odb]
   write_def [stage_file $stage def]
+}
+
+proc close_stage {stage {extra {}}} {
+  write_stage $stage
   report_stage $stage $extra
 }
 
