@@ -4,18 +4,6 @@ source [file join [file dirname [info script]] lib clock.tcl]
 open_stage 8_place
 estimate_parasitics -placement
 
-proc add_buffer {name master input x y} {
-  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create [block] $name]
-  $net setSigType CLOCK
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $net
-  lappend ::distribution $inst
-  return $net
-}
-
 # MACRO CLOCK PINS OFF THE TREE
 # Macros are hung on the tree after it is built, a few levels above the leaves, so that they see the clock
 # ahead of the registers that feed them and their inputs need no hold buffers.
@@ -32,92 +20,14 @@ foreach inst [[block] getInsts] {
 }
 puts "took [llength $macro_clock_pins] macro clock pins off the tree"
 
-# TRUNK
-# The root runs unbranched from the west pin to the middle of the die.
-set distribution {}
-set clock_net [[[block] findBTerm $core_clock_port] getNet]
-set sinks {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend sinks $iterm
-  }
-}
-set core [[block] getCoreArea]
-set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
-set middle_x [expr {([lindex $core_box 0] + [lindex $core_box 2]) / 2}]
-set middle_y [expr {([lindex $core_box 1] + [lindex $core_box 3]) / 2}]
-lassign [center [lindex [[[block] findBTerm $core_clock_port] getBPins] 0]] pin_x pin_y
-
-set net $clock_net
-set step_count [expr {max(1, int(ceil(($middle_x - $pin_x) / $trunk_step)))}]
-for {set step 1} {$step < $step_count} {incr step} {
-  set x [expr {$pin_x + ($middle_x - $pin_x) * $step / $step_count}]
-  set y [expr {$pin_y + ($middle_y - $pin_y) * $step / $step_count}]
-  set net [add_buffer clock_trunk_$step $clock_buffer $net $x $y]
-}
-
-# BALANCED DISTRIBUTION
-# Every branch splits its box in two along the side with more taps, so that each level has the same cells
-# and the same lengths on every branch.
-proc branch {name input box columns rows} {
-  lassign $box x0 y0 x1 y1
-  set net [add_buffer $name $::clock_buffer $input [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-  if {$columns == 1 && $rows == 1} {
-    return [list [list $net $box]]
-  }
-  if {$columns > $rows || ($columns == $rows && $x1 - $x0 >= $y1 - $y0)} {
-    set half [expr {($x0 + $x1) / 2}]
-    set columns [expr {$columns / 2}]
-    set halves [list [list $x0 $y0 $half $y1] [list $half $y0 $x1 $y1]]
-  } else {
-    set half [expr {($y0 + $y1) / 2}]
-    set rows [expr {$rows / 2}]
-    set halves [list [list $x0 $y0 $x1 $half] [list $x0 $half $x1 $y1]]
-  }
-  return [concat [branch ${name}_0 $net [lindex $halves 0] $columns $rows] \
-    [branch ${name}_1 $net [lindex $halves 1] $columns $rows]]
-}
-set taps [branch clock_hub $net $core_box $tap_columns $tap_rows]
-
-# Each sink moves to the tap of its own box.
-foreach iterm $sinks {
-  lassign [center [$iterm getInst]] x y
-  foreach tap $taps {
-    lassign [lindex $tap 1] x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      $iterm disconnect
-      $iterm connect [lindex $tap 0]
-      break
-    }
-  }
-}
-
-# Wires of the distribution are doubled in width and spacing.
-create_ndr -name clock_distribution -spacing *2 -width *2
-foreach inst $distribution {
-  assign_ndr -ndr clock_distribution -net [[[$inst findITerm Y] getNet] getName]
-}
-detailed_placement
-foreach inst $distribution {
-  $inst setPlacementStatus FIRM
-  set_dont_touch [get_cells [$inst getName]]
-}
-set tap_nets [lmap tap $taps {[lindex $tap 0] getName}]
-set_dont_touch [get_nets [$clock_net getName]]
-foreach inst $distribution {
-  set net [[$inst findITerm Y] getNet]
-  if {[$net getName] ni $tap_nets} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
-
-# LEAF TREES
-# The tree builder keeps the fixed distribution and takes over at every tap. Given the whole clock, it also
-# balances the branches behind clock gates against the rest; given the tap nets alone, it left them unbuilt.
+# TREE
+# The tree builder starts at the clk pin on the west edge and builds one balanced tree, with the branches behind the
+# clock gates balanced against the rest. A hand-built trunk to a hub in the middle, with the builder below the hub,
+# left the hub driving the whole top level and gave 1.1 ns of latency at global routing (runs/r03, r04).
 set cts_options {}
 hook cts_options
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer \
-  -sink_clustering_size $sink_cluster_size {*}$cts_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer -sink_clustering_size $sink_cluster_size \
+  -max_skew $clock_max_skew -apply_ndr root_only {*}$cts_options
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -104,9 +104,7 @@ set max_fanout 24
 # CLOCK TREE
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set trunk_step 40.0                    ;# buffer spacing on the unbranched trunk
-set tap_columns 1                       ;# taps of the own distribution below the hub, one for none
-set tap_rows 1
+set clock_max_skew 30                  ;# ps, the port registers' window
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pin_names {wclk rclk clk}
 set macro_clock_levels {2 4}           ;# first and last level above the leaves that a macro's buffer may hang on
