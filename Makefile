@@ -10,29 +10,33 @@ PYTHON ?= python3
 include tools/tools.mk
 include tools/sim.mk
 include mk/synth.mk
--include mk/flow.mk
--include mk/model.mk
--include mk/views.mk
--include mk/checks.mk
+include mk/flow.mk
+include mk/model.mk
+include mk/views.mk
+include mk/checks.mk
 
 .PHONY: all ci signoff clean
 
 all: views
 
-# CI: front-end sign-off, the flow through detailed routing, early checks on the placed design, floorplan and
-# equivalence.
+# CI: front-end sign-off, the flow through detailed routing, early checks on the placed design, the floorplan check,
+# equivalence of the routed netlist, and the project's own checks that need no full sign-off run.
 ci:
 	signoff lock
-	signoff run signoff/pag.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-bench
-	$(MAKE) route
-	$(MAKE) check-floorplan
-	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def
+	signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j 4
+	$(MAKE) eco
 	$(MAKE) check-route
-	$(MAKE) equiv
+	$(MAKE) check-floorplan
+	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/12_eco.v
+	$(MAKE) check-slvt check-scan checks-selftest
+	$(MAKE) xprop
 
+# Full sign-off: every level from a clean checkout to GDS, the command, then the project's own checks, which read the
+# command's report and parasitics.
 signoff: views
+	signoff run signoff/pag.toml -j 4
 	$(MAKE) checks
-	signoff run signoff/pag.toml
 
 clean:
 	rm -rf $(BUILD)/*

@@ -112,3 +112,11 @@ checks-selftest:
 		SIGNOFF_SPEF=tests/cases/rc_bad/extracted.spef RC_ESTIMATOR=)
 	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
 		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
+
+# ROUTED STAGE
+# CI's bars on the last routed stage: router violations, wiring faults and negative slack must be listed in
+# signoff/pending.
+.PHONY: check-route
+check-route: $(FLOW_DIR)/12_eco.odb
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/12_eco.txt $(FLOW_DIR)/12_eco.log
+	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/report.txt tests/cases/route_bad/stage.log --pending /dev/null
