@@ -4,11 +4,12 @@ patience = 3
 
 [vars]
 layout = "build/flow/13_finish"
+stream = "build/flow/pag.gds"
 
 [files]
 synth = "build/synth/pag.v"
 def = "$layout.def"
-gds = "build/flow/pag.gds"
+gds = "$stream"
 
 # MODES
 [[mode]]
