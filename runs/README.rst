@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per stage of each run that decided something. WNS, TNS and hold are the flow's own figures at SS (setup) and
+FF (hold) with the stage's parasitics: placement estimates, global-route estimates, or extraction after routing. Area
+is standard-cell area without fill. The records beside this table give the paths and the reasons.
+
+=====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
+run    stage                     cells    WNS ps    TNS ns       hold ps   overflow    DRC    area um2
+=====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
+r01    synthesis (8 banks)       103,944  +7 est.   0            n/a       n/a         n/a    17,504
+r02    placement                 116,692  -33.9     -4.8         -14.7     n/a         n/a    21,078
+r02    clock tree                135,068  -74.5     -35.1        +1.8      n/a         n/a    22,944
+r02    global route, repaired    142,908  -460.0    -126.5       -59.7     4,123       n/a    23,729
+r03    placement                 123,082  -1.4      -0.005       -14.5     n/a         n/a    22,303
+r03    clock tree                150,657  -42.1     -7.7         +3.2      n/a         n/a    25,097
+r03    global route, repaired    164,397  -393.3    -505.6       -127.7    1,066       n/a    26,292
+r04    clock tree                143,090  -73.2     -28.3        +5.0      n/a         n/a    24,250
+r04    global route, repaired    149,819  -292.9    -177.7       -23.3     947         n/a    24,955
+r05    placement                 121,332  -4.9      -0.011       -14.5     n/a         n/a    22,176
+r05    clock tree                144,215  -61.4     -25.9        +4.7      n/a         n/a    24,415
+r05    global route, repaired    151,307  -341.9    -515.7       -13.5     1,093       n/a    25,048
+=====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
+
+Hold at placement is with ideal clocks. ``n/a`` marks a figure that the run did not report.
