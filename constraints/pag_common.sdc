@@ -97,9 +97,17 @@ if {$pag_mode eq "shift"} {
   set_input_delay {*}$ring_clock -min 0.0 $ring_scan_inputs
   set_output_delay {*}$ring_clock -max 3000.0 $ring_scan_outputs
   set_output_delay {*}$ring_clock -min 0.0 $ring_scan_outputs
-} elseif {[llength [get_pins -quiet */SI]]} {
-  # Once the chains are stitched, scan_out is idle in functional mode and the tester does not observe it there.
-  set_false_path -to [get_ports scan_out*]
+} else {
+  # Functional mode does not use the scan ports, so they carry no budget. A delay of zero keeps them constrained and
+  # lets hold repair see the early arrival that shift mode also has at each chain's first and last flop.
+  set_input_delay {*}$core_clock -max 0.0 $core_scan_inputs
+  set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+  set_output_delay {*}$core_clock -max 0.0 $core_scan_outputs
+  set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+  set_input_delay {*}$ring_clock -max 0.0 $ring_scan_inputs
+  set_input_delay {*}$ring_clock -min 0.0 $ring_scan_inputs
+  set_output_delay {*}$ring_clock -max 0.0 $ring_scan_outputs
+  set_output_delay {*}$ring_clock -min 0.0 $ring_scan_outputs
 }
 
 # RESET PINS

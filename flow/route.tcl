@@ -13,4 +13,9 @@ write_stage 11_route
 write_verilog [stage_file 11_route v]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file 11_route spef]
+
+# The timer sees the extraction only once it is read back, and the stage report would otherwise time ideal wires.
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner [stage_file 11_route spef]
+}
 report_stage 11_route [dict create router_violations [router_violations $violations]]

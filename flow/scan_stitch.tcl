@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] lib stage.tcl]
+source [file join [file dirname [info script]] lib clock.tcl]
 
 open_stage 6_global_place
 
@@ -174,22 +175,35 @@ foreach chain $chains {
     error "chain $index ends on synchronizer stage [$last getName]"
   }
 
-  # The scan output was tied low until now.
+  # The scan output was tied low until now, through the tie cell and any port buffer. Each cell that is left
+  # driving nothing goes, back to the tie cell, and so do the nets left empty.
   set out [[block] findBTerm "$scan_out_port\[$index\]"]
   set tied [$out getNet]
   if {$tied ne "NULL"} {
     $out disconnect
+  }
+  while {$tied ne "NULL"} {
+    set loads 0
+    set driver NULL
     foreach iterm [$tied getITerms] {
-      set driver [$iterm getInst]
-      set alone [expr {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0}]
-      if {$alone && [$iterm isOutputSignal] && [[$driver getMaster] getName] eq $tie_low_cell} {
-        odb::dbInst_destroy $driver
-        break
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0 || [llength [$tied getBTerms]] > 0} break
+    set next NULL
+    if {$driver ne "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {$master ne $tie_low_cell && ![is_passing_cell $driver]} break
+      if {$master ne $tie_low_cell} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
     }
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   $out connect $previous
   puts [format "chain %2d: %5d flops, ends on %s" $index [llength [concat {*}[lmap entry $chain {lindex $entry 2}]]] [$last getName]]
