@@ -297,10 +297,14 @@ Floorplan
 Clock and power
 ---------------
 
-The ``clk`` root enters on the west edge and runs unbranched to the middle of the die. From there a balanced distribution,
-with the same cells and lengths on every branch, feeds the leaf trees, so the balance holds at every corner. A trunk fed
-east from the west pin would put about 150 ps at SS between the ends of the south edge, against a 30 ps window for the port
-registers.
+The ``clk`` root enters on the west edge. A trunk fed east from the west pin with leaves tapped along it would put about
+150 ps at SS between the ends of the south edge, against a 30 ps window for the port registers, so the tree must be
+balanced from one point. The plan was a hand-built unbranched trunk to the middle of the die with a balanced
+distribution below it. In the first layouts the hub at the end of that trunk drove the whole top level of the tree, and
+the clock reached the registers about 1.1 ns after the pin with global-route parasitics (``runs/r03``). The flow now
+lets the tree builder balance one tree from the pin, with a 30 ps skew limit and the branches behind the clock gates
+balanced against the rest. Its port registers stayed within the window at SS and FF except one egress register at
++38.5 ps (``runs/r04``, ``runs/r05``).
 
 Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
