@@ -7,11 +7,28 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# NAMES
+# A net that shares its name with a cell, as the clock stage's macro clock buffers and their nets do, cannot be read
+# back from Verilog, so the net takes a suffix.
+set renamed 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared a cell's name"
+
 # FINAL TIMING
 # Extraction drops the router's patches, so the database is written first.
 write_stage 13_finish
 write_verilog -remove_cells $fill_cells [stage_file 13_finish v]
 extract_parasitics -ext_model_file $rcx_rules
+write_spef [stage_file 13_finish spef]
+foreach corner [dict keys $corner_libs] {
+  read_spef -corner $corner [stage_file 13_finish spef]
+}
 report_stage 13_finish
 foreach corner [dict keys $corner_libs] {
   report_checks -path_delay max -corner $corner -digits 1 > [file join $flow_dir reports 13_finish_setup_$corner.txt]
