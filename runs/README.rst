@@ -20,6 +20,14 @@ r04    global route, repaired    149,819  -292.9    -177.7       -23.3     947  
 r05    placement                 121,332  -4.9      -0.011       -14.5     n/a         n/a    22,176
 r05    clock tree                144,215  -61.4     -25.9        +4.7      n/a         n/a    24,415
 r05    global route, repaired    151,307  -341.9    -515.7       -13.5     1,093       n/a    25,048
+r05    detailed route            151,307  void      void         void      n/a         0      25,048
+r06    placement                 121,929  -6.5      -0.0065      -14.7     n/a         n/a    22,193
+r06    clock tree                144,772  -71.6     -31.8        +4.3      n/a         n/a    24,458
+r06    global route, repaired    150,914  -456.6    -208.8       -24.1     1,336       n/a    25,130
+r06    detailed route            150,914  -222.6    -59.0        -11.0     n/a         0      25,130
+r06    ECO                       151,922  -112.2    -110.2       +5.6      n/a         3      24,990
+r06    finish (fill)             151,922  -469.8    -187.1       -12.9     n/a         n/a    24,990
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
-Hold at placement is with ideal clocks. ``n/a`` marks a figure that the run did not report.
+The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
+before it (fixed for r06). Hold at placement is with ideal clocks. ``n/a`` marks a figure that the run did not report.

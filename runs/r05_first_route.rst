@@ -34,3 +34,18 @@ so that ``eg_ready`` reaches register D pins instead of a clock gate enable. It 
 At global routing the C4 path from the queue head to the macro write registers is the worst. Global-route parasitics
 cost this run 670 ps of WNS against the clock tree stage before repair, far more than the 15 ps stage margin allows,
 and the cause is not yet known.
+
+Detailed routing
+----------------
+
+Detailed routing of this run took about seven minutes on six threads and left no router violation and no wiring fault.
+Its stage report gave +51.5 ps of setup slack, which is void: the stage extracted the parasitics but did not read them
+back, so the timer saw ideal wires. The route and finish stages now read their extraction back before they report.
+
+Two faults found on this database went into the next run (r06) together:
+
+- Each scan output net still had the tie cell and port buffer that drove it before stitching, so every scan output had
+  a second driver. The early sign-off also failed the functional-mode false path to ``scan_out`` (it matched no path)
+  and the scan ports' missing delays in functional mode.
+- The scan stitch now removes those cells and nets, and functional mode gives the scan ports zero delays in place of
+  the false path.
