@@ -115,7 +115,8 @@ Ports
      - in, out
      - 17, 17
      - see plan
-     - scan chains 0 to 15 on ``clk``, 16 on ``ring_clk``; ``scan_out`` is 0 in the RTL
+     - scan chains 0 to 15 on ``clk``, 16 on ``ring_clk``; ``scan_out`` is 0 in the RTL and shows each chain's last
+       flop once the chains are stitched, so it has no meaning in functional mode
 
 Every handshake is valid/ready. A transfer happens on a rising edge at which both are high. ``ready`` never depends on
 ``valid`` in the same cycle. A source must hold ``valid`` and its data until the transfer. The aggregator holds ``eg_valid``

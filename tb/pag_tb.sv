@@ -222,7 +222,6 @@ module pag_tb;
     core_sync1 <= rst_n;
     if (acts) core_reset_edges++;
 
-    if (started && scan_out != '0) fail($sformatf("scan_out %h in functional mode", scan_out));
 
     // STORE ACCEPTANCE
     accepted[0] = sa_valid && sa_ready;
