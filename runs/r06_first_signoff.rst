@@ -61,8 +61,9 @@ Diagnosis
   netlist and had no verdict after 600 s of its 1,800 s budget when this record was written, so it counts as not
   passed. The synthesized netlist itself is proved equal to the RTL (38 s).
 - power and ir: the bench required ``scan_out`` to be zero in functional mode. A stitched netlist shows each chain's
-  last flop there, so the check was wrong for netlists and was removed. These two checks were not run again on this
-  layout.
+  last flop there, so the check was wrong for netlists and was removed. ``signoff run --only power,ir`` on the same
+  layout with the corrected bench then passed power (4 of 4 items); its IR check had not finished when this record
+  was written.
 
 Not run or not reached in this session: the stage-margin and layer RC checks of the project (they need the
 sign-off's report and parasitics of this run), the hand-off views (``make views``), and a second sign-off run.

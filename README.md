@@ -25,7 +25,7 @@ synthesis to GDS and the first whole `signoff run signoff/pag.toml` on its resul
 | SLVT share of cells | <= 28% | 10.7% | `make check-slvt` on the finished layout |
 | placed WNS at SS | within 5% of the period (-36 ps) | -6.5 ps | flow, r06 placement |
 | router DRC, wiring faults | 0 | 0 after routing, 3 after the ECO stage | flow, r06 |
-| static IR drop per rail | <= 2.5% | not measured (workload run failed) | sign-off |
+| static IR drop per rail | <= 2.5% | not measured yet (see Status) | sign-off |
 | layer RC (15%, 90% of nets, M2 to M7) | | not measured | see Status |
 | stage margins | flow at most 15 ps better than sign-off | placement -6.5 ps and tree -71.6 ps against -441 ps: not met; global route -456.6 ps: met | flow reports, sign-off |
 | cells | about 82,000 placed (estimate) | 107,943 synthesized, 151,922 placed with 19,984 hold buffers | synthesis, r06 |
@@ -63,8 +63,9 @@ Open (details in `signoff/pending` and `runs/`):
 - Slew and capacitance limits are broken on 869 pins (repair buffer chains on the gather and wide data nets).
 - Equivalence of the routed netlist to the synthesized one fails on 40 registers (page bit 31 of the queue entries and
   its head copy, in every bank); the cause is not found yet.
-- Power and IR drop were not measured: the workload run failed on the final netlist on a bench check of `scan_out`
-  that was wrong for netlists, since removed.
+- In the whole run, power and IR drop did not run: the workload failed on the final netlist on a bench check of
+  `scan_out` that was wrong for netlists, since removed. A separate `--only power,ir` run on the same layout with the
+  corrected bench passed power; its IR check had not finished at the close of the session.
 - The stage margins and the layer RC correlation are the project's own checks (`make check-margins`,
   `make check-rc`); they read the sign-off's report and parasitics and were not run in this session.
 - The hand-off views (`make views`) were built only on a global-routed trial database, not on the final layout.
