@@ -58,8 +58,8 @@ Diagnosis
 - equiv: bit 327 of each queue entry is page bit 31 of the stored store, and ``head_page[31]`` is its head copy. The
   same five registers in every bank differ, which points at one transformation of the layout stages rather than at a
   random fault. The project's equivalence job (``make equiv`` on ``13_finish.v``) against the RTL was started on the same
-  netlist and had no verdict after 600 s of its 1,800 s budget when this record was written, so it counts as not
-  passed. The synthesized netlist itself is proved equal to the RTL (38 s).
+  netlist and ended INCONCLUSIVE (exit 2) after about 1,000 s: no relation between the registers was found, and the
+  tool suggests naming the reset (``rst_n`` = 0) in the job. It counts as not passed. The synthesized netlist itself is proved equal to the RTL (38 s).
 - power and ir: the bench required ``scan_out`` to be zero in functional mode. A stitched netlist shows each chain's
   last flop there, so the check was wrong for netlists and was removed. ``signoff run --only power,ir`` on the same
   layout with the corrected bench then passed power (4 of 4 items); its IR check had not finished when this record
