@@ -205,11 +205,24 @@ proc scan_successor {net path} {
   return NULL
 }
 
-# The element at the end of a chain that leads to its scan output: the port itself or its port buffer
+# Loads of a net: input pins and output ports
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The element at the end of a chain that leads to its scan output: the port itself or its port buffer. The walk
+# back stops at a net with other loads, such as a buffer that also feeds the last flop's functional loads, whose
+# input must stay on that flop.
 proc chain_tail {port} {
   set sink [[block] findBTerm $port]
   set net [$sink getNet]
-  while {[set driver [driver_inst $net]] ne "NULL" && [is_passing_cell $driver]} {
+  while {[set driver [driver_inst $net]] ne "NULL" && [is_passing_cell $driver] && [load_count $net] == 1} {
     set sink [$driver findITerm A]
     set net [$sink getNet]
   }

@@ -44,7 +44,7 @@ foreach lef $tech_cell_lefs {
 set utilization 0.62
 set aspect_ratio 2.2
 set core_margin 1.08                   ;# four rows
-set die_size [setting_from_env FLOW_DIE_SIZE {}]  ;# frozen outline {width height}, empty while it follows the netlist
+set die_size [setting_from_env FLOW_DIE_SIZE {331.992 152.010}]  ;# outline frozen at the RTL freeze (runs/r06); empty follows the netlist
 set min_south_pin_pitch 0.2
 set max_utilization 75.0
 set max_region_utilization 80.0
