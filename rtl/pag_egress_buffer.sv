@@ -208,25 +208,19 @@ module pag_egress_buffer
 
   // PORT REGISTER
   // Only the power-up reset clears it. A core reset alone keeps the presented beat until it is taken.
+  // It runs on the free clock with a hold multiplexer rather than behind a clock gate, because eg_ready decides the
+  // load late in the cycle: as a clock gate's enable it missed setup by 61 ps after the clock tree (runs/r05),
+  // where a register's data input has the clock tree's latency to spare.
   header_t port_header;
-  logic    port_clk;
 
-  pag_clock_gate u_port_gate (
-    .clk       (clk),
-    .enable    (load),
-    .reset     (power_reset),
-    .scan_en   (scan_en),
-    .gated_clk (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  always_ff @(posedge clk) begin
     if (power_reset) begin
       eg_sop <= 1'b0;
       eg_eop <= 1'b0;
       eg_be <= '0;
       eg_data <= '0;
       port_header <= '0;
-    end else begin
+    end else if (load) begin
       eg_sop <= next_beat.sop;
       eg_eop <= next_beat.eop;
       eg_be <= next_beat.be;
