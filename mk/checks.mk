@@ -118,5 +118,5 @@ checks-selftest:
 # signoff/pending.
 .PHONY: check-route
 check-route: $(FLOW_DIR)/12_eco.odb
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/12_eco.txt $(FLOW_DIR)/12_eco.log
-	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/report.txt tests/cases/route_bad/stage.log --pending /dev/null
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/12_eco.txt
+	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/report.txt --pending /dev/null && echo "check_route: bad case refused, as it must be"
