@@ -141,7 +141,8 @@ Second set of cases
      - Egress state that must survive a core reset has no reset at power-up, so ``eg_valid`` can start unknown.
      - Already handled: that state clears when both synchronized resets are high, and both resets overlap at power-up
        (integration notes).
-     - four-state run (``make xprop``) and ``core_reset``
+     - four-state run (``make xprop``), and ``core_reset`` with both resets asserted over a packet in three orders,
+       with the beat held and mid-packet
    * - DR-20
      - medium
      - Back-to-back short packets keep a table access always in flight and lock the ring out of the peer table.

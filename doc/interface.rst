@@ -374,5 +374,9 @@ A core reset alone (``ring_rst_n`` high):
 - Up to four packets can be granted inside egress before their first beat reaches the port. Their signal counter
   write-backs are not undone, so after a core reset a peer's counter can be ahead of the packets that left by up to four.
 
+Both resets together, as at power-up, clear egress as well: once both synchronized resets are asserted in the ``clk``
+domain at the same edge, a packet in progress is cut without its remaining beats, its signal counter write-back may be
+lost, and ``eg_valid`` is low from the second such edge until the core reset ends.
+
 A ring reset alone (``rst_n`` high) clears the ring node and aborts any ring access in flight. Such an access may or may not
 have been performed, and its reply is lost. Stores and packets go on unchanged, and the registers keep their values.

@@ -132,6 +132,14 @@ module pag_tb;
   longint unsigned core_reset_edges = 0;
   longint unsigned core_reset_end_cycle = 0;
 
+  // RING RESET IN THE CORE DOMAIN
+  // ring_rst_n has two flops of its own on clk. Egress state is cleared at an edge at which both resets act.
+  logic ring_core_sync1 = 1'b0;
+  logic ring_core_sync2 = 1'b0;
+  int   both_edges = 0;                      // consecutive edges, up to the last one, at which both acted
+  int   after_both = 1000;                   // edges since the last one at which both acted
+  bit   both_fault = 0;
+
   // STORE PORT DRIVERS
   typedef struct {
     int         gap;
@@ -209,10 +217,12 @@ module pag_tb;
   int              egress_idle_run = 0;
   longint unsigned packets_seen = 0;
   longint unsigned packets_cut = 0;
+  longint unsigned packets_dropped = 0;
 
   // CORE CYCLE
   always @(posedge clk) begin
     bit acts;
+    bit ring_acts;
     bit accepted [2];
     mapping_t where;
 
@@ -222,6 +232,9 @@ module pag_tb;
     core_sync1 <= rst_n;
     if (acts) core_reset_edges++;
 
+    ring_acts = !ring_core_sync2;
+    ring_core_sync2 <= ring_core_sync1;
+    ring_core_sync1 <= ring_rst_n;
 
     // STORE ACCEPTANCE
     accepted[0] = sa_valid && sa_ready;
@@ -247,6 +260,20 @@ module pag_tb;
     if (sa_valid && !sa_ready && sb_ready && !acts) hold_run[0]++;
     else hold_run[0] = 0;
     for (int p = 0; p < 2; p++) if (hold_run[p] > hold_max[p]) hold_max[p] = hold_run[p];
+
+    // EGRESS CLEARED BY BOTH RESETS
+    // The port may show the clear one edge late, so eg_valid must be low once both have acted at two edges.
+    if (after_both <= 1 && !eg_valid) begin
+      if (in_packet) begin
+        packets_dropped++;
+        in_packet = 0;
+      end
+      egress_held = 0;
+    end
+    if (both_edges >= 2 && eg_valid && started) begin
+      if (!both_fault) fail("eg_valid high while both resets act");
+      both_fault = 1;
+    end else both_fault = 0;
 
     // EGRESS MONITOR
     if (egress_held) begin
@@ -318,6 +345,13 @@ module pag_tb;
       end
     end
     core_acted_before = acts;
+    if (acts && ring_acts) begin
+      both_edges++;
+      after_both = 0;
+    end else begin
+      both_edges = 0;
+      if (after_both < 1000) after_both++;
+    end
 
     // PORT DRIVERS
     for (int p = 0; p < 2; p++) begin
@@ -1616,6 +1650,10 @@ module pag_tb;
   // One-beat packets back to back must not lock the ring out of the peer table.
   task automatic run_short_packets();
     int id;
+    int row;
+    bit [63:0] value;
+    bit [15:0] signal_before;
+    bit [15:0] signal_now;
     longint unsigned latency;
     longint unsigned worst = 0;
     reg_write(REG_TIMEOUT, 1);
@@ -1628,18 +1666,33 @@ module pag_tb;
                 32'h0000_0001 << (i % 32)));
     wait_cycles(200);
     for (int round = 0; round < 6; round++) begin
-      reg_write(REG_PT_ROW, (round % 3 == 0) ? PEER_A : (round % 3 == 1) ? 17 : 100);
+      row = (round % 3 == 0) ? PEER_A : (round % 3 == 1) ? 17 : 100;
+      reg_write(REG_PT_ROW, row);
       if (round % 3 == 2) begin
         reg_write(REG_PT_LOW, 0);
         reg_write(REG_PT_HIGH, {16'h7000 + 16'(round), 16'h0});
       end
       ring_sync();
+      signal_before = model.peer_table[row][63:48];
       id = ring_send(1'b1, REG_PT_COMMAND, (round % 3 == 2) ? 1 : 2);
       ring_wait(id);
       latency = reply_ring_cycle[id] - request_ring_cycle[id];
       if (latency > worst) worst = latency;
       if (latency > 200) fail($sformatf("peer table access under one-beat packets took %0d ring cycles", latency));
       if (ports_idle()) fail("one-beat traffic ended before the peer table accesses");
+
+      // The row read back has the exact base, and a signal between the model's values before the command and now.
+      if (round % 3 != 2) begin
+        reg_keep(REG_PT_LOW);
+        reg_keep(REG_PT_HIGH);
+        ring_sync();
+        value = {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]};
+        signal_now = model.peer_table[row][63:48];
+        if (value[47:0] != model.peer_table[row][47:0]
+            || 16'(value[63:48] - signal_before) > 16'(signal_now - signal_before))
+          fail($sformatf("row %0d read under one-beat packets as %h, expected base %h and signal %h to %h", row,
+                         value, model.peer_table[row][47:0], signal_before, signal_now));
+      end
     end
     $display("NOTE worst peer table access under one-beat packets: %0d ring cycles", worst);
     wait_ports(20000);
@@ -1733,8 +1786,57 @@ module pag_tb;
     drain(where);
   endtask
 
+  // DR-19: both resets together while egress holds a packet, with eg_ready low or slow. The egress state is cleared,
+  // so eg_valid falls and no beat of the packet appears after the resets.
+  task automatic both_resets_in_packet(int order, bit hold, int round);
+    longint unsigned dropped_before;
+    ready_mode = hold ? READY_LOW : READY_PATTERN;
+    ready_on = 1;
+    ready_off = 7;
+    void'(fill_page(round % 2, round % 2, 41'hAB000 + 41'(round)));
+    deadline = cycle + 200;
+    while (!(eg_valid && eg_sop) && cycle < deadline) @(posedge clk);
+    if (!(eg_valid && eg_sop)) fail("both resets: no packet reached egress");
+    dropped_before = packets_dropped;
+
+    // The outcome for a row write-back cut by both resets is not specified, so the resets come after it.
+    wait_cycles(6);
+    case (order)
+      0: begin
+        rst_n <= 1'b0;
+        wait_cycles(8);
+        @(posedge ring_clk);
+        ring_rst_n <= 1'b0;
+      end
+      1: begin
+        @(posedge ring_clk);
+        ring_rst_n <= 1'b0;
+        wait_cycles(6);
+        rst_n <= 1'b0;
+      end
+      default: begin
+        @(posedge ring_clk);
+        ring_rst_n <= 1'b0;
+        rst_n <= 1'b0;
+      end
+    endcase
+    wait_ring_cycles(5);
+    if (eg_valid || in_packet) fail($sformatf("both resets (order %0d): egress still holds the packet", order));
+    if (hold && packets_dropped == dropped_before)
+      fail($sformatf("both resets (order %0d): the packet held on egress was not dropped", order));
+    ring_rst_n <= 1'b1;
+    wait_cycles(5);
+    rst_n <= 1'b1;
+    ready_mode = READY_HIGH;
+    wait_core_out_of_reset();
+    while (!ring_sync2) @(posedge ring_clk);
+    after_core_reset("after both resets in a packet");
+  endtask
+
   task automatic run_core_reset();
     int id;
+    bit [40:0] pages[$];
+    bit [40:0] page;
     longint unsigned packets_before;
     setup_standard();
 
@@ -1791,6 +1893,30 @@ module pag_tb;
       after_core_reset("after reset with open contexts");
     end
 
+    // every context open at a core reset, then stores to the same pages, whose packets hold only the new bytes
+    reg_write(REG_TIMEOUT, 0);
+    ring_sync();
+    for (int bank = 0; bank < (1 << bank_bits); bank++)
+      for (int set = 0; set < 8; set++) begin
+        page = 41'hAC000;
+        for (int way = 0; way < 2; way++) begin
+          page = page_in(PEER_A, bank, set, page);
+          pages.push_back(page);
+          page++;
+        end
+      end
+    foreach (pages[i]) void'(put(i % 2, address_of(0, pages[i], i % 4), random_data(), 32'h0000_FFFF));
+    wait_ports();
+    wait_cycles(30);
+    packets_before = packets_seen;
+    core_reset_pulse(4);
+    after_core_reset("after reset with every context open");
+    if (packets_seen != packets_before) fail("a context open at a core reset was sent");
+    for (int i = pages.size() - 1; i >= 0; i--)
+      void'(put(i % 2, address_of(0, pages[i], (i + 1) % 4), random_data(), 32'hFFFF_0000));
+    wait_ports();
+    drain("stores to pages open before a core reset");
+
     // DR-09: a reset at each beat of a packet, egress ready and held low
     for (int hold = 0; hold < 2; hold++) begin
       for (int offset = -2; offset < 7; offset++) begin
@@ -1815,6 +1941,7 @@ module pag_tb;
         after_core_reset("after reset in a packet");
       end
     end
+    for (int round = 0; round < 6; round++) both_resets_in_packet(round % 3, round < 3, round);
 
     // ring access during a core reset
     rst_n <= 1'b0;
@@ -1987,8 +2114,8 @@ module pag_tb;
     endcase
     wait_cycles(20);
     if (in_packet) fail("run ended inside a packet");
-    $display("NOTE %0d packets (%0d cut by a reset), %0d stores on A, %0d on B", packets_seen, packets_cut,
-             accepted_total[0], accepted_total[1]);
+    $display("NOTE %0d packets (%0d cut by a reset, %0d dropped by both resets), %0d stores on A, %0d on B",
+             packets_seen, packets_cut, packets_dropped, accepted_total[0], accepted_total[1]);
     $display("NOTE ring: %0d messages passed, %0d busy replies, %0d requests lost", passed_messages, busy_replies,
              lost_requests);
     $display("FIGURE cycles %0d", cycle);
