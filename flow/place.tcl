@@ -6,7 +6,8 @@ open_stage 7_scan_stitch
 buffer_ports -inputs -outputs
 
 # TIMING-DRIVEN PLACEMENT
-global_placement -skip_io -incremental -timing_driven -routability_driven -density $place_density
+# The pins are fixed by now, so the placer runs with its timing and routability aims.
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

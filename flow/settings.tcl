@@ -98,6 +98,7 @@ set scan_enable_fanout 32
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
 # PLACEMENT
+set bank_seeds 1                        ;# bank registers seeded in their channels before the first spread
 set place_density 0.66
 set max_fanout 24
 

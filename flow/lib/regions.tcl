@@ -147,3 +147,45 @@ proc overflow_by_region {file} {
   }
   return $result
 }
+
+# PLACEMENT REGIONS
+# Each bank's named cells (registers and clock gates) go into a region over its own channel, from the band to the
+# top of the core. Returns the cells.
+proc create_bank_regions {} {
+  set boxes {}
+  foreach region [floorplan_regions] {
+    lassign $region name x0 y0 x1 y1
+    if {[regexp {^channel_(\d+)$} $name -> bank]} {
+      dict set boxes $bank [list $x0 $y0 $x1 $y1]
+    }
+  }
+  set groups {}
+  dict for {bank box} $boxes {
+    set region [odb::dbRegion_create [block] bank_$bank]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    dict set groups $bank [odb::dbGroup_create $region bank_$bank]
+  }
+  set members {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {![regexp {^g_bank\W*(\d+)\W} [$inst getName] -> bank] || ![dict exists $groups $bank]} continue
+    [dict get $groups $bank] addInst $inst
+    lappend members $inst
+  }
+  return $members
+}
+
+# The regions and their groups go, and their members stay where they stand.
+proc remove_bank_regions {} {
+  foreach group [[block] getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [[block] getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
