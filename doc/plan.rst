@@ -279,6 +279,15 @@ and M7 alternately.
 
 The outline is a 2.2:1 rectangle sized for 62% utilization from the first synthesis. It is recorded here at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen at the egress port register change (``runs/r07``), the last change that the runs called for: the
+``eg_ready`` path into that register's clock gate enable. The frozen outline is a die of 331.992 x 151.740 um
+(50,377 um\ :sup:`2`) with a core of 329.832 x 149.580 um (554 rows), four rows (1.08 um) inside the die edge. The flow
+holds the die at the r06 size of 331.992 x 152.010 um, rounded down to whole sites and rows, whatever the netlist gives. A later RTL change needs a reason from a report, a review or a failing test, recorded
+with the run that shows it.
+
 Floorplan
 ---------
 

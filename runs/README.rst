@@ -27,7 +27,20 @@ r06    global route, repaired    150,914  -456.6    -208.8       -24.1     1,336
 r06    detailed route            150,914  -222.6    -59.0        -11.0     n/a         0      25,130
 r06    ECO                       151,922  -112.2    -110.2       +5.6      n/a         3      24,990
 r06    finish (fill)             151,922  -469.8    -187.1       -12.9     n/a         n/a    24,990
+r07    placement                 122,604  +13.8     0            -14.5     n/a         n/a    22,201
+r07    clock tree                148,802  -48.8     -11.8        +3.7      n/a         n/a    24,816
+r07    global route, repaired    161,002  -293.0    -144.1       -50.9     2,169       n/a    25,923
+r07    detailed route            161,002  failed    failed       failed    n/a         1,677  n/a
+r08a   clock tree (fences)       146,123  -62.1     -11.2        +1.8      n/a         n/a    24,407
+r08a   global route, unrepaired  146,123  -450.5    n/a          -52.3     >20,000     n/a    n/a
+r08b   global route, repaired    164,376  -289.2    -777.8       -33.0     2,302       n/a    26,136
+r09t   placement (seeds)         125,831  +27.9     0            -14.6     n/a         n/a    22,257
+r09t   clock tree                141,893  +2.2      0            +3.4      n/a         n/a    23,809
+r09t   global route, repaired    145,716  -92.1     -3.5         +4.6      12          n/a    24,299
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
 before it (fixed for r06). Hold at placement is with ideal clocks. ``n/a`` marks a figure that the run did not report.
+The r08 and r09t rows are placement trials from r07's floorplan database in a build folder of their own (``r08a`` bank
+fences, ``r08b`` free placement with the placer's timing and routability aims, ``r09t`` bank seeds); the r08a overflow
+is a lower bound, because the congestion report stops at 20,000 edges.
