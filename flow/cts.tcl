@@ -217,16 +217,32 @@ proc load_count {net} {
 }
 
 # The element at the end of a chain that leads to its scan output: the port itself or its port buffer. The walk
-# back stops at a net with other loads, such as a buffer that also feeds the last flop's functional loads, whose
-# input must stay on that flop.
+# back passes buffers alone, because the input of an inverter carries the last flop's output inverted, and stops at a
+# net with other loads, such as a buffer that also feeds the last flop's functional loads, whose input must stay on
+# that flop.
 proc chain_tail {port} {
   set sink [[block] findBTerm $port]
   set net [$sink getNet]
-  while {[set driver [driver_inst $net]] ne "NULL" && [is_passing_cell $driver] && [load_count $net] == 1} {
+  while {[set driver [driver_inst $net]] ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]
+         && [load_count $net] == 1} {
     set sink [$driver findITerm A]
     set net [$sink getNet]
   }
   return $sink
+}
+
+# Buffers and inverters left driving nothing after a chain's end moved, back to the first cell that still has a load
+set removed {}
+proc remove_dangling {net} {
+  while {$net ne "NULL" && [load_count $net] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![is_passing_cell $driver]} break
+    set next [[$driver findITerm A] getNet]
+    dict set ::removed $driver 1
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }
 
 set passed {}
@@ -258,11 +274,14 @@ for {set index 0} {$index <= $ring_chain} {incr index} {
       set previous [[$flop findITerm QN] getNet]
     }
   }
+  set old_end [$tail getNet]
   $tail disconnect
   $tail connect $previous
+  remove_dangling $old_end
   incr reordered [llength $flops]
 }
 foreach inst [lreverse $passed] {
+  if {[dict exists $removed $inst]} continue
   set net [[$inst findITerm Y] getNet]
   if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $inst
