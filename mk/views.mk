@@ -71,7 +71,13 @@ $(VIEWS_DIR)/layout.png: $(VIEWS_SOURCE).odb mk/picture.tcl flow/settings.tcl | 
 doc/layout.png: $(VIEWS_DIR)/layout.png
 	cp $< $@
 
-picture: doc/layout.png
+picture: doc/layout.png doc/congestion.png
+
+# CONGESTION MAP
+# doc/congestion.png is the wire density estimate (RUDY) over the finished layout, as flow/images.tcl draws it.
+doc/congestion.png: $(FLOW_DIR)/13_finish.odb flow/images.tcl
+	$(call flow_images,13_finish)
+	convert $(FLOW_DIR)/images/13_finish_congestion.png -resize $(PICTURE_WIDTH)x -colors 64 $@
 
 # SUPPLY FEED POINTS
 # The sign-off's feed points follow the M9 straps of the final layout and the bump pad model.
