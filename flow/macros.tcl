@@ -72,6 +72,47 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# GAPS BETWEEN MACROS
+# Neighbouring macros stand less than a wire apart. The router's wires in those slivers broke corner, end-of-line and
+# cut spacing rules at the macros' edges (runs/r10), so the slivers are closed to routing on the layers that the
+# macros themselves obstruct. Each closed strip runs a little past its ends to cover the corners where four macros meet.
+set macros {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set tech [[ord::get_db] getTech]
+set sliver [dbu 1.0]
+set overhang [dbu 0.2]
+set closed 0
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    set b [$second getBBox]
+    set strips {}
+    set low [tcl::mathfunc::max [$a yMin] [$b yMin]]
+    set high [tcl::mathfunc::min [$a yMax] [$b yMax]]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    if {$gap > 0 && $gap < $sliver && $high > $low} {
+      lappend strips [list [$a xMax] [expr {$low - $overhang}] [$b xMin] [expr {$high + $overhang}]]
+    }
+    set low [tcl::mathfunc::max [$a xMin] [$b xMin]]
+    set high [tcl::mathfunc::min [$a xMax] [$b xMax]]
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    if {$gap > 0 && $gap < $sliver && $high > $low} {
+      lappend strips [list [expr {$low - $overhang}] [$a yMax] [expr {$high + $overhang}] [$b yMin]]
+    }
+    foreach strip $strips {
+      foreach layer $macro_obstruction_layers {
+        odb::dbObstruction_create [block] [$tech findLayer $layer] {*}$strip
+      }
+      incr closed
+    }
+  }
+}
+puts "closed $closed slivers between macros to routing"
+
 # Every macro must clear the south band.
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] isBlock] && [microns [[$inst getBBox] yMin]] < $core_bottom + $band_height} {

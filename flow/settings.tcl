@@ -62,6 +62,7 @@ set peer_table_banks {3 4}             ;# two-stacks that the peer table sits un
 set macro_spacing 0.1                   ;# least gap between neighbouring macros
 set macro_row_halo {1.5 1.08}
 set min_pin_channel 10.0               ;# free width in front of a macro's pin edge
+set macro_obstruction_layers {M1 M2 M3 M4}
 
 # POWER GRID
 set rail_width 0.018
