@@ -289,6 +289,15 @@ foreach inst [lreverse $passed] {
   }
 }
 puts "reordered $reordered scan flops by clock leaf"
+set scan_flops 0
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  }
+}
+if {$reordered != $scan_flops} {
+  error "the scan reorder walked $reordered of $scan_flops scan flops: a chain holds a cell that it cannot pass"
+}
 
 # TIMING REPAIR ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now.

@@ -14,7 +14,7 @@ proc mean {values} {
 }
 
 proc is_passing_cell {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Register clock pins that a port reaches through buffers and inverters alone
