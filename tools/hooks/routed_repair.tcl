@@ -2,8 +2,8 @@
 # routes the changed nets again, extracts and keeps the round only if it gained. The design rules (slew and
 # capacitance) are repaired too. Three rounds at most, with the router's remaining violations written to the file
 # that the stage reports from. Then the router's markers are mended, and the count that remains is the stage's.
-# Reads rcx_rules, setup_margin, hold_margin and violations; sets router_violation_count.
-repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+# Reads rcx_rules, eco_setup_margin, hold_margin and violations; sets router_violation_count.
+repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rcx_rules] \
   -route_args [list -output_drc $violations -verbose 0]
 set router_violation_count [finish_route]
