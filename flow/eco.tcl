@@ -32,7 +32,7 @@ if {[file exists [file join tools hooks routed_repair.tcl]]} {
   }
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   set locked {}
   foreach inst [[block] getInsts] {

@@ -114,6 +114,7 @@ set sink_cluster_size 24
 set macro_clock_early {slow 40 fast 20}
 set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
 set setup_margin 0
+set eco_setup_margin 5                  ;# ps in hand after routing: r09 and r10 ended within 2 ps of zero
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
