@@ -37,10 +37,24 @@ r08b   global route, repaired    164,376  -289.2    -777.8       -33.0     2,302
 r09t   placement (seeds)         125,831  +27.9     0            -14.6     n/a         n/a    22,257
 r09t   clock tree                141,893  +2.2      0            +3.4      n/a         n/a    23,809
 r09t   global route, repaired    145,716  -92.1     -3.5         +4.6      12          n/a    24,299
+r09    placement                 125,831  +27.9     0            -14.6     n/a         n/a    22,257
+r09    clock tree                141,893  +2.2      0            +3.4      n/a         n/a    23,809
+r09    global route, repaired    145,716  -92.1     -3.5         +4.6      12          n/a    24,299
+r09    detailed route            145,716  -4.0      -0.019       +5.5      n/a         0      24,299
+r09    ECO                       145,719  -1.9      -0.005       +5.5      n/a         0      24,299
+r10    clock tree                143,635  +0.3      0            +4.0      n/a         n/a    n/a
+r10    global route, repaired    148,023  -104.8    n/a          +3.7      9           n/a    n/a
+r10    ECO                       148,041  +0.4      0            +4.2      n/a         0      24,451
+r12    placement                 125,590  +28.7     0            -14.6     n/a         n/a    22,252
+r12    clock tree                142,610  +1.8      0            +4.0      n/a         n/a    23,839
+r12    global route, repaired    146,889  -81.3     -0.638       +3.3      10          n/a    24,412
+r12    detailed route            146,889  -19.1     -1.704       -6.7      n/a         0      24,412
+r12    ECO                       147,052  -8.5      -0.137       +3.1      n/a         0      24,429
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
 before it (fixed for r06). Hold at placement is with ideal clocks. ``n/a`` marks a figure that the run did not report.
 The r08 and r09t rows are placement trials from r07's floorplan database in a build folder of their own (``r08a`` bank
 fences, ``r08b`` free placement with the placer's timing and routability aims, ``r09t`` bank seeds); the r08a overflow
-is a lower bound, because the congestion report stops at 20,000 edges.
+is a lower bound, because the congestion report stops at 20,000 edges. The r12 rows up to detailed routing come from the
+r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds.

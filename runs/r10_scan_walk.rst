@@ -38,5 +38,5 @@ The scan shift check on that ECO database failed on chain 6: half of the checked
 position on. The tree stage had reordered 34,596 of 36,193 scan flops. Repair at placement had put a ``CKINVDCx16`` on a
 scan hop, which the walk did not count as an inverter, so chain 6 ended at ``u_egress.u_builder.writeback_row[1]`` and
 its last 1,597 flops were cut off the scan output. That inverter family now passes like any other, and the tree stage
-stops with an error if the walk covers fewer flops than the netlist holds (commit after ``e03668c``). This layout was not
+stops with an error if the walk covers fewer flops than the netlist holds (commit ``81d7f23``). This layout was not
 finished or signed off.
