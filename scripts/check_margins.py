@@ -50,8 +50,9 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL cannot read the sign-off report: {error}")
         return 1
-    if report.get("early") or report.get("verdict") == "PARTIAL":
-        print(f"FAIL {args.signoff_report} is of a partial run ({report.get('verdict')})")
+    # A run limited by --only serves if its slack check ran; an early run has no extracted slack.
+    if report.get("early") or "slack" not in report.get("checks", {}):
+        print(f"FAIL {args.signoff_report} is of an early run or did not run the slack check")
         return 1
     if args.layout and not same_layout(report, args.layout):
         print(f"FAIL {args.signoff_report} was not made from this {args.layout}")
