@@ -18,6 +18,81 @@ set violations [file join $flow_dir reports 12_eco_drc.rpt]
 file delete $violations
 set rerouted n/a
 
+# PORT BUFFERS
+# Repair can fold a port's buffer into logic: the tree stage of r11 rebuilt the buffer of sb_valid into an AND gate,
+# and sign-off then found the port facing logic. The port buffers are kept from here on, and a port left without one
+# gets a buffer back at its pin, placed and routed before the last repairs.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] == 1 && [regexp {^BUF} [[[lindex $cells 0] getMaster] getName]]} {
+    return [lindex $cells 0]
+  }
+  return NULL
+}
+
+# A port faces logic where its net reaches any cell other than a buffer, an inverter or a tie cell.
+proc faces_logic {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![regexp {^(BUF|INV|CKINV|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set kept {}
+set unbuffered {}
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[faces_logic $bterm]} {
+    lappend unbuffered $bterm
+  } elseif {[set buffer [port_buffer $bterm]] ne "NULL"} {
+    lappend kept [$buffer getName]
+  }
+}
+if {[llength $unbuffered]} {
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  foreach bterm $unbuffered {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -location [list [microns [$box xMin]] [microns [expr {[$box yMax] + [dbu 1.0]}]]] \
+      -buffer_name port_$name -net_name port_$name
+    set buffer [port_buffer $bterm]
+    if {$buffer eq "NULL"} {
+      error "port $name: no buffer after insertion"
+    }
+    lappend kept [$buffer getName]
+    puts "port $name: buffer [$buffer getName] restored"
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $violations -verbose 0
+}
+set_dont_touch $kept
+puts "[llength $kept] port buffers kept, [llength $unbuffered] restored"
+
 if {[file exists [file join tools hooks routed_repair.tcl]]} {
   # The router's own repair loop on extracted wires, with its options, stands in the tools folder. It writes the
   # router's violations to $violations and may set router_violation_count to those left after its own mending.
