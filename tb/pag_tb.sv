@@ -125,20 +125,22 @@ module pag_tb;
   endfunction
 
   // CORE RESET AS THE DESIGN SEES IT
-  // Two flops follow rst_n, and the reset acts at every edge at which the second one still holds 0.
-  logic core_sync1 = 1'b0;
-  logic core_sync2 = 1'b0;
-  bit   core_acted_before = 1;
+  // Two flops follow rst_n, and the reset acts at every edge at which the second one still holds 0. The copies start
+  // at 1, as the design's may at power-up, which puts the first reset edge at the third edge of clk.
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  bit   core_acted_before = 0;
   longint unsigned core_reset_edges = 0;
   longint unsigned core_reset_end_cycle = 0;
 
   // RING RESET IN THE CORE DOMAIN
   // ring_rst_n has two flops of its own on clk. Egress state is cleared at an edge at which both resets act.
-  logic ring_core_sync1 = 1'b0;
-  logic ring_core_sync2 = 1'b0;
+  logic ring_core_sync1 = 1'b1;
+  logic ring_core_sync2 = 1'b1;
   int   both_edges = 0;                      // consecutive edges, up to the last one, at which both acted
   int   after_both = 1000;                   // edges since the last one at which both acted
   bit   both_fault = 0;
+  bit   ports_defined = 0;                   // power-up reset has cleared egress
 
   // STORE PORT DRIVERS
   typedef struct {
@@ -236,9 +238,13 @@ module pag_tb;
     ring_core_sync2 <= ring_core_sync1;
     ring_core_sync1 <= ring_rst_n;
 
+    // Nothing on the ports is judged or recorded before both resets have acted at two edges, because the flops wake
+    // with unknown values.
+    if (both_edges >= 2) ports_defined = 1;
+
     // STORE ACCEPTANCE
-    accepted[0] = sa_valid && sa_ready;
-    accepted[1] = sb_valid && sb_ready;
+    accepted[0] = ports_defined && sa_valid && sa_ready;
+    accepted[1] = ports_defined && sb_valid && sb_ready;
     if (acts && started && (sa_ready || sb_ready))
       fail($sformatf("ready in a core reset cycle: sa_ready %0b sb_ready %0b", sa_ready, sb_ready));
     if (!acts && core_acted_before && started) begin
@@ -276,65 +282,67 @@ module pag_tb;
     end else both_fault = 0;
 
     // EGRESS MONITOR
-    if (egress_held) begin
-      if (!eg_valid) fail("eg_valid fell before eg_ready");
-      else if (eg_sop != held_sop || eg_eop != held_eop || eg_hdr != held_hdr || eg_data != held_data
-               || eg_be != held_be)
-        fail("egress fields changed while eg_ready was low");
-    end
-    if (eg_valid && !egress_held) begin
-      if (!in_packet) begin
-        if (!eg_sop) fail("egress beat without eg_sop outside a packet");
-        if (core_acted_before && started) fail("new packet presented while the core is in reset");
-        packet = model.packet_begin(eg_hdr, cycle);
-        in_packet = 1;
-        beats_presented = 0;
-        beats_taken = 0;
-      end else begin
-        if (eg_sop) fail("eg_sop inside a packet");
-        if (eg_hdr != '0) fail("eg_hdr not zero after the first beat");
+    if (ports_defined) begin
+      if (egress_held) begin
+        if (!eg_valid) fail("eg_valid fell before eg_ready");
+        else if (eg_sop != held_sop || eg_eop != held_eop || eg_hdr != held_hdr || eg_data != held_data
+                 || eg_be != held_be)
+          fail("egress fields changed while eg_ready was low");
       end
-      beats_presented++;
-      if ((eg_data & ~byte_mask(eg_be)) != '0) fail($sformatf("eg_data not zero where eg_be is zero (be %h)", eg_be));
-      if (packet.reset_hit && beats_presented - 1 >= packet.first_zero_beat && (eg_be != 0 || eg_data != 0))
-        fail("beat presented in reset carries bytes");
-      if (eg_eop != (beats_presented == packet.beats))
-        fail($sformatf("eg_eop %0b on beat %0d of %0d", eg_eop, beats_presented, packet.beats));
-    end
-    if (eg_valid && eg_ready && in_packet) begin
-      if (beats_taken < 4) begin
-        packet.data[beats_taken] = eg_data;
-        packet.be[beats_taken] = eg_be;
+      if (eg_valid && !egress_held) begin
+        if (!in_packet) begin
+          if (!eg_sop) fail("egress beat without eg_sop outside a packet");
+          if (core_acted_before && started) fail("new packet presented while the core is in reset");
+          packet = model.packet_begin(eg_hdr, cycle);
+          in_packet = 1;
+          beats_presented = 0;
+          beats_taken = 0;
+        end else begin
+          if (eg_sop) fail("eg_sop inside a packet");
+          if (eg_hdr != '0) fail("eg_hdr not zero after the first beat");
+        end
+        beats_presented++;
+        if ((eg_data & ~byte_mask(eg_be)) != '0) fail($sformatf("eg_data not zero where eg_be is zero (be %h)", eg_be));
+        if (packet.reset_hit && beats_presented - 1 >= packet.first_zero_beat && (eg_be != 0 || eg_data != 0))
+          fail("beat presented in reset carries bytes");
+        if (eg_eop != (beats_presented == packet.beats))
+          fail($sformatf("eg_eop %0b on beat %0d of %0d", eg_eop, beats_presented, packet.beats));
       end
-      beats_taken++;
-      if (beats_taken == 1 && !acts) model.packet_counted(packet);
-      if (eg_eop || beats_taken >= 4) begin
-        seen_t entry;
-        packet.received = beats_taken;
-        model.packet_end(packet, cycle);
-        entry.peer = packet.peer;
-        entry.page = packet.page;
-        entry.cause = packet.cause;
-        entry.beats = packet.beats;
-        entry.signal = packet.signal;
-        entry.address = packet.header[47:0];
-        entry.first_cycle = packet.first_cycle;
-        entry.end_cycle = cycle;
-        entry.reset_hit = packet.reset_hit;
-        if (packet.reset_hit) packets_cut++;
-        seen.push_back(entry);
-        packets_seen++;
-        in_packet = 0;
+      if (eg_valid && eg_ready && in_packet) begin
+        if (beats_taken < 4) begin
+          packet.data[beats_taken] = eg_data;
+          packet.be[beats_taken] = eg_be;
+        end
+        beats_taken++;
+        if (beats_taken == 1 && !acts) model.packet_counted(packet);
+        if (eg_eop || beats_taken >= 4) begin
+          seen_t entry;
+          packet.received = beats_taken;
+          model.packet_end(packet, cycle);
+          entry.peer = packet.peer;
+          entry.page = packet.page;
+          entry.cause = packet.cause;
+          entry.beats = packet.beats;
+          entry.signal = packet.signal;
+          entry.address = packet.header[47:0];
+          entry.first_cycle = packet.first_cycle;
+          entry.end_cycle = cycle;
+          entry.reset_hit = packet.reset_hit;
+          if (packet.reset_hit) packets_cut++;
+          seen.push_back(entry);
+          packets_seen++;
+          in_packet = 0;
+        end
       end
+      egress_held = eg_valid && !eg_ready;
+      held_sop = eg_sop;
+      held_eop = eg_eop;
+      held_hdr = eg_hdr;
+      held_data = eg_data;
+      held_be = eg_be;
+      if (eg_valid || in_packet) egress_idle_run = 0;
+      else egress_idle_run++;
     end
-    egress_held = eg_valid && !eg_ready;
-    held_sop = eg_sop;
-    held_eop = eg_eop;
-    held_hdr = eg_hdr;
-    held_data = eg_data;
-    held_be = eg_be;
-    if (eg_valid || in_packet) egress_idle_run = 0;
-    else egress_idle_run++;
 
     // CORE RESET TAKES EFFECT
     if (acts && !core_acted_before) begin
@@ -402,7 +410,7 @@ module pag_tb;
       default:       eg_ready <= 1'b1;
     endcase
 
-    model.tick(cycle, eg_valid && !eg_ready);
+    model.tick(cycle, egress_held);
   end
 
   // READY AGAINST VALID
@@ -1963,7 +1971,7 @@ module pag_tb;
   endtask
 
   // DR-07: a ring write pending at each cycle of core resets of 3, 6 and 100 cycles.
-  int race_outcomes[3];
+  int race_outcomes[3] = '{0, 0, 0};
 
   task automatic reset_race(int length, int offset, int phase, bit after_end);
     int id;
