@@ -31,7 +31,11 @@ Power
 
 Static IR drop is judged with the block's own power from the workload run, plus 1.0 mW for each of the 40 register-file
 macros and 1.5 mW for the peer table. The block is fed at points on its M9 straps that lie under the chip's bump pads: 16 um
-pads on a 50 um pitch, with the supplies alternating. The block's limit is 2.5% per rail. The chip's own grid drop above
+pads on a 50 um pitch, with the supplies alternating in both directions. The model takes the pad array as centred on the
+block, seven pads east to west and three south to north, and joins each pad to every M9 strap of its supply that lies
+wholly under it, over the pad's 16 um height (``scripts/bump_sources.py`` writes the points into
+``signoff/pag_power.toml``). A chip whose bump array is placed otherwise over the block must repeat the analysis with its
+own pad positions. The block's limit is 2.5% per rail. The chip's own grid drop above
 the block's M9 adds to it, so the chip budget must allow for both.
 
 Hand-off

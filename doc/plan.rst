@@ -317,6 +317,8 @@ balanced against the rest. Its port registers stayed within the window at SS and
 
 Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
-macro grids on M5 over the macros' M4 pins. Static IR drop is judged with 1.0 mW per 64x64 macro and 1.5 mW for the peer
-table, fed at points on the M9 straps under bump pads (16 um pads on a 50 um pitch, alternating supplies), against 2.5% per
-rail.
+macro grids on M5 over the macros' M4 pins. M8 and M9 carry nothing else, so their straps are 1.92 um wide, under the
+deck's 2.0 um limit, on a 6.0 um pitch for the pair, with the 1.0 um spacing that wide metal needs. Static IR drop is
+judged with 1.0 mW per 64x64 macro and 1.5 mW for the peer table, fed at points on the M9 straps under bump pads (16 um
+pads on a 50 um pitch, alternating supplies), against 2.5% per rail. The pad array is taken as centred on the block
+(seven by three pads), and each pad feeds every strap of its supply that lies under it over the pad's 16 um height.

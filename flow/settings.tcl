@@ -69,8 +69,10 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.512 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 2.0 pitch 10.8 offset 2.0}
-set m9_strap {width 1.6 spacing 2.0 pitch 10.8 offset 4.0}
+# M8 and M9 carry power alone, so their straps are as wide as the deck allows (2.0 um) with the wide-metal spacing
+# (1.0 um) between them: each supply covers a third of both layers.
+set m8_strap {width 1.92 spacing 1.08 pitch 6.0 offset 2.0}
+set m9_strap {width 1.92 spacing 1.08 pitch 6.0 offset 2.0}
 set macro_m5_strap {width 0.12 spacing 0.6 pitch 2.4 offset 0.6}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
