@@ -19,12 +19,12 @@ include mk/checks.mk
 
 all: views
 
-# CI: front-end sign-off, the flow through detailed routing, early checks on the placed design, the floorplan check,
-# equivalence of the routed netlist, and the project's own checks that need no full sign-off run.
+# CI: front-end sign-off, the flow through detailed routing, fill and GDS, early checks on the placed design, the
+# floorplan check, equivalence of the routed netlist, and the project's own checks that need no full sign-off run.
 ci:
 	signoff lock
 	signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j 4
-	$(MAKE) eco
+	$(MAKE) finish
 	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
