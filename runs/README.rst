@@ -50,6 +50,16 @@ r12    clock tree                142,610  +1.8      0            +4.0      n/a  
 r12    global route, repaired    146,889  -81.3     -0.638       +3.3      10          n/a    24,412
 r12    detailed route            146,889  -19.1     -1.704       -6.7      n/a         0      24,412
 r12    ECO                       147,052  -8.5      -0.137       +3.1      n/a         0      24,429
+r13    placement                 125,590  +28.7     0            -14.6     n/a         n/a    22,252
+r13    clock tree                142,610  +1.8      0            +4.0      n/a         n/a    23,839
+r13    global route, repaired    146,889  -81.3     -0.638       +3.3      10          n/a    24,412
+r13    detailed route            146,889  -19.1     -1.704       -6.7      n/a         0      24,412
+r13    ECO                       147,063  -13.4     -0.779       +3.2      n/a         0      24,428
+r14    placement                 125,590  +28.7     0            -14.6     n/a         n/a    22,252
+r14    clock tree                142,678  +0.3      0            +4.0      n/a         n/a    23,923
+r14    global route, repaired    145,231  -112.3    -14.9        +3.0      9           n/a    24,246
+r14    detailed route            145,231  -29.2     -1.779       +1.9      n/a         0      24,246
+r14    ECO                       145,257  -16.2     -1.554       +3.6      n/a         0      24,249
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -57,4 +67,6 @@ before it (fixed for r06). Hold at placement is with ideal clocks. ``n/a`` marks
 The r08 and r09t rows are placement trials from r07's floorplan database in a build folder of their own (``r08a`` bank
 fences, ``r08b`` free placement with the placer's timing and routability aims, ``r09t`` bank seeds); the r08a overflow
 is a lower bound, because the congestion report stops at 20,000 edges. The r12 rows up to detailed routing come from the
-r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds.
+r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds. r13 rebuilt r12's flow from an
+empty folder with the ECO stage's port-buffer fix; r14 is the same flow with the wider M8 and M9 straps of the power
+grid.

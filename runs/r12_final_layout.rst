@@ -27,3 +27,11 @@ Cell area is 24,429 um2 (69.3% utilization with the macros).
 
 The project's checks on this layout: ``make equiv`` on ``12_eco.v`` proved it equal to the RTL, ``make check-scan``
 shifted all 17 chains correctly, and ``make check-slvt`` found 13.1% SLVT cells (19,245 of 147,052).
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/pag.toml`` on this layout passed slack (36 of 36 items: func setup at SS +16.3 ps, hold
+at FF +3.4 ps), lvs, equiv, macros, power, parasitics, corners, size, placement, structure, grid and crossings, and a
+run of drc alone (``--only drc -j 8``, 24 minutes, 109 windows drawn) passed. It failed electrical on one item,
+port_buffers: the ECO stage's repair had folded ``sb_valid``'s input buffer into logic. r13 carries the fix.
