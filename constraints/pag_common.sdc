@@ -19,6 +19,12 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 20.0 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8.0 [get_clocks {clk ring_clk}]
 
+# Before the clock tree is built, the layout flow may add an allowance for the tree's skew (pre_tree_setup_allowance,
+# in ps), so that placement timing is not more hopeful than the routed design's. Synthesis and sign-off set none.
+if {[info exists ::pre_tree_setup_allowance] && [info exists ::clock_tree_built] && !$::clock_tree_built} {
+  set_clock_uncertainty -setup [expr {20.0 + $::pre_tree_setup_allowance}] [get_clocks {clk ring_clk}]
+}
+
 # SCAN ENABLE
 if {$pag_mode eq "shift"} {
   # Shift mode holds every scan flop and clock gate in shift, as the tester does.

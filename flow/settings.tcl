@@ -116,6 +116,9 @@ set sink_cluster_size 24
 set macro_clock_early {slow 40 fast 20}
 set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
 set setup_margin 0
+# Setup allowance for the clock tree's skew before it is built, on top of the constraints' uncertainty: about half the
+# spread of register clock arrivals that the tree left at SS in r12 to r14 (port registers -17 to +23 ps about the mean).
+set pre_tree_setup_allowance 20.0
 set eco_setup_margin 5                  ;# ps in hand after routing: r09 and r10 ended within 2 ps of zero
 
 # ROUTING
