@@ -60,6 +60,11 @@ r14    clock tree                142,678  +0.3      0            +4.0      n/a  
 r14    global route, repaired    145,231  -112.3    -14.9        +3.0      9           n/a    24,246
 r14    detailed route            145,231  -29.2     -1.779       +1.9      n/a         0      24,246
 r14    ECO                       145,257  -16.2     -1.554       +3.6      n/a         0      24,249
+r15    placement (allowance)     126,549  +21.9     0            -14.6     n/a         n/a    22,329
+r15    clock tree                150,170  -2.3      -0.004       +3.1      n/a         n/a    24,558
+r15    global route, repaired    153,378  -89.1     -1.258       +3.1      13          n/a    25,048
+r15    detailed route            153,378  -3.0      -0.006       +0.8      n/a         0      25,048
+r15    ECO                       153,386  +6.1      0            +4.0      n/a         0      25,049
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -69,4 +74,4 @@ fences, ``r08b`` free placement with the placer's timing and routability aims, `
 is a lower bound, because the congestion report stops at 20,000 edges. The r12 rows up to detailed routing come from the
 r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds. r13 rebuilt r12's flow from an
 empty folder with the ECO stage's port-buffer fix; r14 is the same flow with the wider M8 and M9 straps of the power
-grid.
+grid; r15 adds the setup allowance for the tree's skew before it is built, and its placement WNS is timed with it.
