@@ -129,7 +129,7 @@ endef
 
 SELFTEST_MAKE = $(MAKE) --no-print-directory
 
-checks-selftest:
+checks-selftest: xprop-selftest
 	@$(call expect_failure,slvt,SLVT share,$(SELFTEST_MAKE) check-slvt FINAL_DEF=tests/cases/slvt_bad/bad.def)
 	@$(call expect_failure,margins,stage margins,$(SELFTEST_MAKE) check-margins \
 		FLOW_DIR=tests/cases/margins_bad SIGNOFF_REPORT=tests/cases/margins_bad/report.json \
@@ -139,6 +139,25 @@ checks-selftest:
 		SIGNOFF_SPEF=tests/cases/rc_bad/extracted.spef RC_ESTIMATOR=)
 	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
 		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
+
+# The four-state run's bad case: an ingress skid register loses its reset, so the port's ready keeps the unknown
+# power-up value.
+XPROP_BAD_DIR = $(SELFTEST_DIR)/xprop
+XPROP_BAD_FILE = rtl/pag_ingress.sv
+.PHONY: xprop-selftest
+xprop-selftest:
+	rm -rf $(XPROP_BAD_DIR) && mkdir -p $(XPROP_BAD_DIR)
+	sed "s/^      skid_full <= 1'b0;/      skid_full <= skid_full;/" $(XPROP_BAD_FILE) > $(XPROP_BAD_DIR)/$(notdir $(XPROP_BAD_FILE))
+	! cmp -s $(XPROP_BAD_FILE) $(XPROP_BAD_DIR)/$(notdir $(XPROP_BAD_FILE)) || { echo "xprop: the bad case changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory xprop SIM_DIR=$(XPROP_BAD_DIR) \
+	    XPROP_RTL="$(filter-out $(XPROP_BAD_FILE),$(SIM_RTL)) $(XPROP_BAD_DIR)/$(notdir $(XPROP_BAD_FILE))" \
+	    > $(XPROP_BAD_DIR)/make.log 2>&1; then \
+	  tail -n 5 $(XPROP_BAD_DIR)/make.log; echo "xprop: the bad case passed"; exit 1; \
+	elif ! grep -q "^XPROP FAIL" $(XPROP_BAD_DIR)/xprop.log; then \
+	  tail -n 20 $(XPROP_BAD_DIR)/make.log; echo "xprop: the bad case did not reach a verdict"; exit 1; \
+	else \
+	  grep -h "^XPROP FAIL" $(XPROP_BAD_DIR)/xprop.log; echo "xprop: bad case refused"; \
+	fi
 
 # The drop check's bad case needs the final layout and the sign-off's power figures, which CI does not build, so it
 # runs with the other checks of a full sign-off rather than in checks-selftest.
