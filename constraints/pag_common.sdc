@@ -104,15 +104,16 @@ if {$pag_mode eq "shift"} {
   set_output_delay {*}$ring_clock -max 3000.0 $ring_scan_outputs
   set_output_delay {*}$ring_clock -min 0.0 $ring_scan_outputs
 } else {
-  # Functional mode does not use the scan ports, so they carry no budget. A delay of zero keeps them constrained and
-  # lets hold repair see the early arrival that shift mode also has at each chain's first and last flop.
-  set_input_delay {*}$core_clock -max 0.0 $core_scan_inputs
+  # Functional mode does not use the scan ports, so they get a nominal budget of 100 ps, which keeps them constrained,
+  # and a minimum of zero, which lets hold repair see the early arrival that shift mode also has at each chain's first
+  # and last flop.
+  set_input_delay {*}$core_clock -max 100.0 $core_scan_inputs
   set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
-  set_output_delay {*}$core_clock -max 0.0 $core_scan_outputs
+  set_output_delay {*}$core_clock -max 100.0 $core_scan_outputs
   set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
-  set_input_delay {*}$ring_clock -max 0.0 $ring_scan_inputs
+  set_input_delay {*}$ring_clock -max 100.0 $ring_scan_inputs
   set_input_delay {*}$ring_clock -min 0.0 $ring_scan_inputs
-  set_output_delay {*}$ring_clock -max 0.0 $ring_scan_outputs
+  set_output_delay {*}$ring_clock -max 100.0 $ring_scan_outputs
   set_output_delay {*}$ring_clock -min 0.0 $ring_scan_outputs
 }
 

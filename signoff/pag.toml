@@ -37,14 +37,15 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# Functional mode holds scan_en low and does not use the scan ports. The functional constraints give them a delay
-# of zero at both ends, so that they stay constrained and the flow's hold repair sees their early arrival; shift
-# mode times them with the specification's shift budget.
+# Functional mode holds scan_en low and does not use the scan ports. The functional constraints give them a nominal
+# budget of 100 ps, so that they stay constrained, and a minimum delay of zero, so that the flow's hold repair sees
+# their early arrival; shift mode times them with the specification's shift budget. The sdc check refuses a budget
+# of zero.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # CROSSINGS
 [[crossing]]
