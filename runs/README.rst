@@ -65,6 +65,11 @@ r15    clock tree                150,170  -2.3      -0.004       +3.1      n/a  
 r15    global route, repaired    153,378  -89.1     -1.258       +3.1      13          n/a    25,048
 r15    detailed route            153,378  -3.0      -0.006       +0.8      n/a         0      25,048
 r15    ECO                       153,386  +6.1      0            +4.0      n/a         0      25,049
+r16    placement (allowance)     126,549  +21.9     0            -14.6     n/a         n/a    22,329
+r16    clock tree                149,954  -14.5     -0.027       +4.2      n/a         n/a    24,549
+r16    global route, repaired    154,324  -47.7     -1.514       +5.1      10          n/a    25,124
+r16    detailed route            154,324  -14.8     -0.037       +4.0      n/a         0      25,124
+r16    ECO                       154,333  +6.1      0            +4.0      n/a         0      25,125
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -74,4 +79,5 @@ fences, ``r08b`` free placement with the placer's timing and routability aims, `
 is a lower bound, because the congestion report stops at 20,000 edges. The r12 rows up to detailed routing come from the
 r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds. r13 rebuilt r12's flow from an
 empty folder with the ECO stage's port-buffer fix; r14 is the same flow with the wider M8 and M9 straps of the power
-grid; r15 adds the setup allowance for the tree's skew before it is built, and its placement WNS is timed with it.
+grid; r15 adds the setup allowance for the tree's skew before it is built, and its placement WNS is timed with it;
+r16 gives the scan ports a nominal functional budget.
