@@ -81,3 +81,6 @@ r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more
 empty folder with the ECO stage's port-buffer fix; r14 is the same flow with the wider M8 and M9 straps of the power
 grid; r15 adds the setup allowance for the tree's skew before it is built, and its placement WNS is timed with it;
 r16 gives the scan ports a nominal functional budget.
+
+``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r15's whole run, and the
+sign-off's ``record`` check compares later runs with it.
