@@ -18,7 +18,8 @@ Clocks and resets
 
 - ``clk`` is 1.4 GHz and ``ring_clk`` 250 MHz, asynchronous to each other. Scan shift runs both at 100 MHz.
 - Port budgets count from the mean clock arrival at the block's port registers: 285 ps on the store ports, 320 ps on
-  egress, 2.0 ns on the ring, 3.0 ns on every port in shift mode.
+  egress, 2.0 ns on the ring, 3.0 ns on every port in shift mode. The scan ports are unused in functional mode and are
+  timed there with a nominal 100 ps, so that they stay constrained.
 - Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs to carry at least 10 fF.
 - ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized inside. At power-up both must be low together
   for at least four cycles of the slower clock, because the egress packet state clears only when both are seen in reset.
