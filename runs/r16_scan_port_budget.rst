@@ -40,3 +40,7 @@ check-slvt`` 13.3% (20,499 of 154,333), ``make check-route`` and ``make check-fl
 passed. ``make check-rc`` against the slack run's SS extraction missed again: 50.4% (M2), 58.5% (M3), 65.9% (M4), 61.1%
 (M5), 71.3% (M6) and 57.2% (M7) of nets within 15%, medians 0% to +10.4%, 10th percentiles -8.3% to -15.5% and 90th
 +29.8% to +42.3%.
+
+Static IR drop: the sign-off's ``ir`` read 5.03% (VDD, 35.2 mV) and 5.57% (VSS, 39.0 mV) at 413.5 mW, open on its
+``tool:`` row; ``make check-ir`` with the macros at the specification's power (102.9 mW) read 1.36% (VDD, 9.5 mV) and
+1.35% (VSS, 9.5 mV).
