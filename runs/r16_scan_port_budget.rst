@@ -44,3 +44,15 @@ passed. ``make check-rc`` against the slack run's SS extraction missed again: 50
 Static IR drop: the sign-off's ``ir`` read 5.03% (VDD, 35.2 mV) and 5.57% (VSS, 39.0 mV) at 413.5 mW, open on its
 ``tool:`` row; ``make check-ir`` with the macros at the specification's power (102.9 mW) read 1.36% (VDD, 9.5 mV) and
 1.35% (VSS, 9.5 mV).
+
+Repeatability
+-------------
+
+The flow's result is not repeatable. A clean checkout of the same flow inputs (``make ci THREADS=8`` at commit
+``e13d3d9``) built the same netlist and the same database up to scan stitching, but its placement stage
+differed from the timing-driven pass on: 125,986 cells and +31.2 ps with the allowance (r16: 126,549 and +21.9 ps). Its
+ECO stage ended at -14.3 ps (149,293 cells), and ``make check-route`` stopped CI there, since ``signoff/pending`` no
+longer listed a routed-stage setup miss. The placement stage, run again in r16's own build folder afterwards, gave the
+clean checkout's placement too, while the same stage had given r16's placement twice before (for r15 and for r16).
+The cause was not found. ``signoff/pending`` lists the routed-stage setup miss again, and r16's figures are those of
+its own build, which the clean checkout does not reproduce.

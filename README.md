@@ -54,7 +54,8 @@ Closed:
   equivalent in function, one not analysed; see `runs/r15_pre_tree_allowance.rst`).
 - Layout to GDS from `make`: floorplan, macros, power grid, pins, scan swap and stitching (16 core chains and one ring
   chain), placement, clock tree, global and detailed routing, ECO, fill and GDS, with a database at each stage. The
-  flow closes its own timing: the ECO stage ends at +6.1 ps with no negative endpoint.
+  flow closed its own timing in r16 (the ECO stage ended at +6.1 ps with no negative endpoint), though not in every run
+  (see Open).
 - Sign-off on r15: lock, size, placement, structure, bench, design, grid, coverage, crossings, equiv, lvs, rtl, power,
   macros, electrical, parasitics, slack (36 of 36), corners, gatesim, routing, drc, mutants, exceptions, constrained,
   clocks and goals pass. On r16: slack (36 of 36), electrical and power pass, and the early run passes sdc, constrained
@@ -77,6 +78,9 @@ Open (details in `signoff/pending` and `runs/`):
   estimator was tried as well on r14 and read 19% to 47% (`runs/r14_power_grid.rst`).
 - The placed cell count (154,333) is far over the requirements' estimate of about 82,000: synthesis gives 108,963
   cells (36,193 flops and 18,064 inverters among them), and the tree stage adds 21,103 hold buffers.
+- The flow is not repeatable: a clean checkout of r16's flow inputs placed differently and ended its ECO stage at
+  -14.3 ps where r16 ended at +6.1 ps, so CI builds a layout that differs from r16 (`runs/r16_scan_port_budget.rst`,
+  `route_setup` in `signoff/pending`). The cause is not found.
 - Weaknesses found and not removed: 21,103 hold buffers (19,697 at registers, 1,406 at macro inputs), about 6,800 more
   than r14 without the pre-tree allowance; the placement stage is within the stage margin by only 0.4 ps on r16; the
   peer table's inverted macro clock survives the mutants; the DRC ran on a sample of 109 of the 544 windows; 10 compare
