@@ -13,7 +13,8 @@ The picture is the finished layout of r16 (`make picture`); `doc/congestion.png`
 
 ## Targets and measured results
 
-The layout that `make` builds at commit `52f1ccc` is r16 (`runs/r16_scan_port_budget.rst`). The last whole
+The final layout is r16 (`runs/r16_scan_port_budget.rst`), built by `make` from the flow inputs of commit `52f1ccc`;
+a later clean build of the same inputs placed differently (see Open). The last whole
 `signoff run signoff/pag.toml` ran on r15 (`runs/r15_pre_tree_allowance.rst`, commit `bdb9c49`), whose flow differs
 from r16's only in the scan ports' functional budget; r16 then passed the sign-off's slack, electrical and power checks
 and an early run of its constraint checks, and the project's own checks. Each row names the run of its figure. The
