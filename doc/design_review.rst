@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of
-cases came later from reading the plan and the requirements. Each row below is a case that was shown to fail on the plan
-as it stood, the fix that the plan took, and what covers it now. Testbench runs are named by their ``+test`` argument.
+The plan was reviewed before design work against the requirements alone. Each row of the first set is a case that was
+shown to fail on the plan as it stood, the fix that the plan took, and what covers it now. A second set of cases came
+later from reading the plan and the requirements, without a run; the design had already moved past each of them, and
+each was then run as a directed case on the design. Testbench runs are named by their ``+test`` argument.
 Flow runs are in ``runs/``.
 
 First review
@@ -122,42 +123,59 @@ First review
 Second set of cases
 -------------------
 
+Each case of the second set was run on the design as it stood, with the directed case below, and each held. The column
+``fault`` names the deliberate fault in ``tests/faults/`` that plants the case's failure in a copy of the design; the
+sign-off's faults check expects the named bench run to fail with it (``signoff/pag.toml``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 34 30 22
+   :widths: 6 8 30 26 22 8
 
    * - id
      - severity
      - failing case
      - outcome
      - covered by
+     - fault
    * - DR-18
      - high
      - A stall on one port lets a younger store of the other port pass an older one, so the wrong value of a byte wins
        and a store can pass a fence.
-     - Already handled: the ports accept in pairs that keep their order to C2, and C2 issues in order, A first.
-     - ``banks`` and ``fence``: the stall-order case with 3 to 5 filler stores, with and without a fence
+     - Already handled: the ports accept in pairs that keep their order to C2, C2 issues in order, A first, and a bank
+       queue written by both lanes in one cycle takes A's entry first.
+     - ``banks`` and ``fence``: S1 on A to a bank with no credit, S2 on A and S3 on B to one byte of another bank in
+       the next cycle (asserted: cycles t, t+1, t+1), with 3 to 5 filler stores; with S2 a fence, the next B store is
+       accepted in the cycle after it (asserted with four fillers) and must not pass it
+     - ``stall_order_queue``, ``stall_order_fence``
    * - DR-19
      - high
      - Egress state that must survive a core reset has no reset at power-up, so ``eg_valid`` can start unknown.
      - Already handled: that state clears when both synchronized resets are high, and both resets overlap at power-up
        (integration notes).
      - four-state run (``make xprop``), and ``core_reset`` with both resets asserted over a packet in three orders,
-       with the beat held and mid-packet
+       with the beat held and mid-packet, and a core reset alone at each beat of a packet
+     - ``egress_core_reset``, ``egress_no_power_reset`` (bench and four-state run)
    * - DR-20
      - medium
      - Back-to-back short packets keep a table access always in flight and lock the ring out of the peer table.
      - Already handled: once a ring access waits, no new packet table read starts until it is served.
-     - ``ring``: a ring access during back-to-back one-beat packets to alternating peers, answered within 200 ring
-       cycles
+     - ``ring``: six ring accesses to the table while 3,000 one-byte stores to consecutive pages, closed by a timeout
+       of one tick, leave as back-to-back one-beat packets to alternating peers; each is answered within 200 ring
+       cycles (worst 7)
+     - ``ring_starved`` (995 ring cycles)
    * - DR-21
      - high
      - With a bank per page, two sequential streams that meet stay in one bank for a whole page, and the queues would need
        13 entries for 1.95 stores per cycle.
      - Already handled: consecutive pages go to consecutive banks, and the clash hold keeps the streams one bank apart.
-     - ``workload`` (``store_rate`` 2.000) and the collision cases of ``banks``
+     - ``banks``: the workload's two streams started 0 to 7 banks apart, 1,000-cycle windows, each at least 1.95
+       (2.000 at every alignment); ``workload`` (``store_rate`` 2.000)
+     - ``no_clash_hold`` (1.000 with the streams aligned)
    * - DR-22
      - medium
      - The outcome of a store that matches no aperture was undefined, also for its fence.
-     - Specified: it is accepted, counted, dropped in C2, and its fence still acts.
-     - ``core_reset``: an unmatched fence store in the first cycle after a reset; ``ring``: aperture cases
+     - Specified (interface note, conflicts table): it is accepted, counted as dropped, dropped in C2, and its fence
+       still acts. It takes no credit, so the fence's wait for every credit treats it as complete.
+     - ``fence``: an unmatched fence after open contexts in several banks, and behind an eviction; ``core_reset``: an
+       unmatched fence store in the first cycle after a reset; ``ring``: aperture cases
+     - ``unmatched_fence_lost``

@@ -235,7 +235,9 @@ testbench prints the worst measured value as ``FIGURE full_flush_latency``.
 
 The ``store_rate`` workload drives two independent streams, one on each port, of 8-byte stores written through sequential
 buffers, with ``eg_ready`` high. The rate is stores accepted on both ports per cycle over 2,000 cycles after warm-up, and must
-be at least 1.95. The testbench prints ``FIGURE store_rate``.
+be at least 1.95. The testbench prints ``FIGURE store_rate``. Since the streams are independent, the rate must hold for
+any alignment of their pages: the testbench's ``banks`` run also starts them 0 to 7 banks apart and requires 1.95 over a
+1,000-cycle window at each.
 
 Register ring
 -------------

@@ -117,7 +117,9 @@ port B out. Two
 sequential streams that meet in one bank therefore settle one bank apart and stay there, because both move to the next
 bank every 16 stores of 8 bytes. Setting the hold only when both lanes issue together does not work, because one credit
 comes back per cycle, so the two stores rarely issue together. That rule gave 1.1 stores per cycle in a unit test of
-ingress and steer against bank queue models, and the rule above gave 2.0.
+ingress and steer against bank queue models, and the rule above gave 2.0. The testbench's ``banks`` run starts the two
+streams 0 to 7 banks apart, and each alignment reaches 2.000 stores per cycle; without the clash hold, streams that start
+in one bank stay together at 1.000.
 
 Bank queues and credits
 -----------------------

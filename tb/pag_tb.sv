@@ -1084,6 +1084,7 @@ module pag_tb;
     run_full_set_miss();
     for (int fillers = 3; fillers <= 5; fillers++) run_stall_order(fillers, 0);
     run_conflict_eviction();
+    run_aligned_streams();
     check_counters();
     ring_sync();
   endtask
@@ -1132,6 +1133,42 @@ module pag_tb;
         fail($sformatf("port B held %0d cycles in a bank collision slowed by evictions", hold_max[1]));
       drain("collision with evictions");
     end
+  endtask
+
+  // Two sequential streams of 8-byte stores, as in the workload, whose pages start in the same bank (the clash case:
+  // each stream stays in one bank for 16 stores) or a given number of banks apart. Every alignment must reach the
+  // workload's 1.95 stores per cycle over a 1,000-cycle window after 200 cycles of warm-up.
+  task automatic run_aligned_streams();
+    real worst = 3.0;
+    for (int apart = 0; apart < (1 << bank_bits); apart++) begin
+      bit [40:0] page_a;
+      bit [40:0] page_b;
+      longint unsigned count_start;
+      real rate;
+      ready_mode = READY_HIGH;
+      page_a = page_in(PEER_A, 0, -1, 41'hB0000 + 41'(apart * 512));
+      page_b = page_in(PEER_B, apart, -1, 41'hC0000 + 41'(apart * 512));
+      for (int i = 0; i < 1300; i++) begin
+        bit [47:0] offset_a;
+        bit [47:0] offset_b;
+        offset_a = {page_a, 7'h0} + 48'(8 * i);
+        offset_b = {page_b, 7'h0} + 48'(8 * i);
+        void'(put(0, model.address_for(0, offset_a), random_data(), 32'hFF << offset_a[4:0]));
+        void'(put(1, model.address_for(1, offset_b), random_data(), 32'hFF << offset_b[4:0]));
+      end
+      while (port_queue[0].size() == 1300) @(posedge clk);
+      wait_cycles(200);
+      count_start = accepted_total[0] + accepted_total[1];
+      wait_cycles(1000);
+      rate = real'(accepted_total[0] + accepted_total[1] - count_start) / 1000.0;
+      if (port_queue[0].size() == 0 || port_queue[1].size() == 0) fail("aligned streams ran dry inside the window");
+      $display("NOTE streams %0d banks apart at the start: %0.3f stores per cycle", apart, rate);
+      if (rate < 1.95) fail($sformatf("streams %0d banks apart: %0.3f stores per cycle, below 1.95", apart, rate));
+      if (rate < worst) worst = rate;
+      wait_ports();
+      drain("aligned streams");
+    end
+    $display("NOTE worst rate over the stream alignments: %0.3f stores per cycle", worst);
   endtask
 
   // The same byte from A and B in one cycle, in one context and across two.
@@ -1192,8 +1229,11 @@ module pag_tb;
     bit [40:0] page;
     bit [40:0] waiting;
     bit [40:0] shared;
+    int tag_s1;
     int tag_s2;
     int tag_s3;
+    int tag_later;
+    longint unsigned packets_before;
     bank_x = 3;
     bank_z = 6;
     block_bank(1, bank_x, 41'h10000 + 41'(fillers * 4096 + fence_case * 65536));
@@ -1208,18 +1248,37 @@ module pag_tb;
 
     shared = page_in(PEER_A, bank_z, -1, 41'h19000 + 41'(fillers * 256 + fence_case * 4096));
     page = page_in(PEER_A, bank_x, -1, waiting + 41'(200));
-    void'(put(0, address_of(0, page, 2), random_data(), 32'h00FF_0000));
+    packets_before = packets_seen;
+    tag_s1 = put(0, address_of(0, page, 2), random_data(), 32'h00FF_0000);
     tag_s2 = put(0, address_of(0, shared, 1), {32{8'h01}} ^ {8'h10, 248'h0}, 32'h0000_0300, fence_case);
     gap(1, 1);
     tag_s3 = put(1, address_of(0, shared, 1), {32{8'h02}} ^ {8'h20, 248'h0}, 32'h0000_0500);
     if (fence_case) begin
       page = page_in(PEER_A, (bank_z + 1) % 8, -1, 41'h1A000 + 41'(fillers * 256));
-      for (int beat = 0; beat < 4; beat++) void'(put(1, address_of(0, page, beat), random_data(), '1));
+      for (int beat = 0; beat < 4; beat++) begin
+        int tag;
+        tag = put(1, address_of(0, page, beat), random_data(), '1);
+        if (beat == 0) tag_later = tag;
+      end
     end
     wait_cycles(60);
-    if (tag_cycle.exists(tag_s2) && tag_cycle.exists(tag_s3) && tag_cycle[tag_s2] != tag_cycle[tag_s3])
-      $display("NOTE stall order (%0d fillers): S2 accepted in cycle %0d, S3 in cycle %0d", fillers,
-               tag_cycle[tag_s2], tag_cycle[tag_s3]);
+    // The case holds only as stated: S1 accepted one cycle before S2 and S3, which share a cycle, and with a fence
+    // the first later store on B accepted in the cycle after them, while S1 still waits for its bank.
+    if (!tag_cycle.exists(tag_s1) || !tag_cycle.exists(tag_s2) || !tag_cycle.exists(tag_s3))
+      fail($sformatf("stall order (%0d fillers): S1, S2 or S3 not accepted within 60 cycles", fillers));
+    else if (tag_cycle[tag_s2] != tag_cycle[tag_s1] + 1 || tag_cycle[tag_s3] != tag_cycle[tag_s2])
+      fail($sformatf("stall order (%0d fillers): S1, S2 and S3 accepted in cycles %0d, %0d and %0d, not t, t+1, t+1",
+                     fillers, tag_cycle[tag_s1], tag_cycle[tag_s2], tag_cycle[tag_s3]));
+    // With four fillers the next B store is accepted in the cycle after the fence, as in the case; with five the
+    // skid buffers are full and it waits at the port.
+    if (fence_case && fillers == 4 && (!tag_cycle.exists(tag_later) || tag_cycle[tag_later] != tag_cycle[tag_s2] + 1))
+      fail($sformatf("stall order (%0d fillers): the store after the fence was not accepted in the next cycle",
+                     fillers));
+    if (fence_case && tag_cycle.exists(tag_later))
+      $display("NOTE stall order (%0d fillers): S1, S2 (fence) and S3 accepted in cycles %0d, %0d and %0d, the next B store in %0d",
+               fillers, tag_cycle[tag_s1], tag_cycle[tag_s2], tag_cycle[tag_s3], tag_cycle[tag_later]);
+    if (packets_seen != packets_before)
+      fail($sformatf("stall order (%0d fillers): a packet left while bank %0d was blocked", fillers, bank_x));
     ready_mode = READY_HIGH;
     wait_ports();
     drain(fence_case ? "stall order with fence" : "stall order");
