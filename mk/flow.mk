@@ -18,10 +18,12 @@ export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_TECH_DIR
 FLOW_COMMON = flow/settings.tcl flow/lib/stage.tcl flow/lib/regions.tcl flow/lib/clock.tcl
 FLOW_TECH = $(FLOW_TECH_DIR)/tech.tcl $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layer_rc.tcl
 
-# A stage depends on the hooks that it calls, named in the fourth argument.
+# Every stage reads the constraints (open_stage), so each depends on them: a stage that skipped a changed SDC kept an
+# older placement that a clean build does not give (r16). A stage depends on the hooks that it calls, named in the
+# fourth argument.
 # $(call flow_stage,STAGE,SCRIPT,PREVIOUS OUTPUT OR NETLIST,HOOKS)
 define flow_stage
-$(FLOW_DIR)/$(1).stamp: $(3) flow/$(2).tcl $(FLOW_COMMON) $(FLOW_TECH) $(wildcard $(patsubst %,tools/hooks/%.tcl,$(4))) | $(FLOW_DIR)
+$(FLOW_DIR)/$(1).stamp: $(3) $(FLOW_SDC) flow/$(2).tcl $(FLOW_COMMON) $(FLOW_TECH) $(wildcard $(patsubst %,tools/hooks/%.tcl,$(4))) | $(FLOW_DIR)
 	@scripts/stamp $$@ $$^
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
@@ -31,7 +33,7 @@ endef
 $(FLOW_DIR):
 	mkdir -p $@
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST)))
 $(eval $(call flow_stage,2_macros,macros,$(FLOW_DIR)/1_floorplan.odb))
 $(eval $(call flow_stage,3_pdn,pdn,$(FLOW_DIR)/2_macros.odb))
 $(eval $(call flow_stage,4_pins,pins,$(FLOW_DIR)/3_pdn.odb))
@@ -39,7 +41,7 @@ $(eval $(call flow_stage,5_scan_swap,scan_swap,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb))
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_place,place,$(FLOW_DIR)/7_scan_stitch.odb))
-$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_place.odb $(FLOW_SDC),cts_options))
+$(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_place.odb,cts_options))
 $(eval $(call flow_stage,10_groute,groute,$(FLOW_DIR)/9_cts.odb))
 $(eval $(call flow_stage,11_route,route,$(FLOW_DIR)/10_groute.odb))
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,routed_repair))
