@@ -78,3 +78,40 @@ reason = "reserved header fields (bits 107:80 and 63:48) and the zero bits of th
 what = "unread_input"
 names = ["sa_addr[0]", "sa_addr[1]", "sa_addr[2]", "sa_addr[3]", "sa_addr[4]", "sb_addr[0]", "sb_addr[1]", "sb_addr[2]", "sb_addr[3]", "sb_addr[4]"]
 reason = "a store addresses a 32-byte block, so address bits 4:0 are ignored by the interface"
+
+# FAULTS
+# Each plants the failure of one case of the plan's second review (doc/design_review.rst, DR-18 to DR-22) in a copy of
+# the project; the named bench run must then fail. The patches are written by scripts/make_faults.py.
+[[fault]]
+patch = "tests/faults/stall_order_queue.patch"
+fails = "bench:run/test=banks"
+
+[[fault]]
+patch = "tests/faults/stall_order_fence.patch"
+fails = "bench:run/test=fence"
+
+[[fault]]
+patch = "tests/faults/egress_core_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/egress_no_power_reset.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "egress_no_power_reset_four_state"
+patch = "tests/faults/egress_no_power_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+patch = "tests/faults/ring_starved.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+patch = "tests/faults/no_clash_hold.patch"
+fails = "bench:run/test=banks"
+
+[[fault]]
+patch = "tests/faults/unmatched_fence_lost.patch"
+fails = "bench:run/test=fence"
