@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] lib stage.tcl]
 
 open_stage 9_cts 1
 
+# ESTIMATES ON GLOBAL ROUTES
+# The tool's own estimator can be told the extraction rules, so that its estimates of the routes foretell the
+# extraction after detailed routing; the hook holds that command (runs/r17).
+hook groute_estimates
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -58,8 +58,9 @@ check-margins:
 		--limit-ps $(STAGE_MARGIN_PS)
 
 # LAYER RC
-# OpenROAD estimates from the DEF and guides of global routing. RC_ESTIMATOR=flow estimates in the flow's
-# own tool on its database instead.
+# By default the flow's own tool estimates on its global-route database, as that stage did (RC_ESTIMATOR=flow).
+# With RC_ESTIMATOR empty, OpenROAD estimates from the DEF and guides of global routing instead.
+RC_ESTIMATOR ?= flow
 ifeq ($(RC_ESTIMATOR),flow)
 RC_ESTIMATE = CHECK_RC_DB=$(GROUTE_DB) CHECK_RC_SPEF=$(RC_DIR)/estimate.spef $(PNR) -exit scripts/rc_estimate.tcl
 else

@@ -42,7 +42,7 @@ $(eval $(call flow_stage,6_global_place,global_place,$(FLOW_DIR)/5_scan_swap.odb
 $(eval $(call flow_stage,7_scan_stitch,scan_stitch,$(FLOW_DIR)/6_global_place.odb))
 $(eval $(call flow_stage,8_place,place,$(FLOW_DIR)/7_scan_stitch.odb))
 $(eval $(call flow_stage,9_cts,cts,$(FLOW_DIR)/8_place.odb,cts_options))
-$(eval $(call flow_stage,10_groute,groute,$(FLOW_DIR)/9_cts.odb))
+$(eval $(call flow_stage,10_groute,groute,$(FLOW_DIR)/9_cts.odb,groute_estimates))
 $(eval $(call flow_stage,11_route,route,$(FLOW_DIR)/10_groute.odb))
 $(eval $(call flow_stage,12_eco,eco,$(FLOW_DIR)/11_route.odb,routed_repair))
 $(eval $(call flow_stage,13_finish,finish,$(FLOW_DIR)/12_eco.odb))

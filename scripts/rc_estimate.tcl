@@ -14,6 +14,10 @@ if {[info exists ::env(CHECK_RC_DB)]} {
   read_guides $::env(CHECK_RC_GUIDES)
 }
 source $rc_file
+# The flow's own estimator also takes the hook that the global-route stage takes, so that it estimates as that stage did.
+if {[info exists ::env(CHECK_RC_DB)]} {
+  hook groute_estimates
+}
 
 # ESTIMATE
 # One SPEF a corner, named after the corner.
