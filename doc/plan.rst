@@ -315,9 +315,13 @@ distribution below it. In the first layouts the hub at the end of that trunk dro
 the clock reached the registers about 1.1 ns after the pin with global-route parasitics (``runs/r03``). The flow now
 lets the tree builder balance one tree from the pin, with a 30 ps skew limit and the branches behind the clock gates
 balanced against the rest. Its port registers stayed within the window at SS and FF except one egress register at
-+38.5 ps (``runs/r04``, ``runs/r05``); in r16 they lie between -12.7 and +15.8 ps of the mean at SS. Until the tree is
-built, the flow adds a 20 ps setup allowance for its skew, so that placement is timed no more hopefully than the
-routed block (``runs/r15``).
++38.5 ps (``runs/r04``, ``runs/r05``). At the builder's default slew aim its own view of the tree and the timer's parted
+by up to 88 ps on subtrees behind heavily loaded buffers, and paths from the banks' flush queues into egress missed by
+14 ps after routing; with a sharper slew aim the registers lie within 59 ps by the timer and the tree needs 10,624 hold
+buffers instead of 17,413 (``runs/r17``). In r17 the port registers lie between -18.7 and +2.0 ps of the mean at SS.
+Until the tree is built, the flow adds a 20 ps setup allowance for its skew, so that placement is timed no more
+hopefully than the routed block (``runs/r15``). At global routing the estimates read the extraction rules, so that the
+repair there works to the wires that routing will give (``runs/r17``).
 
 Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with

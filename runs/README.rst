@@ -70,6 +70,18 @@ r16    clock tree                149,954  -14.5     -0.027       +4.2      n/a  
 r16    global route, repaired    154,324  -47.7     -1.514       +5.1      10          n/a    25,124
 r16    detailed route            154,324  -14.8     -0.037       +4.0      n/a         0      25,124
 r16    ECO                       154,333  +6.1      0            +4.0      n/a         0      25,125
+r17a   placement (allowance)     125,986  +31.2     0            -15.3     n/a         n/a    22,299
+r17a   clock tree                145,601  -1.3      -0.0013      +4.8      n/a         n/a    n/a
+r17a   global route, repaired    149,194  -121.1    -8.097       +5.3      15          n/a    n/a
+r17a   detailed route            149,194  -52.2     -0.947       +4.3      n/a         0      24,600
+r17a   ECO                       149,293  -14.3     -0.051       +4.3      n/a         0      n/a
+r17b   clock tree                140,584  +0.4      0            +4.8      n/a         n/a    23,848
+r17b   global route, repaired    145,074  -87.6     -0.825       +3.1      15          n/a    24,343
+r17b   detailed route            145,074  -6.0      -0.007       -0.5      n/a         0      24,343
+r17b   ECO                       145,082  +5.8      0            +3.2      n/a         0      24,344
+r17    global route, repaired    143,436  -71.8     -0.138       +7.4      12          n/a    24,110
+r17    detailed route            143,436  +1.1      0            +1.5      n/a         0      24,110
+r17    ECO                       143,438  +8.3      0            +3.1      n/a         0      24,110
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -80,7 +92,11 @@ is a lower bound, because the congestion report stops at 20,000 edges. The r12 r
 r11 run, whose ECO stage r12 repeated with the router's repair loop allowed more rounds. r13 rebuilt r12's flow from an
 empty folder with the ECO stage's port-buffer fix; r14 is the same flow with the wider M8 and M9 straps of the power
 grid; r15 adds the setup allowance for the tree's skew before it is built, and its placement WNS is timed with it;
-r16 gives the scan ports a nominal functional budget.
+r16 gives the scan ports a nominal functional budget; its placement rows are in fact r15's placement, kept because the
+placement stage did not then depend on the constraints (``runs/r17_clock_slew_aim.rst``). r17a is a clean build of r16's
+inputs with that dependency; r17b builds the tree with a sharper slew aim from r17a's placement; r17 adds estimates that
+foretell extraction at global routing, from r17b's tree. The r17a tree, global-route and ECO areas were overwritten
+before they were read.
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r15's whole run, and the
 sign-off's ``record`` check compares later runs with it.
