@@ -1,16 +1,12 @@
 source [file join [file dirname [info script]] lib stage.tcl]
 
-open_stage 11_route 1
-
 # EXTRACTED TIMING
-# The routing stage's own extraction is read back for each corner, so that the repairs below see routed wires. A
-# sign-off extraction can stand in for it (CORNER in FLOW_ECO_SPEF is replaced by the corner's name).
-foreach corner [dict keys $corner_libs] {
-  if {[info exists ::env(FLOW_ECO_SPEF)]} {
-    read_spef -corner $corner [string map [list CORNER $corner] $::env(FLOW_ECO_SPEF)]
-  } else {
-    read_spef -corner $corner [stage_file 11_route spef]
-  }
+# The routing stage's own extraction is read for each corner, so that the repairs below see routed wires. A sign-off
+# extraction can stand in for it (CORNER in FLOW_ECO_SPEF is replaced by the corner's name).
+if {[info exists ::env(FLOW_ECO_SPEF)]} {
+  open_stage 11_route 1 $::env(FLOW_ECO_SPEF)
+} else {
+  open_stage 11_route 1 [stage_file 11_route spef]
 }
 report_stage 12_eco_before
 
@@ -108,7 +104,7 @@ if {[file exists [file join tools hooks routed_repair.tcl]]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   set locked {}
   foreach inst [[block] getInsts] {
     set name [$inst getName]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] lib stage.tcl]
 
-open_stage 12_eco 1
+open_stage 12_eco 1 [stage_file 12_eco spef]
 
 # FILL
 filler_placement $fill_cells

@@ -120,6 +120,7 @@ set setup_margin 0
 # spread of register clock arrivals that the tree left at SS in r12 to r14 (port registers -17 to +23 ps about the mean).
 set pre_tree_setup_allowance 20.0
 set eco_setup_margin 5                  ;# ps in hand after routing: r09 and r10 ended within 2 ps of zero
+set eco_hold_margin 6                   ;# ps; the flow read +3.1 ps at FF where sign-off read -1.0 ps on r17
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}

@@ -58,14 +58,27 @@ proc read_constraints {} {
   set_dont_use $::dont_use
 }
 
-# Behind the tree, the constraints count port budgets from the mean register arrival.
-proc open_stage {previous {clock_tree_built 0}} {
+# Behind the tree, the constraints count port budgets from the register nearest the mean clock arrival, which is
+# chosen when they are read. Read before any wires, that choice missed the mean by 33 ps at SS on r17, so the port paths
+# looked 34 ps better than in sign-off. The constraints are therefore read first as before the tree, and read again
+# once the wires are in: estimated from the placement, or the extraction named by parasitics.
+proc open_stage {previous {clock_tree_built 0} {parasitics {}}} {
   set_thread_count $::threads
   read_libraries
   read_db [stage_file $previous odb]
-  set ::clock_tree_built $clock_tree_built
+  set ::clock_tree_built 0
   read_constraints
   if {$clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    if {$parasitics eq ""} {
+      estimate_parasitics -placement
+    } else {
+      foreach corner [dict keys $::corner_libs] {
+        read_spef -corner $corner [string map [list CORNER $corner] $parasitics]
+      }
+    }
+    set ::clock_tree_built 1
+    source $::sdc_file
     set_propagated_clock [all_clocks]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
