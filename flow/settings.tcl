@@ -117,8 +117,9 @@ set macro_clock_early {slow 40 fast 20}
 set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
 set setup_margin 0
 # Setup allowance for the clock tree's skew before it is built, on top of the constraints' uncertainty: about half the
-# spread of register clock arrivals that the tree left at SS in r12 to r14 (port registers -17 to +23 ps about the mean).
-set pre_tree_setup_allowance 20.0
+# spread of register clock arrivals that the tree leaves at SS (425 to 484 ps by the timer in r17). At 20 ps the
+# placement read 17.7 ps better than the sign-off in r18; a trial at 30 read 13.3 ps better (runs/r18).
+set pre_tree_setup_allowance 30.0
 set eco_setup_margin 5                  ;# ps in hand after routing: r09 and r10 ended within 2 ps of zero
 set eco_hold_margin 6                   ;# ps; the flow read +3.1 ps at FF where sign-off read -1.0 ps on r17
 
