@@ -82,6 +82,11 @@ r17b   ECO                       145,082  +5.8      0            +3.2      n/a  
 r17    global route, repaired    143,436  -71.8     -0.138       +7.4      12          n/a    24,110
 r17    detailed route            143,436  +1.1      0            +1.5      n/a         0      24,110
 r17    ECO                       143,438  +8.3      0            +3.1      n/a         0      24,110
+r18    global route, repaired    143,307  -37.5     -0.087       +6.3      7           n/a    24,096
+r18    detailed route            143,307  -41.1     -0.165       +5.7      n/a         0      24,096
+r18    ECO                       143,315  +7.3      0            +6.2      n/a         0      24,097
+r18t   placement (allowance 30)  126,892  +24.5     0            -14.6     n/a         n/a    n/a
+r18t   ECO (allowance 30)        145,807  +7.2      0            +6.4      n/a         0      n/a
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -95,7 +100,9 @@ grid; r15 adds the setup allowance for the tree's skew before it is built, and i
 r16 gives the scan ports a nominal functional budget; its placement rows are in fact r15's placement, kept because the
 placement stage did not then depend on the constraints (``runs/r17_clock_slew_aim.rst``). r17a is a clean build of r16's
 inputs with that dependency; r17b builds the tree with a sharper slew aim from r17a's placement; r17 adds estimates that
-foretell extraction at global routing, from r17b's tree. The r17a tree, global-route and ECO areas were overwritten
+foretell extraction at global routing, from r17b's tree. r18 reads the constraints again once each stage's wires are
+in; its placement and tree are r17's. The r18t rows are a trial of a 30 ps allowance before the tree, at seven threads
+from r18's scan-stitched database. The r17a tree, global-route and ECO areas were overwritten
 before they were read.
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r15's whole run, and the

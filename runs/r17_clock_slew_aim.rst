@@ -79,3 +79,25 @@ at FF ``sa_*`` -11.0 to -5.3, ``eg_*`` -14.7 to +0.9, ``sb_*`` -9.3 to -1.1 ps. 
 threads with no violation. The ECO stage kept two rounds of the router's repair and all 1,260 port buffers, and ended
 with no negative endpoint, no router violation and no wiring fault. Cell area is 24,110.2 um2 (68.6% with the macros),
 4.0% less than r16.
+
+Sign-off on r17
+---------------
+
+``signoff run signoff/pag.toml -j 8 --record`` on r17 (commit ``c6ab178``) was stopped after its first 20 checks,
+when slack had failed; lock, size, placement, structure, bench, design, grid, coverage, crossings, equiv, lvs, rtl,
+power, macros, parasitics, electrical, corners and gatesim (24 of 24) had passed, and ir was open on its ``tool:`` row
+(5.02% and 5.56%). Slack passed 33 of 36 items:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.022033 ns (at least 0), eg_ready to u_egress.packets_pending[2]$_SDFF_PP0_/D; 58 of 78156 endpoints miss, by 0.1965 ns in all
+   fail hold/func/FF: -0.001021 ns (at least 0), g_bank[3].u_bank.u_flush_fifo.head_written[1]$_SDFFE_PP0P_/QN to g_bank[3].u_bank.u_read_sequencer.active$_SDFFE_PP0P_/D; 1 of 78151 endpoints miss, by 0.001021 ns in all
+
+The flow had read +12.4 ps on the same setup path. Its input delay counted from ``g_bank[1].u_bank.u_flush_fifo
+.entries[10][1]``, whose clock arrives 374 ps after the pin at SS (midway between early and late), against a mean of
+407.5 ps over the registers; the sign-off counted from ``g_bank[2].u_bank.bitmap_mask[27]`` at 409 ps. The constraints
+pick the register nearest the mean when they are read, and every stage behind the tree read them before its wires:
+the choice was made on arrivals without wire delay. Read again after the extraction, the flow gave -21.7 ps on that
+path, as the sign-off did. r16's tree happened to leave the two choices close. The fix (r18) reads the constraints
+again once the stage's wires are in. The hold miss is on a path inside bank 3 that the flow read at +3.1 ps or better at
+FF; the ECO stage gets 6 ps of hold margin in place of 3.
