@@ -317,11 +317,13 @@ lets the tree builder balance one tree from the pin, with a 30 ps skew limit and
 balanced against the rest. Its port registers stayed within the window at SS and FF except one egress register at
 +38.5 ps (``runs/r04``, ``runs/r05``). At the builder's default slew aim its own view of the tree and the timer's parted
 by up to 88 ps on subtrees behind heavily loaded buffers, and paths from the banks' flush queues into egress missed by
-14 ps after routing; with a sharper slew aim the registers lie within 59 ps by the timer and the tree needs 10,624 hold
-buffers instead of 17,413 (``runs/r17``). In r17 the port registers lie between -18.7 and +2.0 ps of the mean at SS.
-Until the tree is built, the flow adds a 20 ps setup allowance for its skew, so that placement is timed no more
-hopefully than the routed block (``runs/r15``). At global routing the estimates read the extraction rules, so that the
-repair there works to the wires that routing will give (``runs/r17``).
+14 ps after routing; with a sharper slew aim the registers lie within 59 ps by the timer and the tree needed 10,624 hold
+buffers instead of 17,413 (``runs/r17``). In r19 the port registers lie between -16.9 and +8.9 ps of the mean at SS.
+Until the tree is built, the flow adds a 30 ps setup allowance for its skew, about half that spread, so that placement
+is timed no more hopefully than the routed block (``runs/r15``, ``runs/r18``). Behind the tree, the register that port
+budgets count from is chosen once each stage's wires are in, as sign-off chooses it (``runs/r18``). At global routing
+the estimates read the extraction rules, so that the repair there works to the wires that routing will give
+(``runs/r17``).
 
 Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
