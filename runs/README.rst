@@ -87,6 +87,11 @@ r18    detailed route            143,307  -41.1     -0.165       +5.7      n/a  
 r18    ECO                       143,315  +7.3      0            +6.2      n/a         0      24,097
 r18t   placement (allowance 30)  126,892  +24.5     0            -14.6     n/a         n/a    n/a
 r18t   ECO (allowance 30)        145,807  +7.2      0            +6.4      n/a         0      n/a
+r19    placement (allowance 30)  126,892  +24.5     0            -14.6     n/a         n/a    22,330
+r19    clock tree                143,355  +2.1      0            +4.0      n/a         n/a    24,050
+r19    global route, repaired    145,772  -47.9     -0.391       +4.3      13          n/a    24,351
+r19    detailed route            145,772  -47.2     -0.435       +1.7      n/a         0      24,351
+r19    ECO                       145,807  +7.2      0            +6.4      n/a         0      24,355
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -102,8 +107,9 @@ placement stage did not then depend on the constraints (``runs/r17_clock_slew_ai
 inputs with that dependency; r17b builds the tree with a sharper slew aim from r17a's placement; r17 adds estimates that
 foretell extraction at global routing, from r17b's tree. r18 reads the constraints again once each stage's wires are
 in; its placement and tree are r17's. The r18t rows are a trial of a 30 ps allowance before the tree, at seven threads
-from r18's scan-stitched database. The r17a tree, global-route and ECO areas were overwritten
+from r18's scan-stitched database. r19 is the final layout, with the 30 ps allowance; a clean clone builds it stage for
+stage. The r17a tree, global-route and ECO areas were overwritten
 before they were read.
 
-``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r15's whole run, and the
+``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and the
 sign-off's ``record`` check compares later runs with it.

@@ -9,84 +9,83 @@ sends each page as a put-with-signal packet of up to four 256-bit beats, with it
 
 ![layout](doc/layout.png)
 
-The picture is the finished layout of r16 (`make picture`); `doc/congestion.png` is its wire density map.
+The picture is the finished layout of r19 (`make picture`); `doc/congestion.png` is its wire density map.
 
 ## Targets and measured results
 
-The final layout is r16 (`runs/r16_scan_port_budget.rst`), built by `make` from the flow inputs of commit `52f1ccc`;
-a later clean build of the same inputs placed differently (see Open). The last whole
-`signoff run signoff/pag.toml` ran on r15 (`runs/r15_pre_tree_allowance.rst`, commit `bdb9c49`), whose flow differs
-from r16's only in the scan ports' functional budget; r16 then passed the sign-off's slack, electrical and power checks
-and an early run of its constraint checks, and the project's own checks. Each row names the run of its figure. The
-macros have typical-only timing views with a 10% derate, so every figure that rests on them is an estimate.
+The final layout is r19 (`runs/r19_final_layout.rst`), built by `make` from the flow inputs of commit `c525b24`. A
+clean checkout builds the same layout: CI's `make ci THREADS=8` in a fresh clone gave r19's databases stage for stage.
+The whole `signoff run signoff/pag.toml -j 8 --record` ran on r19 at commit `bd35245` (its status lines are in
+`runs/r19_signoff_excerpt.txt`). Each row names
+the run of its figure. The macros have typical-only timing views with a 10% derate, so every figure that rests on them
+is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +7.3 ps (func, SS), met | sign-off `slack`, r16 |
-| hold at every corner | >= 0 | +2.6 ps (FF), +4.3 ps (TT), +10.7 ps (SS), met | sign-off `slack`, r16 |
-| `store_rate` | >= 1.95 | 2.000 | bench `+test=workload`, sign-off `goals`, r15 |
-| `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals`, r15 |
+| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +11.2 ps (func, SS), met | sign-off `slack`, r19 |
+| hold at every corner | >= 0 | +5.8 ps (FF), +12.9 ps (TT), +14.8 ps (SS), met | sign-off `slack`, r19 |
+| `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals`, r19 |
+| `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals`, r19 |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off, r15 |
-| router violations, wiring faults | 0 | 0 and 0 after the ECO stage | flow r16; sign-off `routing`, r15 |
-| slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical`, r16 |
-| constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3) | early sign-off on the placed design, r16 |
-| static IR drop per rail | <= 2.5% | 1.36% (VDD), 1.35% (VSS) with the specification's macro power, own check; the sign-off reads 5.03% and 5.57% with the macros' Liberty power added (open, see Status) | `make check-ir` and sign-off `ir`, r16 |
-| SLVT share of cells | <= 28% | 13.3% (20,499 of 154,333) | `make check-slvt`, r16 |
-| placed WNS at SS | within 5% of the period (-36 ps) | +21.9 ps, with a 20 ps allowance for the tree's skew | flow, r16 |
-| stage margins | flow at most 15 ps better than sign-off | placement +21.9 ps, tree -14.5 ps and global route -47.7 ps against +7.3 ps: met, placement by 0.4 ps | `make check-margins`, r16 |
-| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 50.4% to 71.3% of nets within, by layer: missed | `make check-rc`, r16 |
-| cells | about 82,000 placed (estimate) | 108,963 cells and 41 macros synthesized, 154,333 placed with 21,103 hold buffers | synthesis, flow r16 |
-| outline | 2.2:1, 62% starting utilization | 332.0 x 151.7 um, 65.0% after placement, 70.6% finished | flow r16 |
-| power | | 413.5 mW at TT on the workload, the macros at their Liberty power plus the specification's; 102.9 mW with the macros at the specification's power alone | sign-off `power`, `make check-ir`, r16 |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off, r19 |
+| router violations, wiring faults | 0 | 0 and 0 after the ECO stage | flow r19; sign-off `routing`, r19 |
+| slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical`, r19 |
+| constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16) | sign-off, r19 |
+| static IR drop per rail | <= 2.5% | 1.31% (VDD), 1.31% (VSS) with the specification's macro power, own check; the sign-off reads 5.02% and 5.56% with the macros' Liberty power added (open, see Status) | `make check-ir` and sign-off `ir`, r19 |
+| SLVT share of cells | <= 28% | 11.9% (17,372 of 145,807) | `make check-slvt`, r19 |
+| placed WNS at SS | within 5% of the period (-36 ps) | +24.5 ps, with a 30 ps allowance for the tree's skew | flow, r19 |
+| stage margins | flow at most 15 ps better than sign-off | placement +24.5 ps, tree +2.1 ps and global route -47.9 ps against +11.2 ps: met, placement by 1.7 ps | `make check-margins`, r19 |
+| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 53.3% to 81.2% of nets within, by layer: missed | `make check-rc`, r19 |
+| cells | about 82,000 placed (estimate) | 108,963 cells and 41 macros synthesized, 145,807 placed with 13,698 hold buffers | synthesis, flow r19 |
+| outline | 2.2:1, 62% starting utilization | 332.0 x 151.7 um, 65.0% after placement, 69.1% finished | flow r19 |
+| power | | 412.5 mW at TT on the workload, the macros at their Liberty power plus the specification's; 102.0 mW with the macros at the specification's power alone | sign-off `power`, `make check-ir`, r19 |
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (r15) ended `SIGNOFF FAIL`: 26 checks passed, `sdc`
-failed on the scan ports' zero budget in functional mode, and `ir` was open on its `tool:` row. The constraint is fixed
-in r16, which has not had a whole run. RTL freeze is declared in `doc/plan.rst` (RTL freeze), with the outline.
+The block is **not signed off**. The whole sign-off run on r19 ended `SIGNOFF OPEN`: 28 checks passed and `ir` is open
+on its `tool:` row, because the command adds the specification's macro power to the macros' own Liberty power (see
+Open); `make check-ir` stands in for it and passes. No other check failed. RTL freeze is declared in `doc/plan.rst`
+(RTL freeze), with the outline.
 
 Closed:
 
 - The RTL at full size (eight banks, 41 macros), its specification (`doc/plan.rst`, `doc/interface.rst`), the design
-  review table, and the two ordering models (`make model`).
+  review table with both sets of cases (`doc/design_review.rst`), and the two ordering models (`make model`).
 - The testbench: all 12 runs pass in the sign-off's simulator on the RTL and on the final netlist (`gatesim`, 24 of 24,
-  r15), with `store_rate` 2.000 and `full_flush_latency` 10; coverage passes; mutants pass with two survivors (one
-  equivalent in function, one not analysed; see `runs/r15_pre_tree_allowance.rst`).
+  r19), with `store_rate` 2.000 and `full_flush_latency` 10; coverage passes; mutants pass with two survivors, both
+  equivalent in function as read from the RTL (`runs/r19_final_layout.rst`). The second review's five cases each have a
+  directed case, and each has a deliberate design fault in `tests/faults/` that the sign-off's `faults` check plants and
+  sees fail its bench run (8 of 8).
 - Layout to GDS from `make`: floorplan, macros, power grid, pins, scan swap and stitching (16 core chains and one ring
-  chain), placement, clock tree, global and detailed routing, ECO, fill and GDS, with a database at each stage. The
-  flow closed its own timing in r16 (the ECO stage ended at +6.1 ps with no negative endpoint), though not in every run
-  (see Open).
-- Sign-off on r15: lock, size, placement, structure, bench, design, grid, coverage, crossings, equiv, lvs, rtl, power,
-  macros, electrical, parasitics, slack (36 of 36), corners, gatesim, routing, drc, mutants, exceptions, constrained,
-  clocks and goals pass. On r16: slack (36 of 36), electrical and power pass, and the early run passes sdc, constrained
-  and exceptions.
-- The project's own checks on r16: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through
+  chain), placement, clock tree, global and detailed routing, ECO, fill and GDS, with a database at each stage. The flow
+  repeats from a clean checkout, and closes its own timing (the ECO stage ends at +7.2 ps with no negative endpoint).
+- Sign-off on r19: lock, size, placement, structure, design, bench, grid, coverage, crossings, equiv, lvs,
+  macros, rtl, parasitics, electrical, slack (36 of 36), corners, power, gatesim, routing, drc, mutants, exceptions,
+  clocks, constrained, sdc, goals and faults pass; `runs/signoff.csv` holds the run's figures for the `record` check.
+- The project's own checks on r19: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through
   all 17 chains (`make check-scan`), the SLVT share, the four-state power-up run (`make xprop`), the floorplan check, the
-  routed-stage bars (`make check-route`) and the stage margins. Each is seen to refuse a bad case: those in
-  `tests/cases`, and for the four-state run an RTL copy without one reset (`make xprop-selftest`).
-- Hand-off views (`make views`) of r16.
+  routed-stage bars (`make check-route`), the stage margins and the static IR drop with the specification's macro power.
+  Each is seen to refuse a bad case: those in `tests/cases`, and for the four-state run an RTL copy without one reset
+  (`make xprop-selftest`).
+- Hand-off views (`make views`) of r19.
 
 Open (details in `signoff/pending` and `runs/`):
 
-- A whole sign-off run on r16.
 - Static IR drop in the sign-off: the command adds the specification's macro power to the power that the macros'
-  Liberty views state (7.5 mW of clock-pin power a register file at 1.4 GHz), and so judges 413.5 mW where the
+  Liberty views state (7.5 mW of clock-pin power a register file at 1.4 GHz), and so judges 412.5 mW where the
   specification gives about 100 mW. This is a `tool:` row; `make check-ir` stands in, with the same workload, feed points
   and layout, and the macros at the specification's power. The feed model is in `doc/integration.rst` (Power).
-- Layer RC: the global-route estimate of net capacitance is within 15% of the extraction for 50.4% to 71.3% of nets by
-  layer, against 90%. It is centred (medians 0% to +10.4%) but spread from about -15% to +42%; the flow's own
-  estimator was tried as well on r14 and read 19% to 47% (`runs/r14_power_grid.rst`).
-- The placed cell count (154,333) is far over the requirements' estimate of about 82,000: synthesis gives 108,963
-  cells (36,193 flops and 18,064 inverters among them), and the tree stage adds 21,103 hold buffers.
-- The flow is not repeatable: a clean checkout of r16's flow inputs placed differently and ended its ECO stage at
-  -14.3 ps where r16 ended at +6.1 ps, so CI builds a layout that differs from r16 (`runs/r16_scan_port_budget.rst`,
-  `route_setup` in `signoff/pending`). The cause is not found.
-- Weaknesses found and not removed: 21,103 hold buffers (19,697 at registers, 1,406 at macro inputs), about 6,800 more
-  than r14 without the pre-tree allowance; the placement stage is within the stage margin by only 0.4 ps on r16; the
-  peer table's inverted macro clock survives the mutants; the DRC ran on a sample of 109 of the 544 windows; 10 compare
-  points of the rtl check rest on random cycles; the timing views of both macros are typical only; the hand-off SPEF
-  of the slow and fast corners come from one set of RC rules.
+- Layer RC: the flow's estimate of net capacitance at global routing is within 15% of the sign-off's extraction for
+  53.3% to 81.2% of nets by layer, against 90%. Three estimators were tried (OpenROAD from the router's guides, the
+  flow's own from the layer RC, and the flow's own with the extraction rules, which the flow now uses); the last
+  foretells the flow's own extraction for 84% to 91% of nets, but that extraction reads 4% to 12% above the sign-off's.
+- The placed cell count (145,807) is far over the requirements' estimate of about 82,000: synthesis gives 108,963
+  cells (36,193 flops and 18,064 inverters among them), and the tree stage adds 13,698 hold buffers.
+- Weaknesses found and not removed: the placement stage is within the stage margin by only 1.7 ps; the DRC ran on a
+  sample of 109 of the 544 windows; 10 compare points of the rtl check rest on random cycles; the timing views of both
+  macros are typical only; the hand-off SPEF of the slow and fast corners come from one set of RC rules; the flow's
+  detailed-route stage report still counts port budgets from a register chosen on placement estimates (the ECO and
+  finish stages choose on extraction).
 
 ## Layout of the repository
 
@@ -104,6 +103,7 @@ Open (details in `signoff/pending` and `runs/`):
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `tests/cases/` | the bad inputs on which each own check is seen to fail (the four-state run's is made from the RTL) |
+| `tests/faults/` | deliberate design faults that the sign-off's `faults` check plants, each failing a named bench run (`scripts/make_faults.py` writes them) |
 
 ## Building
 
