@@ -14,10 +14,9 @@ The picture is the finished layout of r19 (`make picture`); `doc/congestion.png`
 ## Targets and measured results
 
 The final layout is r19 (`runs/r19_final_layout.rst`), built by `make` from the flow inputs of commit `c525b24`. A
-clean checkout builds the same layout: CI's `make ci THREADS=8` in a fresh clone gave r19's databases stage for stage.
-The whole `signoff run signoff/pag.toml -j 8 --record` ran on r19 at commit `bd35245` (its status lines are in
-`runs/r19_signoff_excerpt.txt`). Each row names
-the run of its figure. The macros have typical-only timing views with a 10% derate, so every figure that rests on them
+clean checkout builds the same layout: `.ci/run` (`make ci THREADS=8`) in a fresh clone at commit `70c2177` gave r19's
+cell counts and slacks at every stage. The whole `signoff run signoff/pag.toml -j 8 --record` ran on r19 at commit
+`bd35245` (its status lines are in `runs/r19_signoff_excerpt.txt`). Each row names the run of its figure. The macros have typical-only timing views with a 10% derate, so every figure that rests on them
 is an estimate.
 
 | target | limit | measured | source |
