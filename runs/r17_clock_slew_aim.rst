@@ -10,7 +10,8 @@ tree stages depended on them. When r16 changed the scan ports' functional budget
 same database, and so the stages up to placement were kept from r15: r16's placement had been timed with r15's
 constraints. A clean build, and the placement stage run again by hand, timed it with r16's. Commit ``dda7dc5`` makes every
 stage depend on the constraints. ``make finish THREADS=8`` then built the committed inputs from scratch (r17a) and gave
-exactly the clean checkout's result, stage for stage: the flow repeats at a fixed thread count.
+the clean checkout's cell counts and slacks at every stage (125,986 cells and +31.2 ps at placement, -14.3 ps after the
+ECO stage): the flow repeats at a fixed thread count.
 
 r17a: the failing paths
 -----------------------

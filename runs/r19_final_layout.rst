@@ -2,8 +2,9 @@ r19: 30 ps of allowance before the tree (final layout)
 ======================================================
 
 r19 is r18's flow with a 30 ps setup allowance before the tree in place of 20 (commit ``c525b24``), built by
-``make finish THREADS=8`` from an empty set of stamps. It gave exactly the databases of the 30 ps trial in
-``runs/r18_port_reference.rst``, which ran at seven threads from r18's scan-stitched database.
+``make finish THREADS=8`` from an empty set of stamps. It gave the cell counts and slacks of the 30 ps trial in
+``runs/r18_port_reference.rst`` at every stage, although that trial ran at seven threads from r18's scan-stitched
+database.
 
 ============================  =========  ===========  ==========  ==============  ==============  ======
 stage                         cells      WNS (ps)     TNS (ns)    hold WNS (ps)   overflow edges  DRC
