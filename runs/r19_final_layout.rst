@@ -65,4 +65,5 @@ the workload, with the macros at their Liberty power plus the specification's, a
 (VSS) on that power. ``runs/signoff.csv`` was written by this run.
 
 ``make check-margins`` on this run: placement +24.5 ps, tree +2.1 ps and global route -47.9 ps against +11.2 ps, all
-within 15 ps, the placement by 1.7 ps.
+within 15 ps, the placement by 1.7 ps. ``make checks`` on this run then passed every check but ``check-rc``, the layer RC
+miss listed in ``signoff/pending``; the drop check's bad case was refused (41.8% and 40.7%).
