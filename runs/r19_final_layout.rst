@@ -67,3 +67,7 @@ the workload, with the macros at their Liberty power plus the specification's, a
 ``make check-margins`` on this run: placement +24.5 ps, tree +2.1 ps and global route -47.9 ps against +11.2 ps, all
 within 15 ps, the placement by 1.7 ps. ``make checks`` on this run then passed every check but ``check-rc``, the layer RC
 miss listed in ``signoff/pending``; the drop check's bad case was refused (41.8% and 40.7%).
+
+The sign-off's DRC draws 109 of the die's 544 windows. Three more draws on r19 (``signoff run --only drc --seed N`` for
+N = 2, 3 and 4, 13 to 16 minutes each) passed too. The draws may overlap, and how many distinct windows the four covered
+was not counted.

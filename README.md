@@ -26,7 +26,7 @@ is an estimate.
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals`, r19 |
 | `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals`, r19 |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
-| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off, r19 |
+| DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn, and on three further draws) | sign-off, r19, and `--only drc --seed 2, 3, 4` |
 | router violations, wiring faults | 0 | 0 and 0 after the ECO stage | flow r19; sign-off `routing`, r19 |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical`, r19 |
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed (sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3, clocks 16 of 16) | sign-off, r19 |
@@ -80,8 +80,8 @@ Open (details in `signoff/pending` and `runs/`):
   foretells the flow's own extraction for 84% to 91% of nets, but that extraction reads 4% to 12% above the sign-off's.
 - The placed cell count (145,807) is far over the requirements' estimate of about 82,000: synthesis gives 108,963
   cells (36,193 flops and 18,064 inverters among them), and the tree stage adds 13,698 hold buffers.
-- Weaknesses found and not removed: the placement stage is within the stage margin by only 1.7 ps; the DRC ran on a
-  sample of 109 of the 544 windows; 10 compare points of the rtl check rest on random cycles; the timing views of both
+- Weaknesses found and not removed: the placement stage is within the stage margin by only 1.7 ps; the DRC ran on
+  four draws of 109 of the 544 windows (which may overlap); 10 compare points of the rtl check rest on random cycles; the timing views of both
   macros are typical only; the hand-off SPEF of the slow and fast corners come from one set of RC rules; the flow's
   detailed-route stage report still counts port budgets from a register chosen on placement estimates (the ECO and
   finish stages choose on extraction).
