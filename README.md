@@ -81,10 +81,10 @@ Open (details in `signoff/pending` and `runs/`):
 - The placed cell count (145,807) is far over the requirements' estimate of about 82,000: synthesis gives 108,963
   cells (36,193 flops and 18,064 inverters among them), and the tree stage adds 13,698 hold buffers.
 - Weaknesses found and not removed: the placement stage is within the stage margin by only 1.7 ps; the DRC ran on
-  four draws of 109 of the 544 windows (which may overlap); 10 compare points of the rtl check rest on random cycles; the timing views of both
-  macros are typical only; the hand-off SPEF of the slow and fast corners come from one set of RC rules; the flow's
-  detailed-route stage report still counts port budgets from a register chosen on placement estimates (the ECO and
-  finish stages choose on extraction).
+  four draws of 109 of the 544 windows, which may overlap; 10 compare points of the rtl check rest on random cycles;
+  the timing views of both macros are typical only; the hand-off SPEF of the slow and fast corners come from one set of
+  RC rules; the detailed-route stage's report still counts port budgets from a register chosen on placement estimates
+  (the ECO and finish stages choose on extraction).
 
 ## Layout of the repository
 
