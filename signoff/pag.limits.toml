@@ -74,3 +74,8 @@ min = 1.95
 [[goal]]
 figure = "bench_max_full_flush_latency"   # cycles from the filling store's acceptance to its first egress beat
 max = 10
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen at RTL freeze: 331.992 x 151.740 um, 2.2:1, 62% starting utilization
+max = 50377
