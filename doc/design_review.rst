@@ -179,3 +179,115 @@ sign-off's faults check expects the named bench run to fail with it (``signoff/p
      - ``fence``: an unmatched fence after open contexts in several banks, and behind an eviction; ``core_reset``: an
        unmatched fence store in the first cycle after a reset; ``ring``: aperture cases
      - ``unmatched_fence_lost``
+
+Later review: macro clocks and layer RC
+----------------------------------------
+
+The sign-off of r19 left static drop and layer RC correlation open. Reading its power report and the correlation
+method against the requirements gave the first five cases below. The changed clocking plan (plan, Clock and power,
+Macro clock gates) was then read against the requirements before the RTL changed, which gave the cases from DR-28 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-23
+     - high
+     - Every macro clock pin runs on the free clock. The kit's register file view charges 1.345 pJ at each clock edge
+       with no condition, so the 81 pins take about 305 mW of r19's 412.5 mW, and the static drop is 5.02% (VDD) and
+       5.56% (VSS) against 2.5%.
+     - A clock gate for each macro clock pin, enabled by that pin's own access (plan, Macro clock gates).
+     - the sign-off's ``power`` and ``ir`` checks (``runs/r20``); every bench run, equivalence of the routed netlist to
+       the RTL
+   * - DR-24
+     - medium
+     - All five macros of a bank share ``macro_write``, so an 8-byte store clocks three payload macros with an all-zero
+       mask.
+     - A write enable register for each payload macro, set only when one of its eight bytes is written.
+     - ``workload`` and ``random`` (stores of 1 to 32 bytes at every offset); the sign-off's ``power`` check
+   * - DR-25
+     - high
+     - The tree stage takes every macro clock pin off its net and hangs it on a new buffer from the free tree, which
+       would bypass any gate that the RTL puts there.
+     - The tree stage hangs the gates instead, each beside its pin and measured at its pin, and stops with an error if
+       a macro clock pin is driven by anything but a gate.
+     - the tree stage's clock report (81 pins behind gates, with their offsets); equivalence of the routed netlist to
+       the RTL
+   * - DR-26
+     - medium
+     - The open static-drop row blamed the sign-off command, but the command documents ``macro_mw`` as added to each
+       instance's own power, so the cause was the free-running macro clocks.
+     - The row and its stand-in check are removed once the command's ``ir`` passes; the command then judges the drop
+       at more than the specification's power.
+     - the sign-off's ``ir`` check (``runs/r20``)
+   * - DR-27
+     - medium
+     - Layer RC was judged against the extraction of the finished layout, after the ECO's routed repair had resized
+       cells and rerouted nets, and against an extraction that reads 4% to 12% apart from the flow's own with the same
+       rules, so the reference was not like for like.
+     - The estimate is judged only on nets unchanged since global routing, against one extraction, and inputs of
+       different conventions or runs are refused.
+     - ``make check-rc`` and its bad cases (``runs/r19_rc_like_for_like.rst``)
+   * - DR-28
+     - medium
+     - A mutant that widens a gate enable (the enable tied high, the byte test dropped) changes no result at the
+       ports, so no bench run catches it and the gating could be lost unseen.
+     - The macro models check, while ``scan_en`` is low, that every rising edge at a macro clock pin comes with that
+       macro's own access, and the bench fails otherwise. A deliberate fault ties one payload gate open.
+     - every bench run on the RTL and on both netlists; fault ``payload_gate_open``
+   * - DR-29
+     - medium
+     - The four-state run sends only stores that match no aperture and checks only ports, so an unknown enable in a gate's
+       latch would not be seen.
+     - The four-state run writes a bank, reads a packet and reaches the peer table, and checks that no gated macro clock
+       or gate enable is unknown once both resets have ended.
+     - four-state run (``make xprop``)
+   * - DR-30
+     - medium
+     - The plan said the payload enable is loaded from the C2 head store. Taken literally, a store waiting in C4 for a
+       way while C2 holds a store to other bytes would be written with its payload gate shut.
+     - The enable is decoded from the write registers of the store being written, which C4 loads from the bank queue's
+       head; the plan says so.
+     - ``random`` and ``workload`` (partial-beat stores behind bank queue waits), with the macro clock check of DR-28
+   * - DR-31
+     - medium
+     - A registered payload enable fed from ``store_write`` adds four loads and an AND to the late hit decision in C4,
+       whose setup slack was 11.2 ps at sign-off on r19.
+     - The enable is decoded in the write cycle from ``macro_write`` and the registered byte enables, with no new
+       register.
+     - setup at SS to the gates' enables and to C4 in the flow's stage reports and the sign-off's ``slack`` check
+       (``runs/r20``)
+   * - DR-32
+     - low
+     - The plan named a gate delay of about 40 ps for an ``ICGx2`` and gave no enable slack for the gates.
+     - The plan names ``ICGx4`` (about 53 ps at SS), derives the enables' slack from r19, and the tree stage prints each
+       pin's offset at both corners.
+     - the tree stage's clock report; the sign-off's ``slack`` check
+   * - DR-33
+     - low
+     - The plan's reason for gates without a reset term ("a macro needs no edge in reset") invites a reset-cleared
+       enable, which would lose the peer table's counter write-back that finishes during a core reset.
+     - Reworded: each enable is the macro's own access, which must pass in a core reset too.
+     - ``core_reset`` (a core reset alone at each beat of a packet); no directed case reads the written-back counter over
+       the ring after such a reset
+   * - DR-34
+     - low
+     - The plan gave no expected power or drop for the gated design.
+     - Estimated in the plan: about 25 mW of macro clock power, about 130 mW in all, a drop near 1.7%.
+     - the sign-off's ``power`` and ``ir`` checks (``runs/r20``)
+   * - DR-35
+     - low
+     - What the macros do in shift was unstated: every gate is open, the macros are written from the chains, and the
+       peer table, which survives a core reset, does not survive a scan test.
+     - Stated in the plan and the integration notes, with the peer table to be written again after a scan test.
+     - integration notes; no simulation of a scan test followed by functional traffic was run
+   * - DR-36
+     - low
+     - Synthesis could merge the five equal read gates of a bank into one gate driving five pins.
+     - Synthesis keeps every gate as the RTL places it, and the tree stage stops if a gate drives more than its pin.
+     - the tree stage's log (81 macro clock gates taken off the tree)

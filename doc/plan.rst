@@ -276,10 +276,236 @@ before the registers that drive them, and at least 20 ps at FF. That gives the m
 padding 5,680 macro inputs. Only register-to-macro paths, which are short, and macro-to-gather paths, which gain, see the
 offset.
 
-The south edge carries 1,130 pins (355 for each store port, 420 for egress), about 0.25 um apart on a 290 um edge, on M5
-and M7 alternately.
+The south edge is 331.992 um long, and its pins take the core's span of it, 329.832 um. The 1,130 pins (355 for each
+store port, 420 for egress) share that span in proportion to their counts, on M5 and M7 alternately, 565 on each. In
+r19 ``sa_*`` run from 1.8 to 104.6 um, ``eg_*`` from 104.8 to 227.2 um and ``sb_*`` from 227.4 to 330.5 um
+(``runs/r19``, final DEF). The pins keep clear of the M5 and M7 supply straps that reach the edge. The 122 gaps at those
+straps take 107.5 um, so elsewhere the pins stand about 0.22 um apart (0.12 to 0.28 um), and pins of one layer at least
+0.384 um apart. The floorplan stage stops if the core's width gives less than 0.2 um a pin.
 
-The outline is a 2.2:1 rectangle sized for 62% utilization from the first synthesis. It is recorded here at RTL freeze.
+The outline is a 2.2:1 rectangle sized for 62% utilization. The floorplan stage counts each cell at its size after the
+scan swap, which puts every flop on its scan twin, 0.27 um wider. On r19's netlist that is 18,328.8 um\ :sup:`2` of
+cells, plus 2,638.5 um\ :sup:`2` for the 36,193 flops, which is 20,967.3 um\ :sup:`2`. The macros take
+9,724.4 um\ :sup:`2` by their LEF outlines: 40 register files of 8.360 x 28.000 um (9,363.2 um\ :sup:`2`) and the
+peer table of 16.720 x 21.600 um (361.2 um\ :sup:`2`). The sum, 30,691.7 um\ :sup:`2`, needs a core of
+49,503 um\ :sup:`2` at 62%, or about 330.0 x 150.0 um at 2.2:1. The die is held at r06's size (RTL freeze) and
+rounded down to whole sites and rows, with a margin of 1.08 um (four rows) on every side. The core is
+6,108 sites of 0.054 um (329.832 um) by 554 rows of 0.270 um (149.580 um), 49,336.3 um\ :sup:`2`, and the die is
+331.992 x 151.740 um, 50,377 um\ :sup:`2`. Note that r06's 152.010 um less the margins is exactly 555 rows, but the
+stage's division comes out just under 555 in floating point and rounds down to 554. With r19's netlist the core is
+62.2% used after the scan swap, 65.0% after placement and 69.1% in the routed block (``runs/r19``).
+
+Size
+----
+
+The requirements estimate about 82,000 placed cells. At ``NUM_BANKS`` 8, which the 41 macros need, r19 synthesized to
+108,963 cells and its routed block holds 145,807 (``runs/r19``). We therefore plan on about 109,000 cells at synthesis
+and 146,000 after routing. Synthesis stays under the specification's 110,000 cells for a flat sign-off run on this
+machine, with 1,037 to spare. The macro clock gates (Clock and power, Macro clock gates) add 81 clock gates and a
+four-way enable decode in each bank, whose counts come with the next run.
+
+Synthesized cells by unit, r19's RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - clock gates
+     - other cells
+     - cells
+   * - ingress A
+     - 1,049
+     - 3
+     - 1,545
+     - 2,597
+   * - ingress B
+     - 1,049
+     - 3
+     - 1,598
+     - 2,650
+   * - steer
+     - 1,472
+     - 3
+     - 1,757
+     - 3,232
+   * - crossbar and top level
+     - 0
+     - 0
+     - 1,776
+     - 1,776
+   * - bank: input queue
+     - 1,464
+     - 4
+     - 1,710
+     - 3,178
+   * - bank: contexts
+     - 1,153
+     - 16
+     - 1,305
+     - 2,474
+   * - bank: flush queue
+     - 117
+     - 0
+     - 500
+     - 617
+   * - bank: read sequencer
+     - 15
+     - 0
+     - 24
+     - 39
+   * - bank: macro write and read registers, macro ports
+     - 651
+     - 2
+     - 3,964
+     - 4,617
+   * - one bank
+     - 3,400
+     - 22
+     - 7,503
+     - 10,925
+   * - eight banks
+     - 27,200
+     - 176
+     - 60,024
+     - 87,400
+   * - flush control
+     - 22
+     - 0
+     - 79
+     - 101
+   * - egress: bank arbiter
+     - 8
+     - 0
+     - 12
+     - 20
+   * - egress: requests, grant, gather
+     - 372
+     - 2
+     - 1,088
+     - 1,462
+   * - egress: output buffer and port
+     - 2,717
+     - 11
+     - 2,461
+     - 5,189
+   * - packet builder
+     - 187
+     - 3
+     - 211
+     - 401
+   * - peer table port
+     - 0
+     - 0
+     - 79
+     - 79
+   * - ring node and crossing
+     - 130
+     - 2
+     - 271
+     - 403
+   * - ring responder
+     - 78
+     - 2
+     - 1,065
+     - 1,145
+   * - registers
+     - 1,903
+     - 68
+     - 1,224
+     - 3,195
+   * - reset synchronizers
+     - 6
+     - 0
+     - 3
+     - 9
+   * - total
+     - 36,193
+     - 273
+     - 73,193
+     - 109,659
+
+Flops and clock gates come from r19's flat netlist, whose register and gate names carry the RTL path
+(``g_bank[0].u_bank.u_queue...``). Its logic cells carry none, so we counted them in a second synthesis of the same RTL
+and constraints by ``tools/synth.tcl``, with every module kept and optimized across its borders, and with the
+constraints' cell names written with the hierarchy separator. That run puts each cell in a module and has the same
+flops and clock gates in every unit. It has 696 cells more than the flat netlist (0.6%), because kept borders cost
+inverters (20,160 against 18,064), and most of the top-level row is 1,642 such inverters. The crossbar kept no module
+of its own: its store fan-out is wire, and its 16 bank strobes are gates of the top level. The same script with the
+flow's words, run again on r19's RTL, gave r19's netlist cell for cell.
+
+The banks are four fifths of the cells. Each keeps 3,400 flops: four queue entries of 347 bits, the tags (48 bits),
+fill counts, ages and flags of 16 contexts, the macro write registers, and the 289-bit read register at its foot.
+
+From synthesis to the routed block (``runs/r19``, stage reports and logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - what it adds
+   * - synthesis
+     - 108,963
+     - 36,193 flops, 273 clock gates, 18,064 inverters, 514 buffers
+   * - scan swap
+     - 108,963
+     - no cells; every flop on its scan twin, 2,638.5 um\ :sup:`2` more cell area
+   * - scan stitch
+     - 111,060
+     - scan-enable tree of 2,114 buffers, less 17 buffers on the scan outputs
+   * - placement
+     - 126,892
+     - 1,208 port buffers, design-rule and setup repair, 144 hold buffers
+   * - clock tree
+     - 143,355
+     - 3,803 tree buffers, 41 macro clock buffers, 13,955 hold buffers (13,698 in the last pass), setup repair
+   * - global route, repaired
+     - 145,772
+     - 1,848 hold buffers, repair on routed estimates
+   * - ECO
+     - 145,807
+     - 27 buffers, 8 hold buffers
+
+The routed block's 145,807 cells, counted in r19's final DEF by cell type and by the names that each repair gives its
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - scan flops
+     - 36,193
+   * - clock gates
+     - 273
+   * - logic from synthesis
+     - 69,447
+   * - logic rebuilt by repair
+     - 2,780
+   * - tie cells
+     - 263
+   * - buffers and inverters of setup and design-rule repair
+     - 15,134
+   * - port buffers
+     - 1,207
+   * - scan-enable buffers
+     - 727
+   * - clock tree buffers
+     - 3,844
+   * - hold buffers
+     - 15,939
+   * - total
+     - 145,807
+
+The estimate is below the synthesized count alone, so most of the difference is in the logic, not in layout. The plan's
+first count had about 23,000 flops where the first synthesis kept 33,865, and the bank queues and contexts alone kept
+20,928, because they hold whole stores and tags in flops (``runs/r01``). The read register at the bank's foot
+(``runs/r03``) has since added 289 flops a bank. Synthesis adds about two other cells per flop. Layout then adds 39,893
+cells and repair takes out 3,049 of the synthesized ones, 36,844 more in all, a third of the netlist. Hold buffers are
+the largest part, 15,939 or a tenth of the routed block, and in the tree stage 13,498 of its last 13,698 sit at
+register inputs. Cell area grows from 20,967.3 um\ :sup:`2` after the scan swap to 24,355.0 um\ :sup:`2` after the
+ECO stage.
 
 RTL freeze
 ----------
@@ -289,6 +515,10 @@ The RTL is frozen at the egress port register change (``runs/r07``), the last ch
 (50,377 um\ :sup:`2`) with a core of 329.832 x 149.580 um (554 rows), four rows (1.08 um) inside the die edge. The flow
 holds the die at the r06 size of 331.992 x 152.010 um, rounded down to whole sites and rows, whatever the netlist gives. A later RTL change needs a reason from a report, a review or a failing test, recorded
 with the run that shows it.
+
+One change after freeze: the macro clock gates (Clock and power, Macro clock gates), for the sign-off's power and static
+drop on r19 (``runs/r19_final_layout.rst``). It adds a gate for each macro clock pin and a four-way enable decode for
+each bank, and changes no function at the ports.
 
 Floorplan
 ---------
@@ -324,6 +554,61 @@ is timed no more hopefully than the routed block (``runs/r15``, ``runs/r18``). B
 budgets count from is chosen once each stage's wires are in, as sign-off chooses it (``runs/r18``). At global routing
 the estimates read the extraction rules, so that the repair there works to the wires that routing will give
 (``runs/r17``).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Until r19 the 81 macro clock pins (``wclk`` and ``rclk`` of the 40 register files, ``clk`` of the peer table) ran on the
+free clock. The kit's register file view charges 1.345 pJ at each rise and at each fall of every clock pin, with no
+condition on the enables, which is 3.77 mW a pin at 1.4 GHz: the sign-off's power report on r19 read 352.0 mW in macros
+of 412.5 mW in all, and its static drop 5.02% (VDD) and 5.56% (VSS) against 2.5%. A bank's macros are written or read on
+about a quarter of the workload's cycles. From r20 every macro clock pin has a clock gate of its own, in the wrapper
+``pag_macro_clock_gate`` (the kit's ``ICGx4_ASAP7_75t_L``, test enable on ``scan_en``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - gate enable
+     - registers it comes from
+   * - payload macro ``k``, ``wclk``
+     - ``macro_write`` and any of the byte enables ``8k`` to ``8k + 7`` of the written beat
+     - the write registers, loaded from the bank queue's head store in C4 in the cycle before the write
+   * - bitmap macro, ``wclk``
+     - ``macro_write``
+     - the same
+   * - all five macros of a bank, ``rclk``
+     - ``read_enable`` (``grant | active`` of the read sequencer)
+     - the egress grant register and the sequencer's state register, through one OR
+   * - peer table, ``clk``
+     - ``table_enable`` (packet read start, ring access or counter write-back)
+     - the egress grant registers and the builder's state registers, through a few gates
+
+The macros' own enables are unchanged, so a gate only removes edges at which the macro would not have changed. A payload
+macro with an all-zero mask was clocked by every store to its bank; it is now clocked only for its own bytes. The
+payload enable is decoded from the write registers rather than registered itself, so that the late hit decision in C4
+gains no load. The gates have no reset term, unlike ``pag_clock_gate``: each enable is the macro's own access, which must
+pass during a core reset too, because the counter write-back to the peer table finishes in it. Synthesis keeps every gate
+as the RTL places it, so the five read gates of a bank are not merged.
+
+Each gate stands beside its pin, and the tree stage hangs the gate's clock input on the free tree a few levels above the
+leaves, as it hung the macro's own buffer before, so that the pin still sees the clock 40 ps (SS) and 20 ps (FF) before
+the registers that feed it. The tree stage stops if a macro clock pin is driven by anything but a gate. An ``ICGx4``
+driving one pin takes about 53 ps at SS, against about 52 ps for the ``BUFx12`` that drove both pins of a macro, and an
+``ICGx2`` about 90 ps. The gate's enable is required about a gate delay earlier than the macro's own, and its setup time
+(44 to 55 ps) is close to the macro's 50 ps. On r19 the worst paths to the macros' ``ren_in`` had 164 ps of setup slack,
+to ``ce_in`` 131 ps and to ``wen_in`` 242 ps at SS, so the enables keep about 78 ps (peer table), 111 ps (read) and
+189 ps (write).
+
+On the workload we expect edges on about a quarter of the cycles at each bitmap ``wclk`` and at the peer table, and on
+about one in sixteen at each payload ``wclk`` and each ``rclk``, about seven pins' worth of the 81. That puts the macros'
+clock power near 25 mW and the block near 130 mW at the sign-off's power, and the static drop near 1.7%, between r19's
+drop with the specification's macro power (1.31%) and the sign-off's (5.02% and 5.56%). These are estimates until the
+sign-off's power run on r20.
+
+In shift the test enable opens every gate, as the free clock did, so the macros are written from whatever the chains
+hold. The peer table keeps its contents across a core reset but not across a scan test, so it must be written again
+over the ring after one (integration notes).
 
 Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (vertical) and M6 (horizontal) straps, M7
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
