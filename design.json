@@ -14,6 +14,7 @@
     "rtl/pag_egress_buffer.sv",
     "rtl/pag_flush_control.sv",
     "rtl/pag_flush_fifo.sv",
+    "rtl/pag_macro_clock_gate.sv",
     "rtl/pag_ingress.sv",
     "rtl/pag_packet_builder.sv",
     "rtl/pag_peer_ram.sv",

@@ -157,7 +157,10 @@ module pag_bank
   end
 
   // PAYLOAD AND BITMAP MACROS
+  // A payload macro's clock runs only for a write with one of its eight bytes enabled, decoded from the write
+  // registers so that the late hit decision gains no load.
   logic [DATA_W-1:0] payload_mask;
+  logic [3:0]        payload_write;
   logic [63:0]       payload_read_0;
   logic [63:0]       payload_read_1;
   logic [63:0]       payload_read_2;
@@ -170,62 +173,75 @@ module pag_bank
     for (int index = 0; index < BE_W; index++) begin
       payload_mask[index*8 +: 8] = {8{write_be[index]}};
     end
+    for (int macro = 0; macro < 4; macro++) begin
+      payload_write[macro] = macro_write & (|write_be[macro*8 +: 8]);
+    end
   end
 
   pag_regfile u_payload_0 (
-    .clk           (clk),
-    .write_enable  (macro_write),
-    .write_address (write_row),
-    .write_data    (write_data[63:0]),
-    .write_mask    (payload_mask[63:0]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (payload_read_0)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (payload_write[0]),
+    .write_enable       (macro_write),
+    .write_address      (write_row),
+    .write_data         (write_data[63:0]),
+    .write_mask         (payload_mask[63:0]),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (payload_read_0)
   );
 
   pag_regfile u_payload_1 (
-    .clk           (clk),
-    .write_enable  (macro_write),
-    .write_address (write_row),
-    .write_data    (write_data[127:64]),
-    .write_mask    (payload_mask[127:64]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (payload_read_1)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (payload_write[1]),
+    .write_enable       (macro_write),
+    .write_address      (write_row),
+    .write_data         (write_data[127:64]),
+    .write_mask         (payload_mask[127:64]),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (payload_read_1)
   );
 
   pag_regfile u_payload_2 (
-    .clk           (clk),
-    .write_enable  (macro_write),
-    .write_address (write_row),
-    .write_data    (write_data[191:128]),
-    .write_mask    (payload_mask[191:128]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (payload_read_2)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (payload_write[2]),
+    .write_enable       (macro_write),
+    .write_address      (write_row),
+    .write_data         (write_data[191:128]),
+    .write_mask         (payload_mask[191:128]),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (payload_read_2)
   );
 
   pag_regfile u_payload_3 (
-    .clk           (clk),
-    .write_enable  (macro_write),
-    .write_address (write_row),
-    .write_data    (write_data[255:192]),
-    .write_mask    (payload_mask[255:192]),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (payload_read_3)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (payload_write[3]),
+    .write_enable       (macro_write),
+    .write_address      (write_row),
+    .write_data         (write_data[255:192]),
+    .write_mask         (payload_mask[255:192]),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (payload_read_3)
   );
 
   // Bits 63:32 are unused and cleared by the full-mask first write of each beat.
   pag_regfile u_bitmap (
-    .clk           (clk),
-    .write_enable  (macro_write),
-    .write_address (write_row),
-    .write_data    ({32'd0, bitmap_data}),
-    .write_mask    ({{32{bitmap_first}}, bitmap_mask}),
-    .read_enable   (read_enable),
-    .read_address  (read_address),
-    .read_data     (bitmap_read)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .write_clock_enable (macro_write),
+    .write_enable       (macro_write),
+    .write_address      (write_row),
+    .write_data         ({32'd0, bitmap_data}),
+    .write_mask         ({{32{bitmap_first}}, bitmap_mask}),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
+    .read_data          (bitmap_read)
   );
 
   // FLUSH QUEUE
@@ -269,8 +285,8 @@ module pag_bank
     .grant        (grant),
     .head_context (flush_context),
     .head_written (flush_written),
-    .read_enable  (read_enable),
-    .read_address (read_address),
+    .read_enable        (read_enable),
+    .read_address       (read_address),
     .reading      (reading),
     .beat_written (beat_written),
     .free_valid   (free_valid),

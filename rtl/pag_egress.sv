@@ -216,6 +216,7 @@ module pag_egress
 
   pag_peer_ram u_peer_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .enable       (table_enable),
     .write_enable (table_write),
     .address      (table_address),
