@@ -1,24 +1,37 @@
 source [file join [file dirname [info script]] lib stage.tcl]
 source [file join [file dirname [info script]] lib clock.tcl]
+source [file join [file dirname [info script]] lib hold.tcl]
 
 open_stage 8_place
 estimate_parasitics -placement
 
-# MACRO CLOCK PINS OFF THE TREE
-# Macros are hung on the tree after it is built, a few levels above the leaves, so that they see the clock
-# ahead of the registers that feed them and their inputs need no hold buffers.
-set macro_clock_pins {}
+# MACRO CLOCK GATES OFF THE TREE
+# Every macro clock pin has a clock gate of its own. The gates are taken off the tree before it is built and hung on it
+# afterwards, a few levels above the leaves, so that the macros see the clock ahead of the registers that feed them
+# and their inputs need no hold buffers.
+set macro_gates {}
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $macro_clock_pin_names} continue
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
-    if {$net ne "NULL" && [[$iterm getMTerm] getName] in $macro_clock_pin_names} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
+    if {$net eq "NULL"} {
+      error "macro clock pin $pin is not connected"
     }
+    set gate [driver_inst $net]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "macro clock pin $pin is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "the clock gate of macro clock pin $pin drives other pins too"
+    }
+    lappend macro_gates [list $gate $iterm]
+    $net setSigType CLOCK
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "took [llength $macro_clock_pins] macro clock pins off the tree"
+puts "took [llength $macro_gates] macro clock gates off the tree"
 
 # TREE
 # The tree builder starts at the clk pin on the west edge and builds one balanced tree, with the branches behind the
@@ -32,20 +45,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# MACROS ON THE TREE
-# Each macro gets a clock buffer of its own beside its pins, because its clock pins load a net as much as a
-# hundred registers. The buffer hangs on the branch of the nearest leaf buffer ahead of any clock gate, at the
-# first level set above the leaves, one level higher while the macro sees the clock less early than the target
-# at either corner, and at the level that came nearest to the target if none reaches it.
-proc driver_inst {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
+# MACRO CLOCK GATES ON THE TREE
+# Each gate is placed beside its pin, because a macro clock pin loads a net as much as fifty registers. Its clock input
+# hangs on the branch of the nearest leaf buffer ahead of any other clock gate, at the first level set above the
+# leaves, one level higher while its pin sees the clock less early than the target at either corner, and at the level
+# that came nearest to the target if none reaches it.
 # Buffers and inverters of one clock's tree ahead of its clock gates
 proc tree_cells {port} {
   set cells {}
@@ -121,27 +125,18 @@ dict for {name level} $levels {
   dict lappend by_level $level $name
 }
 lassign $macro_clock_levels first_level last_level
-set macro_pins {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
 set offsets {}
-set index 0
-dict for {name iterms} $macro_pins {
-  set macro [[block] findInst $name]
-  set pin_box [[lindex [[[lindex $iterms 0] getMTerm] getMPins] 0] getBBox]
+foreach entry $macro_gates {
+  lassign $entry gate pin
+  set macro [$pin getInst]
+  set pin_name "[$macro getName]/[[$pin getMTerm] getName]"
+  set pin_box [[lindex [[$pin getMTerm] getMPins] 0] getBBox]
   set box [$macro getBBox]
-  set pin_y [microns [expr {[$box yMin] + [$pin_box yMin]}]]
+  set pin_y [microns [expr {[$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2}]]
   set pin_x [expr {[$macro getOrient] eq "MY" ? [microns [$box xMax]] + 1.0 : [microns [$box xMin]] - 1.0}]
-  set net [odb::dbNet_create [block] macro_clock_$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_$index]
-  $buffer setLocation [dbu $pin_x] [dbu $pin_y]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  $gate setLocation [dbu $pin_x] [dbu $pin_y]
+  $gate setPlacementStatus PLACED
+  set input [$gate findITerm CLK]
   set leaf [nearest [dict get $by_level 0] $pin_x $pin_y]
   set source $leaf
   set best {}
@@ -150,7 +145,6 @@ dict for {name iterms} $macro_pins {
     if {$above eq "NULL" || ![dict exists $levels [$above getName]]} break
     set source $above
     if {$level < $first_level} continue
-    set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -159,7 +153,7 @@ dict for {name iterms} $macro_pins {
     set early [dict create level $level]
     set margin {}
     dict for {corner target} $macro_clock_early {
-      set time [expr {[sink_arrival $leaf $corner] - [clock_arrival "$name/[[[lindex $iterms 0] getMTerm] getName]" $corner $core_clock_port]}]
+      set time [expr {[sink_arrival $leaf $corner] - [clock_arrival $pin_name $corner $core_clock_port]}]
       dict set early $corner $time
       lappend margin [expr {$time - $target}]
     }
@@ -169,16 +163,17 @@ dict for {name iterms} $macro_pins {
     }
     if {$margin >= 0} break
   }
+  if {$best eq ""} {
+    error "no tree level above the leaves was found for the clock gate of $pin_name"
+  }
 
   # A higher branch can come later at a far macro, so the best level seen is kept.
   lassign $best margin source early
-  set input [$buffer findITerm A]
   if {[$input getNet] ne [[$source findITerm Y] getNet]} {
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
   }
-  dict set offsets $name $early
-  incr index
+  dict set offsets $pin_name $early
 }
 detailed_placement
 
@@ -301,50 +296,27 @@ if {$reordered != $scan_flops} {
 
 # TIMING REPAIR ON THE BUILT TREE
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now.
-set ::clock_tree_built 1
-source $sdc_file
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+choose_port_reference
 repair_timing -setup -setup_margin $setup_margin
 set before [lmap inst [[block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
+choose_port_reference
 
-# HOLD BUFFERS BY ENDPOINT GROUP
+# HOLD BUFFERS
 set known {}
 foreach name $before {
   dict set known $name 1
 }
-set hold_groups {registers 0 macros 0 outputs 0}
-foreach inst [[block] getInsts] {
-  if {[dict exists $known [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  set group registers
-  while {$net ne "NULL"} {
-    set next NULL
-    if {[llength [$net getBTerms]]} {
-      set group outputs
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[[$load getMaster] isBlock]} {
-        set group macros
-      } elseif {![dict exists $known [$load getName]] && [is_passing_cell $load]} {
-        set next [[$load findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  dict incr hold_groups $group
-}
+set hold [write_hold_report [file join $flow_dir reports 9_cts_hold.txt] $known]
 
 # CLOCK REPORT
 set channel [open [file join $flow_dir reports 9_cts_clock.txt] w]
-puts $channel "hold buffers by endpoint group: $hold_groups"
-puts $channel "\nmacro clock pins, ps ahead of their nearest leaf registers:"
+puts $channel "hold buffers by endpoint group: [dict get $hold groups]"
+puts $channel "\nmacro clock pins behind their gates, ps ahead of their nearest leaf registers:"
 dict for {macro early} $offsets {
   set level [dict get $early level]
   set times [dict remove $early level]

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] lib stage.tcl]
+source [file join [file dirname [info script]] lib clock.tcl]
+source [file join [file dirname [info script]] lib hold.tcl]
 
 # EXTRACTED TIMING
 # The routing stage's own extraction is read for each corner, so that the repairs below see routed wires. A sign-off
@@ -89,6 +91,8 @@ if {[llength $unbuffered]} {
 set_dont_touch $kept
 puts "[llength $kept] port buffers kept, [llength $unbuffered] restored"
 
+# Hold buffers are told from setup repair's buffers by the name that repair gives them.
+set known [instance_names]
 if {[file exists [file join tools hooks routed_repair.tcl]]} {
   # The router's own repair loop on extracted wires, with its options, stands in the tools folder. It writes the
   # router's violations to $violations and may set router_violation_count to those left after its own mending.
@@ -142,15 +146,14 @@ if {[file exists [file join tools hooks routed_repair.tcl]]} {
   detailed_route -output_drc $violations -verbose 0
 }
 set wiring_faults [check_wiring]
+write_hold_report [file join $flow_dir reports 12_eco_hold.txt] $known $hold_buffer_pattern
 
 # Extraction drops the router's patches, so the database is written first.
 write_stage 12_eco
 write_verilog [stage_file 12_eco v]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file 12_eco spef]
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner [stage_file 12_eco spef]
-}
+read_extraction [stage_file 12_eco spef]
 if {![info exists router_violation_count]} {
   set router_violation_count [router_violations $violations]
 }

@@ -26,9 +26,7 @@ write_stage 13_finish
 write_verilog -remove_cells $fill_cells [stage_file 13_finish v]
 extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file 13_finish spef]
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner [stage_file 13_finish spef]
-}
+read_extraction [stage_file 13_finish spef]
 report_stage 13_finish
 foreach corner [dict keys $corner_libs] {
   report_checks -path_delay max -corner $corner -digits 1 > [file join $flow_dir reports 13_finish_setup_$corner.txt]

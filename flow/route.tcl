@@ -15,7 +15,6 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef [stage_file 11_route spef]
 
 # The timer sees the extraction only once it is read back, and the stage report would otherwise time ideal wires.
-foreach corner [dict keys $corner_libs] {
-  read_spef -corner $corner [stage_file 11_route spef]
-}
+# The port reference register is chosen again on the routed wires, as sign-off chooses it.
+read_extraction [stage_file 11_route spef]
 report_stage 11_route [dict create router_violations [router_violations $violations]]

@@ -109,11 +109,11 @@ set max_fanout 24
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30                  ;# ps, the port registers' window
-set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_pin_names {wclk rclk clk}
-set macro_clock_levels {2 4}           ;# first and last level above the leaves that a macro's buffer may hang on
+set macro_clock_levels {2 4}           ;# first and last level above the leaves that a macro clock gate may hang on
 set sink_cluster_size 24
 set macro_clock_early {slow 40 fast 20}
+set hold_buffer_pattern hold*               ;# names that hold repair gives its buffers
 set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
 set setup_margin 0
 # Setup allowance for the clock tree's skew before it is built, on top of the constraints' uncertainty: about half the

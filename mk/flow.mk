@@ -15,7 +15,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 export FLOW_DIR FLOW_THREADS FLOW_NETLIST FLOW_SDC FLOW_TECH_DIR
 
-FLOW_COMMON = flow/settings.tcl flow/lib/stage.tcl flow/lib/regions.tcl flow/lib/clock.tcl
+FLOW_COMMON = flow/settings.tcl flow/lib/stage.tcl flow/lib/regions.tcl flow/lib/clock.tcl flow/lib/hold.tcl
 FLOW_TECH = $(FLOW_TECH_DIR)/tech.tcl $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layer_rc.tcl
 
 # Every stage reads the constraints (open_stage), so each depends on them: a stage that skipped a changed SDC kept an

@@ -72,16 +72,27 @@ proc open_stage {previous {clock_tree_built 0} {parasitics {}}} {
     set_propagated_clock [all_clocks]
     if {$parasitics eq ""} {
       estimate_parasitics -placement
+      choose_port_reference
     } else {
-      foreach corner [dict keys $::corner_libs] {
-        read_spef -corner $corner [string map [list CORNER $corner] $parasitics]
-      }
+      read_extraction $parasitics
     }
-    set ::clock_tree_built 1
-    source $::sdc_file
-    set_propagated_clock [all_clocks]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc choose_port_reference {} {
+  set ::clock_tree_built 1
+  source $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# An extraction for each corner (CORNER in the name is replaced by the corner's), and the port reference register chosen
+# again on it
+proc read_extraction {parasitics} {
+  foreach corner [dict keys $::corner_libs] {
+    read_spef -corner $corner [string map [list CORNER $corner] $parasitics]
+  }
+  choose_port_reference
 }
 
 proc write_stage {stage} {
