@@ -15,6 +15,10 @@ STAGE_MARGIN_PS = 15
 RC_TOLERANCE_PCT = 15
 RC_SHARE_PCT = 90
 RC_MIN_LENGTH_UM = 20
+# A SPEF whose nets hold the global-routed pins for under this share is of another layout. A median on load pins' own
+# nodes of half the kit's least input capacitance (0.268 fF at SS) or more means that pin capacitance is included.
+RC_SAME_LAYOUT_PCT = 95
+RC_PIN_NODE_FF = 0.13
 IR_LIMIT_PCT = 2.5
 # The specification's macro power, which the drop is judged with, and the supply of the sign-off's power corner (TT).
 IR_MACRO_MW = fakeregfile_64x64=1.0 fakeram7_128x64=1.5
@@ -68,22 +72,47 @@ RC_ESTIMATE = CHECK_RC_DEF=$(GROUTE_DEF) CHECK_RC_GUIDES=$(GROUTE_GUIDES) CHECK_
 	$(OPENROAD) -exit -no_init scripts/rc_estimate.tcl
 endif
 
+# The estimate is judged against the sign-off's extractor (OpenROAD's, as scripts/rc_extract.tcl runs it) on the first
+# detailed route, which has the cells, places and nets of global routing (RC_REFERENCE=route). With
+# RC_REFERENCE=signoff, or a SIGNOFF_SPEF given on the command line as the bad cases do, it is judged against that SPEF
+# of the final layout, whose nets the ECO stage changed.
+RC_ROUTE_DEF ?= $(FLOW_DIR)/11_route.def
+ifeq ($(origin SIGNOFF_SPEF),command line)
+RC_REFERENCE ?= signoff
+endif
+RC_REFERENCE ?= route
+ifeq ($(RC_REFERENCE),route)
+RC_REFERENCE_SPEF = $(RC_DIR)/route.spef
+else
+RC_REFERENCE_SPEF = $(SIGNOFF_SPEF)
+endif
+
+# $(call RC_EXTRACT,DEF,SPEF,LOG)
+RC_EXTRACT = CHECK_RC_DEF=$(1) CHECK_RC_SPEF=$(2) FLOW_THREADS=$(CHECK_THREADS) \
+	$(OPENROAD) -exit -no_init scripts/rc_extract.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
 check-rc: export FLOW_THREADS = $(CHECK_THREADS)
 check-rc:
+ifeq ($(RC_REFERENCE),route)
+	@test -f $(RC_ROUTE_DEF) || { echo "FAIL no routed DEF $(RC_ROUTE_DEF)"; exit 1; }
+	rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
+	$(call RC_EXTRACT,$(RC_ROUTE_DEF),$(RC_REFERENCE_SPEF),$(RC_DIR)/extract.log)
+else
 	@test -f $(SIGNOFF_SPEF) || { echo "FAIL no extracted SPEF $(SIGNOFF_SPEF)"; exit 1; }
 	rm -rf $(RC_DIR) && mkdir -p $(RC_DIR)
+endif
 	$(RC_ESTIMATE) > $(RC_DIR)/estimate.log 2>&1 || { tail -n 20 $(RC_DIR)/estimate.log; exit 1; }
 	$(PYTHON) scripts/check_rc.py --def $(GROUTE_DEF) --guides $(GROUTE_GUIDES) --estimate $(RC_DIR)/estimate_slow.spef \
-		--extracted $(SIGNOFF_SPEF) --min-length $(RC_MIN_LENGTH_UM) --tolerance-pct $(RC_TOLERANCE_PCT) \
-		--share-pct $(RC_SHARE_PCT)
+		--extracted $(RC_REFERENCE_SPEF) --min-length $(RC_MIN_LENGTH_UM) --tolerance-pct $(RC_TOLERANCE_PCT) \
+		--share-pct $(RC_SHARE_PCT) --same-layout-pct $(RC_SAME_LAYOUT_PCT) --pin-node-limit $(RC_PIN_NODE_FF) \
+		--nets $(RC_DIR)/nets.csv
 
-# Ahead of a sign-off run, the routed layout can be extracted here and passed to check-rc as SIGNOFF_SPEF.
-RC_EXTRACTED = $(CHECKS_DIR)/extracted.spef
+# Ahead of a sign-off run, a routed layout can be extracted here as the sign-off extracts it.
+RC_EXTRACT_DEF ?= $(FINAL_DEF)
+RC_EXTRACTED ?= $(CHECKS_DIR)/extracted.spef
 rc-extract:
-	mkdir -p $(CHECKS_DIR)
-	CHECK_RC_DEF=$(FINAL_DEF) CHECK_RC_SPEF=$(RC_EXTRACTED) FLOW_THREADS=$(CHECK_THREADS) \
-		$(OPENROAD) -exit -no_init scripts/rc_extract.tcl > $(CHECKS_DIR)/extract.log 2>&1 \
-		|| { tail -n 20 $(CHECKS_DIR)/extract.log; exit 1; }
+	mkdir -p $(dir $(RC_EXTRACTED))
+	$(call RC_EXTRACT,$(RC_EXTRACT_DEF),$(RC_EXTRACTED),$(basename $(RC_EXTRACTED)).log)
 
 # STATIC IR DROP
 # Stands in for the sign-off's drop check, which adds the specification's macro power to the macros' own Liberty
@@ -138,6 +167,9 @@ checks-selftest: xprop-selftest
 	@$(call expect_failure,rc,layer RC correlation,$(SELFTEST_MAKE) check-rc RC_DIR=$(SELFTEST_DIR)/rc \
 		GROUTE_DEF=tests/cases/rc_bad/groute.def GROUTE_GUIDES=tests/cases/rc_bad/groute.guide \
 		SIGNOFF_SPEF=tests/cases/rc_bad/extracted.spef RC_ESTIMATOR=)
+	@$(call expect_failure,rc_other_layout,layer RC correlation,$(SELFTEST_MAKE) check-rc \
+		RC_DIR=$(SELFTEST_DIR)/rc_other_layout GROUTE_DEF=tests/cases/rc_bad/groute.def \
+		GROUTE_GUIDES=tests/cases/rc_bad/groute.guide SIGNOFF_SPEF=tests/cases/rc_other_layout/extracted.spef RC_ESTIMATOR=)
 	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
 		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
 
