@@ -1,47 +1,463 @@
 Integration notes
 =================
 
-These notes are for the chip that places eight ``pag`` blocks, one per scale-up port. The block's behaviour at its ports is
-in the interface note.
+The put aggregator (``pag``) is a flat ASAP7 block, and the NIC places eight of them, one per 400G scale-up port. These
+notes give what the chip needs to place, time, test and feed it. What is seen at the ports is in the Interface of the
+put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
-Placement and pins
-------------------
+Figures marked r19 were measured on the final layout so far (``runs/r19``). That layout has the macro clocks running
+free, so those figures will be renewed from the first layout with the macro clock gates.
 
-- The block is a 2.2:1 rectangle with its long edge south. The outline is given in the plan once it is frozen.
-- South edge, west to east: ``sa_*``, ``eg_*``, ``sb_*``, each bus in ascending bit order, on M5 and M7 alternately. This
-  matches the frozen pin order of the fabric and transmit blocks.
-- West edge: ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_*`` and ``scan_*``, on M4 and M6.
-- The block routes signals on M1 to M7. M8 and M9 are power only, and the chip's grid lands on the block's M9 straps.
+Outline
+-------
+
+The outline was frozen at RTL freeze (Put aggregator plan, RTL freeze). Measured in r19's final DEF, with the origin at
+the die's south-west corner:
+
+- Die 331.992 x 151.740 um (50,376 um\ :sup:`2`).
+- Core 1.080 to 330.912 um east and 1.080 to 150.660 um north (329.832 x 149.580 um), 554 rows of 0.270 um, four rows
+  inside the die edge.
+- Signals are routed on M1 to M7. M8 and M9 carry power only.
+- The abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across the block.
+
+Pins
+----
+
+Every signal pin is on the south or west edge, 1,271 in all. Each is a rectangle one wire wide (0.024 um on M4 and M5,
+0.032 um on M6 and M7) and 0.4 um deep at the die edge. Positions are pin centres, measured from the south-west corner
+in the pins section of r19's final DEF, along x on the south edge and along y on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - order, west to east or south to north
+     - layers
+     - pins
+     - first to last (um)
+     - mean pitch (um)
+   * - south
+     - store port A
+     - ``sa_valid``, ``sa_ready``, ``sa_addr``, ``sa_data``, ``sa_be``, ``sa_fence``
+     - M5, M7
+     - 355
+     - 1.788 to 104.604
+     - 0.290
+   * - south
+     - egress
+     - ``eg_valid``, ``eg_ready``, ``eg_sop``, ``eg_eop``, ``eg_hdr``, ``eg_data``, ``eg_be``
+     - M5, M7
+     - 420
+     - 104.848 to 227.196
+     - 0.292
+   * - south
+     - store port B
+     - ``sb_valid``, ``sb_ready``, ``sb_addr``, ``sb_data``, ``sb_be``, ``sb_fence``
+     - M5, M7
+     - 355
+     - 227.408 to 330.512
+     - 0.291
+   * - west
+     - scan
+     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, ``scan_en``
+     - M4, M6
+     - 35
+     - 2.844 to 70.716
+     - 1.996
+   * - west
+     - clocks and resets
+     - ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``
+     - M4, M6
+     - 4
+     - 74.268 to 76.624
+     - 0.785
+   * - west
+     - register ring
+     - ``ring_in_valid``, ``ring_out_valid``, ``ring_in_data``, ``ring_out_data``, ``ring_id``
+     - M4, M6
+     - 102
+     - 80.172 to 150.416
+     - 0.695
+
+- Every bus runs in ascending bit order. This matches the frozen pin order of the fabric and transmit blocks.
+- The south pins alternate M5 and M7 along the whole edge, starting with M5 at ``sa_valid``, so the pin of rank ``n``
+  from the west end (``n`` from 0) is on M5 when ``n`` is even. The west pins alternate M4 and M6 within each group,
+  starting with M4.
+- Pins are spread evenly over the parts of the edge that the supply straps of their layers leave free, each on a track
+  of its layer. On the south edge neighbours are 0.220 um apart (median), 0.124 um at the least, and up to 1.044 um
+  where a strap crosses. Pins on one layer are 0.384 um apart at the least and 0.58 um on average.
+- The north and east edges have no pins.
+- VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
+  (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
+
+The buses and the west single pins lie as follows (r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - from (um)
+     - to (um)
+   * - ``sa_addr[63:0]``
+     - 2.172
+     - 20.624
+   * - ``sa_data[255:0]``
+     - 20.844
+     - 94.800
+   * - ``sa_be[31:0]``
+     - 95.004
+     - 104.400
+   * - ``eg_hdr[127:0]``
+     - 105.744
+     - 142.476
+   * - ``eg_data[255:0]``
+     - 142.736
+     - 217.980
+   * - ``eg_be[31:0]``
+     - 218.192
+     - 227.196
+   * - ``sb_addr[63:0]``
+     - 227.856
+     - 246.876
+   * - ``sb_data[255:0]``
+     - 247.120
+     - 321.228
+   * - ``sb_be[31:0]``
+     - 321.424
+     - 330.300
+   * - ``scan_in[16:0]``
+     - 2.844
+     - 35.100
+   * - ``scan_out[16:0]``
+     - 36.816
+     - 69.072
+   * - ``scan_en`` (M4)
+     - 70.716
+     -
+   * - ``rst_n`` (M4), ``clk`` (M6)
+     - 74.268, 75.088
+     -
+   * - ``ring_rst_n`` (M4), ``ring_clk`` (M6)
+     - 75.852, 76.624
+     -
+   * - ``ring_in_data[47:0]``
+     - 81.324
+     - 114.000
+   * - ``ring_out_data[47:0]``
+     - 114.540
+     - 148.112
+   * - ``ring_id[3:0]``
+     - 148.668
+     - 150.416
+
+Port timing
+-----------
+
+The constraints give each interface a budget on the chip's side of the port. An input delay is the time that the chip
+takes from its launching clock edge to the pin, and an output delay is the time that it needs from the pin to its
+capturing edge. The block has the rest of the cycle, less the uncertainty. The delays are counted from the block's mean
+register clock arrival, not from its clock pin. Once the clock tree is built, the constraints name as reference the
+register whose clock arrival lies nearest the mean at every corner, so the block's insertion delay is not part of any
+budget. Before the tree they count from the ideal edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - ``func``, max
+     - ``shift``, max
+     - min
+   * - store ports
+     - ``sa_*`` and ``sb_*`` other than ``ready``
+     - ``sa_ready``, ``sb_ready``
+     - ``clk``
+     - 285 ps
+     - 3.0 ns
+     - 0
+   * - egress
+     - ``eg_ready``
+     - the other ``eg_*``
+     - ``clk``
+     - 320 ps
+     - 3.0 ns
+     - 0
+   * - register ring
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_id``
+     - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - 2.0 ns
+     - 3.0 ns
+     - 0
+   * - core scan
+     - ``scan_in[15:0]``
+     - ``scan_out[15:0]``
+     - ``clk``
+     - 100 ps, nominal
+     - 3.0 ns
+     - 0
+   * - ring scan
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``ring_clk``
+     - 100 ps, nominal
+     - 3.0 ns
+     - 0
+
+- Each budget applies to inputs and outputs alike, so a store port input leaves the block about 409 ps (714 less 285 and
+  20 ps of uncertainty) to its skid registers, less their setup.
+- The scan ports are unused in functional mode. Their nominal 100 ps keeps them constrained, and the minimum of zero
+  lets hold repair see the early arrival at each chain's first and last flop.
+- ``ring_id`` is a static strap, but it is timed with the ring inputs.
+- ``rst_n`` and ``ring_rst_n`` are held to 700 ps from the pin to the first stage of each of their synchronizers, with
+  no clock latency and no hold check, in both modes.
+- ``scan_en`` is a constant in both modes (0 in ``func``, 1 in ``shift``), so its changes are not timed.
+- Every input is taken as driven by ``BUFx4_ASAP7_75t_L``, and every output as loaded with 10 fF. A chip whose driver is
+  weaker or whose load is larger must time those ports with the Liberty view.
+- Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks. Cells and nets are derated by 5% early and late,
+  and the macros by 10%, because their views are typical only.
+
+The chip must line up its neighbours' register clocks with the block's mean register arrival, or time the ports with the
+Liberty view, whose arcs include the block's clock tree. At r19's tree stage the mean register arrival was 429.0 ps
+after the ``clk`` pin at SS and 254.1 ps at FF, and the ``ring_clk`` tree was 145 ps deep. The port registers lay within
+-16.9 to +8.9 ps of the mean at SS and -12.3 to +4.7 ps at FF (r19), against a 30 ps window.
 
 Clocks and resets
 -----------------
 
-- ``clk`` is 1.4 GHz and ``ring_clk`` 250 MHz, asynchronous to each other. Scan shift runs both at 100 MHz.
-- Port budgets count from the mean clock arrival at the block's port registers: 285 ps on the store ports, 320 ps on
-  egress, 2.0 ns on the ring, 3.0 ns on every port in shift mode. The scan ports are unused in functional mode and are
-  timed there with a nominal 100 ps, so that they stay constrained.
-- Inputs are assumed driven by ``BUFx4_ASAP7_75t_L`` and outputs to carry at least 10 fF.
-- ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and synchronized inside. At power-up both must be low together
-  for at least four cycles of the slower clock, because the egress packet state clears only when both are seen in reset.
-  After that either may be pulsed alone.
-- ``ring_id`` is a static strap that gives the block's node number on the register ring. ``scan_en`` is 0 in functional
-  mode.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - registers
+   * - ``clk``
+     - 714 ps (1.4 GHz)
+     - 10 ns
+     - 36,063 scan flops (r19) and the 81 macro clock pins
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 130 scan flops (r19)
+
+The two domains exchange only the ring's request and acknowledge handshake and the ring reset, each through a two-flop
+synchronizer, so the chip needs no phase relation between the clocks. Both clocks must run during reset, because every
+flop has a synchronous reset or none.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Each enters every domain that it resets
+through a two-flop synchronizer, so a domain enters reset two edges after its pin is seen low and leaves it two edges
+after the pin is seen high.
+
+- At power-up both resets must be low together for at least four ``ring_clk`` cycles. The egress packet state clears
+  only while both synchronized resets are asserted in the ``clk`` domain, so without the overlap egress may start with
+  unknown state.
+- After that either reset may be pulsed alone, ``rst_n`` for at least three ``clk`` cycles and ``ring_rst_n`` for at
+  least three ``ring_clk`` cycles.
+- A core reset alone (``rst_n``) holds ``sa_ready`` and ``sb_ready`` low in every reset cycle, discards every store not
+  yet sent, frees every context without sending it, and clears the registers, which disables the apertures. The peer
+  table keeps its contents. A packet already started on egress is completed with zero byte enables and zero data on its
+  remaining beats, and its signal counter write-back finishes, after which ``eg_valid`` stays low until the reset ends.
+  Ring requests are answered with status 1 (core in reset) and not performed. Both store ports are ready in the first
+  cycle after the reset. The Interface of the put aggregator (Resets) gives the cycle-level detail.
+- A ring reset alone (``ring_rst_n``) clears the ring node and the core-side responder, which aborts a ring access in
+  flight. That access may or may not have been performed, and its reply is lost. Stores, packets and registers are not
+  affected.
+
+Test
+----
+
+The block has full scan with 16 chains on ``clk`` and one on ``ring_clk``. In shift mode ``scan_en`` is held at 1 and
+each domain shifts on its own clock, at up to 100 MHz (10 ns). Chains never mix domains, so both clocks may shift at
+once, and no chain ends on a synchronizer's first stage. The scan flops drive the chain from their inverting output, so
+``scan_out[i]`` shows ``scan_in[i]`` as many edges later as the chain is long, inverted when that length is odd.
+
+.. list-table:: Scan chains of r19 (scan stitching and ``make check-scan`` on r19)
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - clock
+     - flops
+     - output inverted
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk``
+     - 2,253
+     - yes
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk``
+     - 2,257
+     - yes
+   * - 2, 3
+     - ``scan_in[2]``, ``scan_in[3]``
+     - ``scan_out[2]``, ``scan_out[3]``
+     - ``clk``
+     - 2,254 each
+     - no
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk``
+     - 2,253
+     - yes
+   * - 5 to 7
+     - ``scan_in[5]`` to ``scan_in[7]``
+     - ``scan_out[5]`` to ``scan_out[7]``
+     - ``clk``
+     - 2,254 each
+     - no
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``clk``
+     - 2,253
+     - yes
+   * - 9 to 11
+     - ``scan_in[9]`` to ``scan_in[11]``
+     - ``scan_out[9]`` to ``scan_out[11]``
+     - ``clk``
+     - 2,254 each
+     - no
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
+     - ``clk``
+     - 2,253
+     - yes
+   * - 13 to 15
+     - ``scan_in[13]`` to ``scan_in[15]``
+     - ``scan_out[13]`` to ``scan_out[15]``
+     - ``clk``
+     - 2,254 each
+     - no
+   * - 16
+     - ``scan_in[16]``
+     - ``scan_out[16]``
+     - ``ring_clk``
+     - 130
+     - no
+
+The lengths will change by a few flops with the macro clock gates, which add 32 enable flops, and the table is renewed
+from that layout. ``make check-scan`` on r19 shifted the core chains and then the ring chain through the routed netlist
+and found no mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on
+r19), and since its changes are not timed, the tester should change it only with the clocks stopped.
+
+Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
+gates are opened by ``scan_en`` as well, so in shift every macro clock pin is clocked, and each macro reads or writes
+with whatever enables, addresses and data the chains hold at that edge. The chains neither observe nor test the macros,
+and the contents of all 41 macros are lost during shift. After a scan test both resets must be applied together, as at
+power-up, and the peer table must be written again through the register ring before traffic starts. The constraints
+have no capture mode. A capture edge is timed only as functional mode, with ``scan_en`` at 0.
 
 Power
 -----
 
-Static IR drop is judged with the block's own power from the workload run, plus 1.0 mW for each of the 40 register-file
-macros and 1.5 mW for the peer table. The block is fed at points on its M9 straps that lie under the chip's bump pads: 16 um
-pads on a 50 um pitch, with the supplies alternating in both directions. The model takes the pad array as centred on the
-block, seven pads east to west and three south to north, and joins each pad to every M9 strap of its supply that lies
-wholly under it, over the pad's 16 um height (``scripts/bump_sources.py`` writes the points into
-``signoff/pag_power.toml``). A chip whose bump array is placed otherwise over the block must repeat the analysis with its
-own pad positions. The block's limit is 2.5% per rail. The chip's own grid drop above
-the block's M9 adds to it, so the chip budget must allow for both.
+Static IR drop is judged with the block's own power on the testbench's workload run, fed at points under the chip's
+bump pads.
 
-Hand-off
---------
+- The pads are 16 um on a 50 um pitch, with the supplies alternating in both directions, and are taken as centred on the
+  die. That gives seven pads east to west and three south to north (11 VDD and 10 VSS). Each pad feeds every M9 strap of
+  its supply that lies wholly under it, at points one strap width apart over the pad's 16 um height.
+- ``make power-sources`` writes these points for the sign-off from the final DEF (``scripts/bump_sources.py``). On r19
+  they are 200 VDD and 192 VSS points.
+- A chip whose bump array lies otherwise over the block must repeat the analysis with its own pad positions.
 
-``make views`` writes the routed database, GDS, LEF, Liberty views for the slow and fast corners, the final netlist,
-SPEF and the SDC of each mode, into ``build/views``. The macro views are the kit's, and both macros have typical-only
-timing, so every figure that rests on them is an estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - power
+     - VDD drop
+     - VSS drop
+     - source
+   * - sign-off, macro Liberty power plus the specification's
+     - 412.5 mW at TT
+     - 5.02%
+     - 5.56%
+     - sign-off ``power`` and ``ir``, r19
+   * - macros at the specification's power (1.0 mW a register file, 1.5 mW the peer table)
+     - 102.0 mW at TT
+     - 1.31% (9.2 mV)
+     - 1.31% (9.2 mV)
+     - ``make check-ir``, r19
+
+The sign-off's figures on r19 are high because the macro clocks ran free there. The kit's register file view charges
+every clock edge whatever the enables, and 352.0 of the 412.5 mW were in the macros. With every macro clock pin gated,
+the workload power is expected near 130 to 160 mW, an estimate that no run has yet measured. The first line of the
+table is renewed from the first layout with the gates. The specification's limit is 2.5% per rail for the block. The
+chip's own grid drop from the bumps to the block's M9 adds to the block's, so the chip's budget for each rail must
+allow for both.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - count
+     - size (um)
+     - timing view
+   * - ``fakeregfile_64x64``
+     - 64x64 two-port register file with bit write mask, four payload macros and one bitmap macro per bank
+     - 40
+     - 8.360 x 28.000
+     - typical only (0.7 V, 25 C)
+   * - ``fakeram7_128x64``
+     - 128x64 single-port RAM, the peer table
+     - 1
+     - 16.720 x 21.600
+     - typical only (0.7 V, 25 C)
+
+Both macros come from the kit, are placed R0 or MY with their pins on M4, and have typical-only timing views. They are
+timed at SS and FF with that view and a 10% derate, so every timing figure that rests on them is an estimate. The kit
+has no usable behavioural model of either, so ``rtl/models`` holds ours, and it has no layout of either, so they are
+empty cells in the GDS.
+
+Hand-off views
+--------------
+
+``make views`` writes these into ``build/views``, all from the final stage of the flow (``13_finish``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - how it is made
+     - what it rests on
+   * - ``pag.odb``, ``pag.def``
+     - copies of the final database and its DEF
+     - the routed layout
+   * - ``pag.gds``
+     - the flow's stream-out, which merges the final DEF with the kit's cell layouts in KLayout
+     - the macros are empty cells
+   * - ``pag.lef``
+     - abstract written from the database, every occupied layer obstructed over the die
+     - the final pins and M9 supply pins
+   * - ``pag.v``
+     - netlist written from the database without fill and tap cells
+     - stitched chains, clock tree, hold buffers, macros by the kit's names
+   * - ``pag_slow.spef``, ``pag_fast.spef``
+     - extraction of the final DEF with the kit's extraction rules
+     - one rule set, so both corners get the same parasitics
+   * - ``pag_slow.lib``, ``pag_fast.lib``
+     - timing model of the database with that corner's SPEF and the functional constraints without the driving cell,
+       clocks propagated
+     - the SS or FF cell libraries and the macros' typical-only views, so an estimate, and functional mode only
+   * - ``pag_func.sdc``, ``pag_shift.sdc``
+     - each mode's constraints read behind the tree with both corners' parasitics, written flat
+     - the reference register chosen on that layout, in r19 ``g_bank[3].u_bank.read_data[87]`` for ``clk`` and
+       ``u_ring.u_node.held_data[23]`` for ``ring_clk``
+
+The views handed off so far were made from r19.
+
+Liberty port timing against the sign-off's port slack: not yet compared.
