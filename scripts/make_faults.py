@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write the deliberate design faults of tests/faults/, one patch each.
 
-Each fault plants, in a copy of the RTL, the failure of one case of the plan's second review (doc/design_review.rst,
-DR-18 to DR-22). The sign-off's faults check applies each patch to a copy of the project and expects the named bench
-run (or the four-state run) to fail. Run from the repository's root: python3 scripts/make_faults.py
+Each fault but the last plants, in a copy of the RTL, the failure of one case of the plan's second review
+(doc/design_review.rst, DR-18 to DR-22). The last leaves one macro clock gate open, which changes no function and is
+caught only by the macro models' clock edge check. The sign-off's faults check applies each patch to a copy of the
+project and expects the named bench run (or the four-state run) to fail. Run from the repository's root:
+python3 scripts/make_faults.py
 """
 import difflib
 
@@ -36,6 +38,10 @@ faults = {
    "    slot.fence = store.fence;\n",
    "    slot.fence = store.fence & store.matched;\n",
    "the fence of a store that matches no aperture is dropped with the store"),
+ 'payload_gate_open': ('rtl/pag_bank.sv',
+   "    .write_clock_enable (payload_write[0]),\n",
+   "    .write_clock_enable (1'b1),\n",
+   "the write clock gate of payload macro 0 is always open, so the macro is clocked in cycles without its own write"),
 }
 for name,(path,old,new,why) in faults.items():
     s=open(path).read(); assert s.count(old)==1,(name)

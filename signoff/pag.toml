@@ -115,3 +115,8 @@ fails = "bench:run/test=banks"
 [[fault]]
 patch = "tests/faults/unmatched_fence_lost.patch"
 fails = "bench:run/test=fence"
+
+[[fault]]
+name = "payload_gate_open"
+patch = "tests/faults/payload_gate_open.patch"
+fails = "bench:run/test=workload"

@@ -662,6 +662,18 @@ module pag_tb;
     for (int i = 0; i < 8; i++) reg_check(REG_COUNTERS + 8'(i));
   endfunction
 
+  // MACRO CLOCK GATES
+  // The macro models check that every edge at a macro clock pin comes with that macro's own access, which holds only
+  // while scan_en is low. The gate latches wake unknown, so the check starts once both resets have acted.
+  always @(started, scan_en) begin
+    fakeregfile_64x64_check::checking = started && scan_en === 1'b0;
+    fakeram7_128x64_check::checking = started && scan_en === 1'b0;
+  end
+
+  function automatic int gate_violations();
+    return fakeregfile_64x64_check::violations + fakeram7_128x64_check::violations;
+  endfunction
+
   // SET-UP
   function automatic void setup_peer(int peer, bit [47:0] base, bit [15:0] signal);
     reg_write(REG_PT_ROW, peer);
@@ -901,6 +913,8 @@ module pag_tb;
     bit [40:0] page_b;
     longint unsigned count_start;
     longint unsigned count_end;
+    longint unsigned edges_start[4];
+    real edges_per_cycle[4];
     real rate;
     setup_standard();
 
@@ -918,12 +932,21 @@ module pag_tb;
     while (accepted_total[0] == 0) @(posedge clk);
     wait_cycles(300);
     count_start = accepted_total[0] + accepted_total[1];
+    edges_start = '{fakeregfile_64x64_check::bitmap_write_edges, fakeregfile_64x64_check::payload_write_edges,
+                    fakeregfile_64x64_check::read_edges, fakeram7_128x64_check::edges};
     $display("FIGURE workload_start_ns %0.1f", $realtime);
     wait_cycles(2000);
     count_end = accepted_total[0] + accepted_total[1];
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     rate = real'(count_end - count_start) / 2000.0;
     $display("FIGURE store_rate %0.3f", rate);
+    edges_per_cycle[0] = real'(fakeregfile_64x64_check::bitmap_write_edges - edges_start[0]) / 2000.0;
+    edges_per_cycle[1] = real'(fakeregfile_64x64_check::payload_write_edges - edges_start[1]) / 2000.0;
+    edges_per_cycle[2] = real'(fakeregfile_64x64_check::read_edges - edges_start[2]) / 2000.0;
+    edges_per_cycle[3] = real'(fakeram7_128x64_check::edges - edges_start[3]) / 2000.0;
+    $display("NOTE macro clock edges per cycle, summed over each kind: bitmap wclk %0.3f, payload wclk %0.3f, %s",
+             edges_per_cycle[0], edges_per_cycle[1],
+             $sformatf("rclk %0.3f, peer table clk %0.3f", edges_per_cycle[2], edges_per_cycle[3]));
     if (port_queue[0].size() == 0 || port_queue[1].size() == 0) fail("workload streams ran dry inside the window");
     drain("workload");
     check_counters();
@@ -2186,6 +2209,7 @@ module pag_tb;
     $display("NOTE ring: %0d messages passed, %0d busy replies, %0d requests lost", passed_messages, busy_replies,
              lost_requests);
     $display("FIGURE cycles %0d", cycle);
+    if (gate_violations() > 0) fail($sformatf("%0d macro clock edges without an access", gate_violations()));
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d bench and %0d model errors", errors, model.errors);
     $finish;

@@ -110,7 +110,91 @@ module pag_xprop_tb;
     ring_sync1 <= ring_rst_n;
   end
 
+  // MACRO CLOCK GATES
+  // Every gated macro clock and its gate enable must be known once both resets have ended, and the macro models check
+  // each clock edge against its access (scan_en is tied low here).
+  logic [80:0] gate_clocks;
+  logic [80:0] gate_enables;
+  int          gate_checks = 0;
+  longint unsigned edges_start[4];
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_gates
+    assign gate_clocks[10*bank +: 10] = {
+      dut.g_bank[bank].u_bank.u_payload_0.u_write_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_0.u_read_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_1.u_write_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_1.u_read_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_2.u_write_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_2.u_read_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_3.u_write_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_payload_3.u_read_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_bitmap.u_write_gate.gated_clk,
+      dut.g_bank[bank].u_bank.u_bitmap.u_read_gate.gated_clk};
+    assign gate_enables[10*bank +: 10] = {
+      dut.g_bank[bank].u_bank.u_payload_0.u_write_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_0.u_read_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_1.u_write_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_1.u_read_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_2.u_write_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_2.u_read_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_3.u_write_gate.enable,
+      dut.g_bank[bank].u_bank.u_payload_3.u_read_gate.enable,
+      dut.g_bank[bank].u_bank.u_bitmap.u_write_gate.enable,
+      dut.g_bank[bank].u_bank.u_bitmap.u_read_gate.enable};
+  end
+
+  assign gate_clocks[80] = dut.u_egress.u_peer_table.u_gate.gated_clk;
+  assign gate_enables[80] = dut.u_egress.u_peer_table.u_gate.enable;
+
+  always @(core_checking, ring_checking) begin
+    fakeregfile_64x64_check::checking = core_checking && ring_checking;
+    fakeram7_128x64_check::checking = core_checking && ring_checking;
+  end
+
+  // Sampled inside the high phase, where an unknown latch shows on the gated clock.
+  always @(posedge clk) begin
+    if (core_checking && ring_checking) begin
+      #0.1;
+      gate_checks++;
+      if ($isunknown({gate_clocks, gate_enables})) begin
+        unknown_count++;
+        $error("unknown macro clock gate: clocks %h enables %h", gate_clocks, gate_enables);
+      end
+    end
+  end
+
+  function automatic void snapshot_edges();
+    edges_start = '{fakeregfile_64x64_check::bitmap_write_edges, fakeregfile_64x64_check::payload_write_edges,
+                    fakeregfile_64x64_check::read_edges, fakeram7_128x64_check::edges};
+  endfunction
+
+  // RING ACCESS
+  int ring_failures = 0;
+
+  task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data);
+    int waited;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b0, write, 2'd0, 4'd5, address, write ? data : 32'h0};
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    for (waited = 0; waited < 200; waited++) begin
+      @(posedge ring_clk);
+      if (ring_out_valid === 1'b1 && ring_out_data[47] === 1'b1 && ring_out_data[43:40] === 4'd5) break;
+    end
+    if (waited == 200 || ring_out_data[45:44] !== 2'd0 || ring_out_data[39:32] !== address) begin
+      ring_failures++;
+      $error("ring %s of register %h: no good reply", write ? "write" : "read", address);
+    end
+  endtask
+
   // SEQUENCE
+  int packets = 0;
+
+  always @(posedge clk) begin
+    if (eg_valid === 1'b1 && eg_ready === 1'b1 && eg_eop === 1'b1) packets++;
+  end
+
   initial begin
     repeat (6) @(posedge ring_clk);
     @(posedge clk);
@@ -144,11 +228,52 @@ module pag_xprop_tb;
     @(posedge ring_clk);
     ring_in_valid <= 1'b0;
     repeat (40) @(posedge ring_clk);
+    snapshot_edges();
+
+    // peer row 3, written and read back, and aperture 0 to it
+    ring_access(1'b1, 8'h04, 32'd3);
+    ring_access(1'b1, 8'h05, 32'h5678_9ABC);
+    ring_access(1'b1, 8'h06, 32'h0010_1234);
+    ring_access(1'b1, 8'h07, 32'd1);
+    ring_access(1'b1, 8'h07, 32'd2);
+    ring_access(1'b0, 8'h05, 32'h0);
+    if (ring_out_data[31:0] !== 32'h5678_9ABC) $error("peer row 3 reads back %h", ring_out_data[31:0]);
+    ring_access(1'b1, 8'h41, 32'h0000_0100);
+    ring_access(1'b1, 8'h43, 32'hFFFF_FF00);
+    ring_access(1'b1, 8'h46, 32'h0000_0301);
+
+    // one store into a bank, closed by its own fence, and its packet read out
+    @(posedge clk);
+    sa_valid <= 1'b1;
+    sa_addr <= 64'h0000_0100_0000_1040;
+    sa_data <= {8{32'hC001_D00D}};
+    sa_be <= 32'h0000_F00F;
+    sa_fence <= 1'b1;
+    for (int waited = 0; waited < 50 && sa_ready !== 1'b1; waited++) @(posedge clk);
+    @(posedge clk);
+    while (sa_ready !== 1'b1) @(posedge clk);
+    sa_valid <= 1'b0;
+    sa_fence <= 1'b0;
+    for (int waited = 0; waited < 200 && packets == 0; waited++) @(posedge clk);
+    repeat (20) @(posedge clk);
 
     if (core_checks < 100 || ring_checks < 30) $error("too few cycles checked: %0d core, %0d ring", core_checks, ring_checks);
-    if (unknown_count == 0) $display("XPROP PASS: %0d core and %0d ring cycles with known control outputs",
-                                     core_checks, ring_checks);
-    else $display("XPROP FAIL: %0d unknown samples", unknown_count);
+    if (packets != 1) $error("%0d packets sent, expected 1", packets);
+    $display("NOTE macro clock edges after reset: bitmap wclk %0d, payload wclk %0d, rclk %0d, peer table clk %0d",
+             fakeregfile_64x64_check::bitmap_write_edges - edges_start[0],
+             fakeregfile_64x64_check::payload_write_edges - edges_start[1],
+             fakeregfile_64x64_check::read_edges - edges_start[2], fakeram7_128x64_check::edges - edges_start[3]);
+    if (fakeregfile_64x64_check::bitmap_write_edges == edges_start[0] ||
+        fakeregfile_64x64_check::payload_write_edges == edges_start[1] ||
+        fakeregfile_64x64_check::read_edges == edges_start[2] || fakeram7_128x64_check::edges == edges_start[3])
+      $error("a kind of macro clock gate never opened");
+    if (unknown_count == 0 && ring_failures == 0 && fakeregfile_64x64_check::violations == 0 &&
+        fakeram7_128x64_check::violations == 0)
+      $display("XPROP PASS: %0d core and %0d ring cycles with known control outputs, %0d with known macro clock gates",
+               core_checks, ring_checks, gate_checks);
+    else $display("XPROP FAIL: %0d unknown samples, %0d failed ring accesses, %0d macro clock edges without an %s",
+                  unknown_count, ring_failures, fakeregfile_64x64_check::violations + fakeram7_128x64_check::violations,
+                  "access");
     $finish;
   end
 
