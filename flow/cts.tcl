@@ -46,10 +46,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # MACRO CLOCK GATES ON THE TREE
-# Each gate is placed beside its pin, because a macro clock pin loads a net as much as fifty registers. Its clock input
-# hangs on the branch of the nearest leaf buffer ahead of any other clock gate, at the first level set above the
-# leaves, one level higher while its pin sees the clock less early than the target at either corner, and at the level
-# that came nearest to the target if none reaches it.
+# Each gate is placed beside its pin, because a macro clock pin loads a net as much as fifty registers. The registers
+# that feed a macro's inputs sit behind their own clock gate (the bank's write registers) or on branches far from the
+# macro, and the tree builder lets such branches see the clock up to 30 ps (FF) ahead of the leaves near the macro. A gate
+# hung by the nearest leaf therefore saw the clock after the registers that feed it, and about 2,000 macro inputs went
+# to hold repair at the tree stage (r20b, r20c). The gate's clock input now hangs on the free tree where the clock path
+# of the nearest feeding register leaves it, one level higher at a time while its pin sees the clock less early than
+# the target at either corner, counted from the earliest register that feeds it, and at the level that came nearest
+# to the target if none reaches it.
 # Buffers and inverters of one clock's tree ahead of its clock gates
 proc tree_cells {port} {
   set cells {}
@@ -69,62 +73,99 @@ proc tree_cells {port} {
   return $cells
 }
 
-proc clock_levels {} {
-  set levels {}
-  set tree [tree_cells $::core_clock_port]
-  foreach inst [[block] getInsts] {
-    if {![dict exists $tree [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        dict set levels [$inst getName] 0
-        break
-      }
+# Registers that drive a macro's inputs through logic alone. A register file's write pins start with w and its read
+# pins with r, like the clock pins that time them; a single-port macro's inputs all belong to its one clock.
+proc feeding_registers {pin} {
+  set clock_name [[$pin getMTerm] getName]
+  set front {}
+  foreach iterm [[$pin getInst] getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $name in $::macro_clock_pin_names} continue
+    if {$clock_name eq "clk" || [string index $name 0] eq [string index $clock_name 0]} {
+      lappend front $iterm
     }
   }
-  set front [dict keys $levels]
-  while {[llength $front]} {
+  set found {}
+  set seen {}
+  for {set depth 0} {$depth < 10 && [llength $front]} {incr depth} {
     set next {}
-    foreach name $front {
-      set above [driver_inst [[[[block] findInst $name] findITerm A] getNet]]
-      if {$above eq "NULL" || ![is_passing_cell $above] || [dict exists $levels [$above getName]]} continue
-      dict set levels [$above getName] [expr {[dict get $levels $name] + 1}]
-      lappend next [$above getName]
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [driver_inst $net]
+      if {$driver eq "NULL" || [dict exists $seen [$driver getName]]} continue
+      dict set seen [$driver getName] 1
+      set master [$driver getMaster]
+      if {[$master isBlock]} continue
+      if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        lappend found $driver
+        continue
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next $input
+        }
+      }
     }
     set front $next
   }
-  return $levels
+  return $found
 }
 
-proc nearest {names x y} {
-  set best {}
-  foreach name $names {
-    lassign [center [[block] findInst $name]] bx by
-    lappend best [list [expr {abs($bx - $x) + abs($by - $y)}] $name]
-  }
-  return [[block] findInst [lindex [lsort -real -index 0 $best] 0 1]]
-}
-
-proc sink_arrival {buffer corner} {
-  set times {}
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set time [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner $::core_clock_port]
-      if {$time ne ""} {
-        lappend times $time
-      }
+# One register for each clock net among them, since registers on one net see the same edge within a few ps
+proc clock_representatives {registers} {
+  set representatives {}
+  foreach register $registers {
+    set net [[$register findITerm CLK] getNet]
+    if {$net ne "NULL" && ![dict exists $representatives [$net getName]]} {
+      dict set representatives [$net getName] $register
     }
   }
-  return [mean $times]
+  return [dict values $representatives]
 }
 
-set levels [clock_levels]
-set by_level {}
-dict for {name level} $levels {
-  dict lappend by_level $level $name
+proc feeding_arrival {representatives corner} {
+  set times {}
+  foreach register $representatives {
+    set time [clock_arrival "[$register getName]/CLK" $corner $::core_clock_port]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$times]
 }
-lassign $macro_clock_levels first_level last_level
+
+# The cell of the free tree where a register's clock path leaves it, back through buffers and clock gates
+proc tree_source {register tree} {
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL" && [set driver [driver_inst $net]] ne "NULL"} {
+    if {[dict exists $tree [$driver getName]]} {
+      return $driver
+    }
+    if {[is_passing_cell $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return NULL
+}
+
+proc nearest_inst {insts x y} {
+  set best {}
+  foreach inst $insts {
+    lassign [center $inst] bx by
+    lappend best [list [expr {abs($bx - $x) + abs($by - $y)}] $inst]
+  }
+  return [lindex [lsort -real -index 0 $best] 0 1]
+}
+
+set tree [tree_cells $core_clock_port]
 set offsets {}
 foreach entry $macro_gates {
   lassign $entry gate pin
@@ -137,14 +178,22 @@ foreach entry $macro_gates {
   $gate setLocation [dbu $pin_x] [dbu $pin_y]
   $gate setPlacementStatus PLACED
   set input [$gate findITerm CLK]
-  set leaf [nearest [dict get $by_level 0] $pin_x $pin_y]
-  set source $leaf
+  set registers [feeding_registers $pin]
+  set representatives [clock_representatives $registers]
+  if {![llength $representatives]} {
+    error "no register was found that feeds the pins timed by $pin_name"
+  }
+  set source [tree_source [nearest_inst $registers $pin_x $pin_y] $tree]
+  if {$source eq "NULL"} {
+    error "the clock path of the registers that feed $pin_name does not leave the free tree"
+  }
   set best {}
-  for {set level 1} {$level <= $last_level} {incr level} {
-    set above [driver_inst [[$source findITerm A] getNet]]
-    if {$above eq "NULL" || ![dict exists $levels [$above getName]]} break
-    set source $above
-    if {$level < $first_level} continue
+  for {set level 0} {$level <= $macro_clock_climb} {incr level} {
+    if {$level > 0} {
+      set above [driver_inst [[$source findITerm A] getNet]]
+      if {$above eq "NULL" || ![dict exists $tree [$above getName]]} break
+      set source $above
+    }
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -153,7 +202,7 @@ foreach entry $macro_gates {
     set early [dict create level $level]
     set margin {}
     dict for {corner target} $macro_clock_early {
-      set time [expr {[sink_arrival $leaf $corner] - [clock_arrival $pin_name $corner $core_clock_port]}]
+      set time [expr {[feeding_arrival $representatives $corner] - [clock_arrival $pin_name $corner $core_clock_port]}]
       dict set early $corner $time
       lappend margin [expr {$time - $target}]
     }
@@ -162,9 +211,6 @@ foreach entry $macro_gates {
       set best [list $margin $source $early]
     }
     if {$margin >= 0} break
-  }
-  if {$best eq ""} {
-    error "no tree level above the leaves was found for the clock gate of $pin_name"
   }
 
   # A higher branch can come later at a far macro, so the best level seen is kept.
@@ -316,7 +362,7 @@ set hold [write_hold_report [file join $flow_dir reports 9_cts_hold.txt] $known]
 # CLOCK REPORT
 set channel [open [file join $flow_dir reports 9_cts_clock.txt] w]
 puts $channel "hold buffers by endpoint group: [dict get $hold groups]"
-puts $channel "\nmacro clock pins behind their gates, ps ahead of their nearest leaf registers:"
+puts $channel "\nmacro clock pins behind their gates, ps ahead of the earliest register that feeds them:"
 dict for {macro early} $offsets {
   set level [dict get $early level]
   set times [dict remove $early level]

@@ -110,7 +110,7 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30                  ;# ps, the port registers' window
 set macro_clock_pin_names {wclk rclk clk}
-set macro_clock_levels {2 4}           ;# first and last level above the leaves that a macro clock gate may hang on
+set macro_clock_climb 3                 ;# levels that a macro clock gate may climb above its feeding registers' branch
 set sink_cluster_size 24
 set macro_clock_early {slow 40 fast 20}
 set hold_buffer_pattern hold*               ;# names that hold repair gives its buffers
