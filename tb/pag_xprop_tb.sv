@@ -71,6 +71,20 @@ module pag_xprop_tb;
     .scan_out       (scan_out)
   );
 
+  // VERDICT
+  // The first failure ends the run, so that a stalled or unknown port gives its verdict at once instead of at the
+  // time-out.
+  bit verdict_given = 0;
+
+  task automatic fail(string reason);
+    if (!verdict_given) begin
+      verdict_given = 1;
+      $error("%s", reason);
+      $display("XPROP FAIL: %s", reason);
+    end
+    $finish;
+  endtask
+
   // RESET TRACKING
   // Outputs are judged from the first edge at which neither synchronized reset acts.
   logic core_sync1 = 1'b0;
@@ -79,18 +93,15 @@ module pag_xprop_tb;
   logic ring_sync2 = 1'b0;
   bit   core_checking = 0;
   bit   ring_checking = 0;
-  int   unknown_count = 0;
   int   core_checks = 0;
   int   ring_checks = 0;
 
   always @(posedge clk) begin
     if (core_checking) begin
       core_checks++;
-      if ($isunknown({sa_ready, sb_ready, eg_valid, eg_sop, eg_eop, scan_out})) begin
-        unknown_count++;
-        $error("unknown control output after reset: sa_ready %b sb_ready %b eg_valid %b eg_sop %b eg_eop %b",
-               sa_ready, sb_ready, eg_valid, eg_sop, eg_eop);
-      end
+      if ($isunknown({sa_ready, sb_ready, eg_valid, eg_sop, eg_eop, scan_out}))
+        fail($sformatf("unknown control output after reset: sa_ready %b sb_ready %b eg_valid %b eg_sop %b eg_eop %b",
+                       sa_ready, sb_ready, eg_valid, eg_sop, eg_eop));
     end
     if (core_sync2) core_checking <= 1'b1;
     core_sync2 <= core_sync1;
@@ -100,10 +111,7 @@ module pag_xprop_tb;
   always @(posedge ring_clk) begin
     if (ring_checking) begin
       ring_checks++;
-      if ($isunknown(ring_out_valid)) begin
-        unknown_count++;
-        $error("unknown ring_out_valid after reset");
-      end
+      if ($isunknown(ring_out_valid)) fail("unknown ring_out_valid after reset");
     end
     if (ring_sync2) ring_checking <= 1'b1;
     ring_sync2 <= ring_sync1;
@@ -156,12 +164,15 @@ module pag_xprop_tb;
     if (core_checking && ring_checking) begin
       #0.1;
       gate_checks++;
-      if ($isunknown({gate_clocks, gate_enables})) begin
-        unknown_count++;
-        $error("unknown macro clock gate: clocks %h enables %h", gate_clocks, gate_enables);
-      end
+      if ($isunknown({gate_clocks, gate_enables}))
+        fail($sformatf("unknown macro clock gate: clocks %h enables %h", gate_clocks, gate_enables));
+      if (macro_violations() != 0) fail($sformatf("%0d macro clock edges without an access", macro_violations()));
     end
   end
+
+  function automatic int macro_violations();
+    return fakeregfile_64x64_check::violations + fakeram7_128x64_check::violations;
+  endfunction
 
   function automatic void snapshot_edges();
     edges_start = '{fakeregfile_64x64_check::bitmap_write_edges, fakeregfile_64x64_check::payload_write_edges,
@@ -169,8 +180,6 @@ module pag_xprop_tb;
   endfunction
 
   // RING ACCESS
-  int ring_failures = 0;
-
   task automatic ring_access(bit write, bit [7:0] address, bit [31:0] data);
     int waited;
     @(posedge ring_clk);
@@ -182,10 +191,8 @@ module pag_xprop_tb;
       @(posedge ring_clk);
       if (ring_out_valid === 1'b1 && ring_out_data[47] === 1'b1 && ring_out_data[43:40] === 4'd5) break;
     end
-    if (waited == 200 || ring_out_data[45:44] !== 2'd0 || ring_out_data[39:32] !== address) begin
-      ring_failures++;
-      $error("ring %s of register %h: no good reply", write ? "write" : "read", address);
-    end
+    if (waited == 200 || ring_out_data[45:44] !== 2'd0 || ring_out_data[39:32] !== address)
+      fail($sformatf("ring %s of register %h: no good reply", write ? "write" : "read", address));
   endtask
 
   // SEQUENCE
@@ -196,6 +203,8 @@ module pag_xprop_tb;
   end
 
   initial begin
+    int waited;
+
     repeat (6) @(posedge ring_clk);
     @(posedge clk);
     rst_n <= 1'b1;
@@ -213,7 +222,9 @@ module pag_xprop_tb;
       sb_valid <= 1'b1;
       sb_addr <= 64'h0000_0200_0000_0000 + 64'(32 * i);
       sb_be <= 32'h0000_00FF;
-      for (int waited = 0; waited < 50 && !(sa_ready === 1'b1 && sb_ready === 1'b1); waited++) @(posedge clk);
+      for (waited = 0; waited < 50 && !(sa_ready === 1'b1 && sb_ready === 1'b1); waited++) @(posedge clk);
+      if (!(sa_ready === 1'b1 && sb_ready === 1'b1))
+        fail($sformatf("store %0d that matches no aperture not taken in 50 cycles", i));
     end
     @(posedge clk);
     sa_valid <= 1'b0;
@@ -237,7 +248,7 @@ module pag_xprop_tb;
     ring_access(1'b1, 8'h07, 32'd1);
     ring_access(1'b1, 8'h07, 32'd2);
     ring_access(1'b0, 8'h05, 32'h0);
-    if (ring_out_data[31:0] !== 32'h5678_9ABC) $error("peer row 3 reads back %h", ring_out_data[31:0]);
+    if (ring_out_data[31:0] !== 32'h5678_9ABC) fail($sformatf("peer row 3 reads back %h", ring_out_data[31:0]));
     ring_access(1'b1, 8'h41, 32'h0000_0100);
     ring_access(1'b1, 8'h43, 32'hFFFF_FF00);
     ring_access(1'b1, 8'h46, 32'h0000_0301);
@@ -249,16 +260,20 @@ module pag_xprop_tb;
     sa_data <= {8{32'hC001_D00D}};
     sa_be <= 32'h0000_F00F;
     sa_fence <= 1'b1;
-    for (int waited = 0; waited < 50 && sa_ready !== 1'b1; waited++) @(posedge clk);
+    for (waited = 0; waited < 50 && sa_ready !== 1'b1; waited++) @(posedge clk);
+    if (sa_ready !== 1'b1) fail("store to the bank not taken in 50 cycles");
     @(posedge clk);
-    while (sa_ready !== 1'b1) @(posedge clk);
+    for (waited = 0; waited < 50 && sa_ready !== 1'b1; waited++) @(posedge clk);
+    if (sa_ready !== 1'b1) fail("store to the bank not taken in 50 cycles");
     sa_valid <= 1'b0;
     sa_fence <= 1'b0;
-    for (int waited = 0; waited < 200 && packets == 0; waited++) @(posedge clk);
+    for (waited = 0; waited < 200 && packets == 0; waited++) @(posedge clk);
+    if (packets == 0) fail("no packet in 200 cycles after the store");
     repeat (20) @(posedge clk);
 
-    if (core_checks < 100 || ring_checks < 30) $error("too few cycles checked: %0d core, %0d ring", core_checks, ring_checks);
-    if (packets != 1) $error("%0d packets sent, expected 1", packets);
+    if (core_checks < 100 || ring_checks < 30)
+      fail($sformatf("too few cycles checked: %0d core, %0d ring", core_checks, ring_checks));
+    if (packets != 1) fail($sformatf("%0d packets sent, expected 1", packets));
     $display("NOTE macro clock edges after reset: bitmap wclk %0d, payload wclk %0d, rclk %0d, peer table clk %0d",
              fakeregfile_64x64_check::bitmap_write_edges - edges_start[0],
              fakeregfile_64x64_check::payload_write_edges - edges_start[1],
@@ -266,22 +281,17 @@ module pag_xprop_tb;
     if (fakeregfile_64x64_check::bitmap_write_edges == edges_start[0] ||
         fakeregfile_64x64_check::payload_write_edges == edges_start[1] ||
         fakeregfile_64x64_check::read_edges == edges_start[2] || fakeram7_128x64_check::edges == edges_start[3])
-      $error("a kind of macro clock gate never opened");
-    if (unknown_count == 0 && ring_failures == 0 && fakeregfile_64x64_check::violations == 0 &&
-        fakeram7_128x64_check::violations == 0)
-      $display("XPROP PASS: %0d core and %0d ring cycles with known control outputs, %0d with known macro clock gates",
-               core_checks, ring_checks, gate_checks);
-    else $display("XPROP FAIL: %0d unknown samples, %0d failed ring accesses, %0d macro clock edges without an %s",
-                  unknown_count, ring_failures, fakeregfile_64x64_check::violations + fakeram7_128x64_check::violations,
-                  "access");
+      fail("a kind of macro clock gate never opened");
+    if (macro_violations() != 0) fail($sformatf("%0d macro clock edges without an access", macro_violations()));
+    $display("XPROP PASS: %0d core and %0d ring cycles with known control outputs, %0d with known macro clock gates",
+             core_checks, ring_checks, gate_checks);
     $finish;
   end
 
   // WATCHDOG
   initial begin
     #20000;
-    $error("xprop run did not finish");
-    $finish;
+    fail("run did not finish in 20 us");
   end
 
 endmodule
