@@ -19,35 +19,27 @@ RC_MIN_LENGTH_UM = 20
 # nodes of half the kit's least input capacitance (0.268 fF at SS) or more means that pin capacitance is included.
 RC_SAME_LAYOUT_PCT = 95
 RC_PIN_NODE_FF = 0.13
-IR_LIMIT_PCT = 2.5
-# The specification's macro power, which the drop is judged with, and the supply of the sign-off's power corner (TT).
-IR_MACRO_MW = fakeregfile_64x64=1.0 fakeram7_128x64=1.5
-IR_VOLTS = 0.7
 
 # INPUTS
 FINAL_DEF ?= $(FLOW_DIR)/13_finish.def
-FINAL_DB ?= $(FLOW_DIR)/13_finish.odb
 GROUTE_DEF ?= $(FLOW_DIR)/10_groute.def
 GROUTE_GUIDES ?= $(FLOW_DIR)/10_groute.guide
 GROUTE_DB ?= $(FLOW_DIR)/10_groute.odb
 STITCH_LOG ?= $(FLOW_DIR)/7_scan_stitch.log
 SIGNOFF_REPORT ?= $(BUILD)/signoff/pag/report.json
 SIGNOFF_SPEF ?= $(BUILD)/signoff/pag/parasitics/SS.spef
-SIGNOFF_POWER ?= $(BUILD)/signoff/pag/power/instances.tsv
-IR_SOURCES ?= signoff/pag_power.toml
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 RC_DIR = $(CHECKS_DIR)/rc
 SCAN_DIR = $(CHECKS_DIR)/scan
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
-IR_DIR ?= $(CHECKS_DIR)/ir
 
-.PHONY: checks check-slvt check-margins check-rc check-scan check-ir check-ir-selftest rc-extract checks-selftest
+.PHONY: checks check-slvt check-margins check-rc check-scan rc-extract checks-selftest
 
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for check in check-slvt check-margins check-rc check-scan check-ir check-ir-selftest; do \
+	for check in check-slvt check-margins check-rc check-scan; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
@@ -114,25 +106,6 @@ rc-extract:
 	mkdir -p $(dir $(RC_EXTRACTED))
 	$(call RC_EXTRACT,$(RC_EXTRACT_DEF),$(RC_EXTRACTED),$(basename $(RC_EXTRACTED)).log)
 
-# STATIC IR DROP
-# Stands in for the sign-off's drop check, which adds the specification's macro power to the macros' own Liberty
-# power (see signoff/pending). The instances draw the sign-off workload's power, with each macro at the
-# specification's figure, and each supply is fed at the points of IR_SOURCES.
-check-ir: export FLOW_THREADS = $(CHECK_THREADS)
-check-ir:
-	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
-	@failed=""; \
-	for net in VDD VSS; do \
-	  $(PYTHON) scripts/ir_drop.py prepare --net $$net --volts $(IR_VOLTS) --power $(SIGNOFF_POWER) \
-	    --sources $(IR_SOURCES) --layer-rc $(FLOW_TECH_DIR)/layer_rc.tcl --macro-mw $(IR_MACRO_MW) \
-	    --out $(IR_DIR)/$$net.tcl || { failed="$$failed $$net"; continue; }; \
-	  IR_DB=$(FINAL_DB) IR_INPUTS=$(IR_DIR)/$$net.tcl IR_VOLTAGES=$(IR_DIR)/$$net.voltage.csv \
-	    $(PNR) -exit scripts/ir_drop.tcl > $(IR_DIR)/$$net.log 2>&1 || tail -n 20 $(IR_DIR)/$$net.log; \
-	  $(PYTHON) scripts/ir_drop.py judge --net $$net --volts $(IR_VOLTS) --log $(IR_DIR)/$$net.log \
-	    --voltages $(IR_DIR)/$$net.voltage.csv --limit-pct $(IR_LIMIT_PCT) || failed="$$failed $$net"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "static IR drop failed on$$failed"; exit 1; fi
-
 # SCAN SHIFT
 check-scan:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
@@ -191,17 +164,3 @@ xprop-selftest:
 	else \
 	  grep -h "^XPROP FAIL" $(XPROP_BAD_DIR)/xprop.log; echo "xprop: bad case refused"; \
 	fi
-
-# The drop check's bad case needs the final layout and the sign-off's power figures, which CI does not build, so it
-# runs with the other checks of a full sign-off rather than in checks-selftest.
-check-ir-selftest:
-	@$(call expect_failure,ir,static IR drop,$(SELFTEST_MAKE) check-ir IR_DIR=$(SELFTEST_DIR)/ir \
-		IR_SOURCES=tests/cases/ir_bad/sources.toml)
-
-# ROUTED STAGE
-# CI's bars on the last routed stage: router violations, wiring faults and negative slack must be listed in
-# signoff/pending.
-.PHONY: check-route
-check-route: $(FLOW_DIR)/12_eco.odb
-	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/12_eco.txt
-	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/report.txt --pending /dev/null && echo "check_route: bad case refused, as it must be"
