@@ -271,8 +271,8 @@ Budgets at SS, with 20 ps setup uncertainty and 5% OCV on cells and nets.
      - 714 less 320 output delay and uncertainty
      - about 370 ps from the port flops
 
-The macro clock pins are hung on the tree one or two levels above the leaves, so that they see the clock about 40 ps (SS)
-before the registers that drive them, and at least 20 ps at FF. That gives the macro inputs their 50 ps of hold without
+The macro clock pins see the clock about 40 ps (SS) before the registers that drive them, and at least 20 ps at FF
+(Clock and power, Macro clock gates). That gives the macro inputs their 50 ps of hold without
 padding 5,680 macro inputs. Only register-to-macro paths, which are short, and macro-to-gather paths, which gain, see the
 offset.
 
@@ -591,20 +591,24 @@ gains no load. The gates have no reset term, unlike ``pag_clock_gate``: each ena
 pass during a core reset too, because the counter write-back to the peer table finishes in it. Synthesis keeps every gate
 as the RTL places it, so the five read gates of a bank are not merged.
 
-Each gate stands beside its pin, and the tree stage hangs the gate's clock input on the free tree a few levels above the
-leaves, as it hung the macro's own buffer before, so that the pin still sees the clock 40 ps (SS) and 20 ps (FF) before
-the registers that feed it. The tree stage stops if a macro clock pin is driven by anything but a gate. An ``ICGx4``
+Each gate stands beside its pin. The tree stage hangs the gate's clock input on the free tree where the clock path of
+the nearest register that feeds the macro leaves it (for a write clock, the net that drives the bank's write gate), and
+climbs up to three levels so that the pin sees the clock 40 ps (SS) and 20 ps (FF) before the earliest register that
+feeds it. Gates hung by the nearest leaf, as the macro buffers were, saw the clock after the bank's write registers,
+which sit behind their own gate on an early branch, and left about 2,000 macro inputs to hold repair (``runs/r20``). In
+r20, 50 of the 81 pins reach the offset. The 31 that miss are read clocks but two: their earliest feeding register is
+the egress grant register in the south band, up to 25 ps (FF) earlier than the pin, and hold repair gave all macro
+inputs together 73 buffers. The tree stage stops if a macro clock pin is driven by anything but a gate. An ``ICGx4``
 driving one pin takes about 53 ps at SS, against about 52 ps for the ``BUFx12`` that drove both pins of a macro, and an
 ``ICGx2`` about 90 ps. The gate's enable is required about a gate delay earlier than the macro's own, and its setup time
 (44 to 55 ps) is close to the macro's 50 ps. On r19 the worst paths to the macros' ``ren_in`` had 164 ps of setup slack,
 to ``ce_in`` 131 ps and to ``wen_in`` 242 ps at SS, so the enables keep about 78 ps (peer table), 111 ps (read) and
 189 ps (write).
 
-On the workload we expect edges on about a quarter of the cycles at each bitmap ``wclk`` and at the peer table, and on
-about one in sixteen at each payload ``wclk`` and each ``rclk``, about seven pins' worth of the 81. That puts the macros'
-clock power near 25 mW and the block near 130 mW at the sign-off's power, and the static drop near 1.7%, between r19's
-drop with the specification's macro power (1.31%) and the sign-off's (5.02% and 5.56%). These are estimates until the
-sign-off's power run on r20.
+On the workload the gates pass an edge on a quarter of the cycles at each bitmap ``wclk`` and at the peer table, and on
+one in sixteen at each payload ``wclk`` and each ``rclk`` (the bench counts 2.000, 2.000, 2.500 and 0.250 edges a cycle
+for the four kinds), about seven pins' worth of the 81. The sign-off then read 121 mW on r20, and a static drop of 1.14%
+(VDD) and 1.23% (VSS) with its macro power added to each macro (``runs/r20``).
 
 In shift the test enable opens every gate, as the free clock did, so the macros are written from whatever the chains
 hold. The peer table keeps its contents across a core reset but not across a scan test, so it must be written again
@@ -614,6 +618,6 @@ Signals use M1 to M7. M8 and M9 carry power. The grid has M1 and M2 rails, M5 (v
 (vertical) straps clear of the south pin slots, and M8 (horizontal) and M9 (vertical) straps, connected from M5 to M9, with
 macro grids on M5 over the macros' M4 pins. M8 and M9 carry nothing else, so their straps are 1.92 um wide, under the
 deck's 2.0 um limit, on a 6.0 um pitch for the pair, with the 1.0 um spacing that wide metal needs. Static IR drop is
-judged with 1.0 mW per 64x64 macro and 1.5 mW for the peer table, fed at points on the M9 straps under bump pads (16 um
-pads on a 50 um pitch, alternating supplies), against 2.5% per rail. The pad array is taken as centred on the block
+judged by the sign-off with 1.0 mW per 64x64 macro and 1.5 mW for the peer table added to the macros' own power, fed
+at points on the M9 straps under bump pads (16 um pads on a 50 um pitch, alternating supplies), against 2.5% per rail. The pad array is taken as centred on the block
 (seven by three pads), and each pad feeds every strap of its supply that lies under it over the pad's 16 um height.
