@@ -13,6 +13,7 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/model.mk
 include mk/views.mk
+include mk/liberty.mk
 include mk/checks.mk
 
 .PHONY: all ci signoff clean

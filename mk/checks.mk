@@ -39,7 +39,7 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for check in check-slvt check-margins check-rc check-scan; do \
+	for check in check-slvt check-margins check-rc check-scan check-liberty check-liberty-selftest; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
