@@ -92,6 +92,16 @@ r19    clock tree                143,355  +2.1      0            +4.0      n/a  
 r19    global route, repaired    145,772  -47.9     -0.391       +4.3      13          n/a    24,351
 r19    detailed route            145,772  -47.2     -0.435       +1.7      n/a         0      24,351
 r19    ECO                       145,807  +7.2      0            +6.4      n/a         0      24,355
+r20a   placement                 125,576  +22.9     0            -14.6     n/a         n/a    22,324
+r20a   clock tree (gates)        147,327  -0.1      -0.0001      +3.0      n/a         n/a    24,525
+r20b   placement                 126,068  +22.4     0            -14.6     n/a         n/a    22,381
+r20b   clock tree (gates)        152,352  -2.1      -0.006       +3.9      n/a         n/a    25,059
+r20c   clock tree (gates)        154,415  -3.4      -0.007       +3.6      n/a         n/a    25,161
+r20    placement                 126,068  +22.4     0            -14.6     n/a         n/a    22,381
+r20    clock tree (gates)        137,739  0.0       0            +7.7      n/a         n/a    23,610
+r20    global route, repaired    140,181  -12.5     -0.027       +5.1      15          n/a    23,865
+r20    detailed route            140,181  -71.9     -0.113       +6.2      n/a         0      23,865
+r20    ECO                       140,188  +6.7      0            +6.2      n/a         0      23,867
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -109,7 +119,11 @@ foretell extraction at global routing, from r17b's tree. r18 reads the constrain
 in; its placement and tree are r17's. The r18t rows are a trial of a 30 ps allowance before the tree, at seven threads
 from r18's scan-stitched database. r19 is the final layout, with the 30 ps allowance; a clean clone builds it stage for
 stage. The r17a tree, global-route and ECO areas were overwritten
-before they were read.
+before they were read. r20a to r20c are trials of the macro clock gates at the tree stage, stopped there: r20a with
+registered payload enables, r20b and r20c with the enables decoded from the write registers, each gate hung by the
+nearest leaf (r20c counting the offset from the feeding registers). r20 hangs each gate where its feeding registers'
+clock path leaves the free tree, and its global-route estimates read the rules scaled by layer
+(``runs/r20_macro_clock_gates.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and the
 sign-off's ``record`` check compares later runs with it.
