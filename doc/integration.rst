@@ -5,13 +5,14 @@ The put aggregator (``pag``) is a flat ASAP7 block, and the NIC places eight of 
 notes give what the chip needs to place, time, test and feed it. What is seen at the ports is in the Interface of the
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
-Figures marked r19 were measured on the final layout so far (``runs/r19``). That layout has the macro clocks running
-free, so those figures will be renewed from the first layout with the macro clock gates.
+Figures marked r20 were measured on the final layout, r20 (``runs/r20_macro_clock_gates.rst``), in which every macro
+clock pin has a clock gate of its own. The final release run rebuilds the same inputs, and its figures will be checked
+against these.
 
 Outline
 -------
 
-The outline was frozen at RTL freeze (Put aggregator plan, RTL freeze). Measured in r19's final DEF, with the origin at
+The outline was frozen at RTL freeze (Put aggregator plan, RTL freeze). Measured in r20's final DEF, with the origin at
 the die's south-west corner:
 
 - Die 331.992 x 151.740 um (50,376 um\ :sup:`2`).
@@ -25,7 +26,8 @@ Pins
 
 Every signal pin is on the south or west edge, 1,271 in all. Each is a rectangle one wire wide (0.024 um on M4 and M5,
 0.032 um on M6 and M7) and 0.4 um deep at the die edge. Positions are pin centres, measured from the south-west corner
-in the pins section of r19's final DEF, along x on the south edge and along y on the west edge.
+in the pins section of r20's final DEF, along x on the south edge and along y on the west edge. Every pin has the same
+position and layer as in r19.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +93,7 @@ in the pins section of r19's final DEF, along x on the south edge and along y on
 - VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
   (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
 
-The buses and the west single pins lie as follows (r19).
+The buses and the west single pins lie as follows (r20).
 
 .. list-table::
    :header-rows: 1
@@ -221,9 +223,11 @@ budget. Before the tree they count from the ideal edge.
   and the macros by 10%, because their views are typical only.
 
 The chip must line up its neighbours' register clocks with the block's mean register arrival, or time the ports with the
-Liberty view, whose arcs include the block's clock tree. At r19's tree stage the mean register arrival was 429.0 ps
-after the ``clk`` pin at SS and 254.1 ps at FF, and the ``ring_clk`` tree was 145 ps deep. The port registers lay within
--16.9 to +8.9 ps of the mean at SS and -12.3 to +4.7 ps at FF (r19), against a 30 ps window.
+Liberty view, whose arcs include the block's clock tree. At r20's tree stage the mean register arrival was 411.2 ps
+after the ``clk`` pin at SS and 240.0 ps at FF, and the ``ring_clk`` tree was 164 to 169 ps deep. The port registers lay
+within -19.0 to +23.8 ps of the mean at SS and -9.1 to +18.4 ps at FF (r20), against a 30 ps window. Each lies within
+30 ps of the mean, but from the earliest (``sb_*``) to the latest (``eg_*``) they span 42.8 ps at SS, where r19's
+spanned 25.8 ps.
 
 Clocks and resets
 -----------------
@@ -238,11 +242,11 @@ Clocks and resets
    * - ``clk``
      - 714 ps (1.4 GHz)
      - 10 ns
-     - 36,063 scan flops (r19) and the 81 macro clock pins
+     - 36,063 scan flops (r20) and the 81 macro clock pins, each behind a clock gate of its own
    * - ``ring_clk``
      - 4.0 ns (250 MHz), asynchronous to ``clk``
      - 10 ns
-     - 130 scan flops (r19)
+     - 130 scan flops (r20)
 
 The two domains exchange only the ring's request and acknowledge handshake and the ring reset, each through a two-flop
 synchronizer, so the chip needs no phase relation between the clocks. Both clocks must run during reset, because every
@@ -275,7 +279,7 @@ each domain shifts on its own clock, at up to 100 MHz (10 ns). Chains never mix 
 once, and no chain ends on a synchronizer's first stage. The scan flops drive the chain from their inverting output, so
 ``scan_out[i]`` shows ``scan_in[i]`` as many edges later as the chain is long, inverted when that length is odd.
 
-.. list-table:: Scan chains of r19 (scan stitching and ``make check-scan`` on r19)
+.. list-table:: Scan chains of r20 (scan stitching and ``make check-scan`` on r20)
    :header-rows: 1
 
    * - chain
@@ -345,10 +349,9 @@ once, and no chain ends on a synchronizer's first stage. The scan flops drive th
      - 130
      - no
 
-The lengths will change by a few flops with the macro clock gates, which add 32 enable flops, and the table is renewed
-from that layout. ``make check-scan`` on r19 shifted the core chains and then the ring chain through the routed netlist
-and found no mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on
-r19), and since its changes are not timed, the tester should change it only with the clocks stopped.
+``make check-scan`` on r20 shifted the core chains and then the ring chain through the routed netlist and found no
+mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
+its changes are not timed, the tester should change it only with the clocks stopped.
 
 Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
 gates are opened by ``scan_en`` as well, so in shift every macro clock pin is clocked, and each macro reads or writes
@@ -366,7 +369,7 @@ bump pads.
 - The pads are 16 um on a 50 um pitch, with the supplies alternating in both directions, and are taken as centred on the
   die. That gives seven pads east to west and three south to north (11 VDD and 10 VSS). Each pad feeds every M9 strap of
   its supply that lies wholly under it, at points one strap width apart over the pad's 16 um height.
-- ``make power-sources`` writes these points for the sign-off from the final DEF (``scripts/bump_sources.py``). On r19
+- ``make power-sources`` writes these points for the sign-off from the final DEF (``scripts/bump_sources.py``). On r20
   they are 200 VDD and 192 VSS points.
 - A chip whose bump array lies otherwise over the block must repeat the analysis with its own pad positions.
 
@@ -379,22 +382,16 @@ bump pads.
      - VSS drop
      - source
    * - sign-off, macro Liberty power plus the specification's
-     - 412.5 mW at TT
-     - 5.02%
-     - 5.56%
-     - sign-off ``power`` and ``ir``, r19
-   * - macros at the specification's power (1.0 mW a register file, 1.5 mW the peer table)
-     - 102.0 mW at TT
-     - 1.31% (9.2 mV)
-     - 1.31% (9.2 mV)
-     - ``make check-ir``, r19
+     - 121.4 mW at TT, 63.8 mW of it in the macros
+     - 1.14% (8.0 mV)
+     - 1.23% (8.6 mV)
+     - sign-off ``power`` and ``ir``, r20
 
-The sign-off's figures on r19 are high because the macro clocks ran free there. The kit's register file view charges
-every clock edge whatever the enables, and 352.0 of the 412.5 mW were in the macros. With every macro clock pin gated,
-the workload power is expected near 130 to 160 mW, an estimate that no run has yet measured. The first line of the
-table is renewed from the first layout with the gates. The specification's limit is 2.5% per rail for the block. The
-chip's own grid drop from the bumps to the block's M9 adds to the block's, so the chip's budget for each rail must
-allow for both.
+The macros' share is their own Liberty power on the workload, 22.3 mW, plus the 41.5 mW that the sign-off adds at the
+specification's figures (1.0 mW a register file and 1.5 mW the peer table). On r19, whose macro clocks ran free, the
+sign-off read 412.5 mW, 352.0 mW of it in the macros, and drops of 5.02% (VDD) and 5.56% (VSS). The specification's
+limit is 2.5% per rail for the block. The chip's own grid drop from the bumps to the block's M9 adds to the block's, so
+the chip's budget for each rail must allow for both.
 
 Macros
 ------
@@ -447,17 +444,57 @@ Hand-off views
      - netlist written from the database without fill and tap cells
      - stitched chains, clock tree, hold buffers, macros by the kit's names
    * - ``pag_slow.spef``, ``pag_fast.spef``
-     - extraction of the final DEF with the kit's extraction rules
-     - one rule set, so both corners get the same parasitics
+     - extraction of the final DEF with the kit's extraction rules and the via resistances of the sign-off's extraction
+     - one rule set, so both corners get the same parasitics, the same as the sign-off's
    * - ``pag_slow.lib``, ``pag_fast.lib``
      - timing model of the database with that corner's SPEF and the functional constraints without the driving cell,
        clocks propagated
      - the SS or FF cell libraries and the macros' typical-only views, so an estimate, and functional mode only
    * - ``pag_func.sdc``, ``pag_shift.sdc``
      - each mode's constraints read behind the tree with both corners' parasitics, written flat
-     - the reference register chosen on that layout, in r19 ``g_bank[3].u_bank.read_data[87]`` for ``clk`` and
-       ``u_ring.u_node.held_data[23]`` for ``ring_clk``
+     - the reference register chosen on that layout, in r20 ``g_bank[3].u_bank.u_contexts.g_tag[1].page[40]`` for
+       ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views handed off so far were made from r19.
+The views handed off so far were made from r20.
 
-Liberty port timing against the sign-off's port slack: not yet compared.
+Liberty view against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-liberty``, which ``make checks`` runs, times each corner's Liberty view in a one-cell wrapper with the
+constraints that the models were written with. It times the sign-off's netlist and extraction of the same layout with
+the same constraints, and compares the worst setup and hold slack of each port group. A group whose view is more than
+10 ps better than the layout fails, and one whose view is worse is noted.
+
+On r20 the check passed at both corners. Every data port group (``sa``, ``sb``, ``eg``, scan and the ring outputs)
+agrees within 2.1 ps at both corners. The view is worse than the layout by 22.2 ps (slow) and 9.9 ps (fast) on reset
+setup, and by 11.2 ps (slow) and 5.7 ps (fast) on ring input hold, so a chip timed with the views is pessimistic there.
+The views' SPEF is now the sign-off's extraction, with its via resistances. On r19, extracted without them, the views
+were up to 26 ps optimistic on the outputs.
+
+Port slack in ps at the slow corner on r20 (``make check-liberty``):
+
+.. code-block:: text
+
+   group     check       view    layout      diff  view port              layout port
+   sa_in     setup       91.9      91.9      -0.0  sa_valid               sa_valid
+   sa_in     hold        47.3      47.3       0.0  sa_data[171]           sa_data[171]
+   sa_out    setup      118.7     119.3      -0.6  sa_ready               sa_ready
+   sa_out    hold       171.3     171.4      -0.1  sa_ready               sa_ready
+   sb_in     setup       16.5      16.6      -0.1  sb_valid               sb_valid
+   sb_in     hold        42.3      42.1       0.2  sb_addr[49]            sb_addr[49]
+   sb_out    setup      108.3     108.7      -0.4  sb_ready               sb_ready
+   sb_out    hold       189.8     190.0      -0.3  sb_ready               sb_ready
+   eg_in     setup       32.2      32.2      -0.1  eg_ready               eg_ready
+   eg_in     hold        30.0      32.1      -2.1  eg_ready               eg_ready
+   eg_out    setup      145.0     145.9      -0.9  eg_valid               eg_valid
+   eg_out    hold        95.2      95.3      -0.1  eg_data[52]            eg_data[44]
+   ring_in   setup     1519.0    1519.2      -0.2  ring_in_data[41]       ring_in_data[41]
+   ring_in   hold        18.7      29.8     -11.2  ring_in_data[4]        ring_in_data[4]
+   ring_out  setup     1824.9    1825.0      -0.1  ring_out_valid         ring_out_valid
+   ring_out  hold        97.4      97.4      -0.0  ring_out_data[1]       ring_out_data[1]
+   scan_in   setup      249.4     249.5      -0.2  scan_in[15]            scan_in[15]
+   scan_in   hold        37.0      37.0       0.0  scan_in[16]            scan_in[16]
+   scan_out  setup      164.4     164.9      -0.5  scan_out[14]           scan_out[14]
+   scan_out  hold       132.3     132.5      -0.1  scan_out[16]           scan_out[16]
+   resets    setup      634.4     656.6     -22.2  rst_n                  rst_n
+
