@@ -125,5 +125,7 @@ nearest leaf (r20c counting the offset from the feeding registers). r20 hangs ea
 clock path leaves the free tree, and its global-route estimates read the rules scaled by layer
 (``runs/r20_macro_clock_gates.rst``).
 
-``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and the
-sign-off's ``record`` check compares later runs with it.
+``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
+``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
+figures on r20, since a release run compares with the record and may not write it. The sign-off's ``record`` check
+compares later runs with it.
