@@ -9,24 +9,27 @@ sign-off extracts. We judge it per routing layer, M2 to M7, on signal nets over 
 the layer with most of its guide length. A net's error is (estimated - extracted) / extracted of its total capacitance,
 and the target is 90% of each layer's nets within 15%.
 
-The table below is what ``make check-rc`` prints (``scripts/check_rc.py``) for r19 (``runs/r19_rc_like_for_like.rst``)
-at commit ``770006e``. ``nets`` counts the nets judged, ``left`` those left out, ``within`` those within 15%, and p10
-and p90 are the 10th and 90th percentiles of the error.
+The table below is what ``make check-rc`` prints (``scripts/check_rc.py``) for r20, the release layout, in the release
+run at commit ``@RELEASE_COMMIT@`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
+out, ``within`` those within 15%, and p10 and p90 are the 10th and 90th percentiles of the error.
 
 .. code-block:: text
 
    layer     nets   left  within   share   median      p10      p90  result
-   M2         602      0     321   53.3%   +11.8%    -7.2%   +29.2%  FAIL
-   M3        3919      0    2739   69.9%    +8.9%    -7.0%   +23.6%  FAIL
-   M4        3389      0    2750   81.1%    +5.1%    -5.4%   +20.2%  FAIL
-   M5        2657      0    2078   78.2%    +4.0%    -8.5%   +20.9%  FAIL
-   M6        5960      0    4624   77.6%    +6.2%    -5.2%   +21.9%  FAIL
-   M7        2892      0    2229   77.1%    +6.0%    -6.4%   +22.2%  FAIL
+   M2         523      0     420   80.3%    -1.3%   -13.5%   +15.6%  FAIL
+   M3        3979      0    3349   84.2%    -0.6%   -13.5%   +13.2%  FAIL
+   M4        3207      0    2824   88.1%    +0.2%    -9.7%   +14.7%  FAIL
+   M5        2637      0    2215   84.0%    +0.2%   -11.4%   +16.0%  FAIL
+   M6        5882      0    5103   86.8%    -0.3%   -11.1%   +14.7%  FAIL
+   M7        2814      0    2379   84.5%    +0.2%   -11.5%   +16.0%  FAIL
 
 Every layer misses the 90% target. No net is left out, because the reference is the first detailed route, whose cells,
 places and nets are those of global routing. A net is left out only when its pins differ between the estimate and the
 reference, which happens only when the reference is the sign-off's SPEF of the final layout (``RC_REFERENCE=signoff``).
-There the ECO stage's repair left out 69 nets on r19, with the same shares to within 0.7 points.
+
+The estimate reads the extraction rules scaled by layer (0.872 on M2 to 0.975 on M5), fitted on r19 and not refitted
+for r20. On r19, before the scale, the same check gave 53.3% (M2), 69.9% (M3), 81.1% (M4), 78.2% (M5), 77.6% (M6) and
+77.1% (M7), with medians of +4.0% to +11.8% (``runs/r19_rc_like_for_like.rst``).
 
 How it is measured:
 
@@ -40,6 +43,31 @@ How it is measured:
 What limits it:
 
 - The flow's own extraction reads 6% to 11% above the reference by layer (medians on r19), with the same rules. The
-  estimate foretells that extraction, so its medians sit high.
+  scale takes that gap out of the estimate on average, but not net by net.
 - Guide lengths run from gcell to gcell, and short nets and nets of high fanout carry most of the tail.
 - Clock nets, nets of 20 um or less, and nets mostly on M1, M8 or M9 are not judged.
+
+Stage timing
+------------
+
+The flow closes timing on its own view of each stage's wires, so each stage's worst setup slack has to foretell the
+sign-off's. ``make check-margins`` (``scripts/check_margins.py``) prints the table below from the flow's stage reports
+and the sign-off's ``func`` SS setup slack of the same layout; a stage may read at most 15 ps better than the sign-off.
+The figures are r20's (``runs/r20_macro_clock_gates.rst``), from the sign-off run at commit ``@RELEASE_COMMIT@``.
+
+@STAGE_TABLE@
+
+How it is measured:
+
+- Placement is timed on placement estimates with a 30 ps allowance for the tree's skew, the tree stage on placement
+  estimates with the tree built, and global routing on the router's estimates with the extraction rules scaled by layer
+  (Layer RC above).
+- The sign-off times the finished layout on its own extraction at SS, after the ECO stage's repair.
+
+What limits it:
+
+- Placement reads best, because its allowance for the skew of a tree not yet built is an average. It stays within the
+  bar by little, as it did on r19 (1.7 ps).
+- Global routing reads worse than the sign-off. Its estimates foretell the sign-off's extraction, but the repair after it
+  and the ECO stage's routed repair still change the worst paths before sign-off.
+

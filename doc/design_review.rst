@@ -111,8 +111,8 @@ First review
      - M6 and M8 are both horizontal with no M7 straps, so the grid did not connect, and one feed point per bump read about
        2.9% of drop.
      - M7 straps clear of the pin slots, M5 to M9 connected, feed points on the M9 straps under each bump pad.
-     - sign-off's grid and static IR checks, and ``make check-ir`` with the specification's macro power (``runs/r14``:
-       the grid passes; the drop is 1.31% per rail by the own check, and open in the sign-off)
+     - sign-off's grid and static IR checks (``runs/r14``: the grid passes; ``runs/r20``: the drop is 1.14% on VDD and
+       1.23% on VSS)
    * - DR-17
      - minor
      - The C4 and C7 budgets were 20 to 30 ps optimistic.
