@@ -10,7 +10,7 @@ the layer with most of its guide length. A net's error is (estimated - extracted
 and the target is 90% of each layer's nets within 15%.
 
 The table below is what ``make check-rc`` prints (``scripts/check_rc.py``) for r20, the release layout, in the release
-run at commit ``@RELEASE_COMMIT@`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
+run at commit ``780b063`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
 out, ``within`` those within 15%, and p10 and p90 are the 10th and 90th percentiles of the error.
 
 .. code-block:: text
@@ -53,9 +53,18 @@ Stage timing
 The flow closes timing on its own view of each stage's wires, so each stage's worst setup slack has to foretell the
 sign-off's. ``make check-margins`` (``scripts/check_margins.py``) prints the table below from the flow's stage reports
 and the sign-off's ``func`` SS setup slack of the same layout; a stage may read at most 15 ps better than the sign-off.
-The figures are r20's (``runs/r20_macro_clock_gates.rst``), from the sign-off run at commit ``@RELEASE_COMMIT@``.
+The figures are r20's (``runs/r20_macro_clock_gates.rst``), from the sign-off of r20.
 
-@STAGE_TABLE@
+.. code-block:: text
+
+   stage          flow WNS  sign-off WNS  difference  result
+   8_place            22.4           8.8        13.6  pass
+   9_cts               0.0           8.8        -8.8  pass
+   10_groute         -12.5           8.8       -21.3  pass
+   setup slack in ps; sign-off setup_slack_func_SS_ns; the flow may read at most 15 ps better
+
+Every stage is within the bar. The table was printed on r20 by ``make check-margins`` against the sign-off run
+``signoff run --only slack,electrical,clocks,power,ir`` of r20; the release run gives the same slack.
 
 How it is measured:
 
@@ -67,7 +76,7 @@ How it is measured:
 What limits it:
 
 - Placement reads best, because its allowance for the skew of a tree not yet built is an average. It stays within the
-  bar by little, as it did on r19 (1.7 ps).
+  bar by 1.4 ps, as it did on r19 by 1.7 ps.
 - Global routing reads worse than the sign-off. Its estimates foretell the sign-off's extraction, but the repair after it
   and the ECO stage's routed repair still change the worst paths before sign-off.
 
