@@ -151,6 +151,12 @@ Results
 stage of ``d291e7f``) passed slack (36 of 36), electrical (13 of 13), power and ir. Equivalence checking proved the ECO
 stage's netlist equal to the RTL with ``scan_en`` held at 0 (41 macros compared at their pins).
 
+The gates' enables, timed on r20's database with the sign-off's extraction at each corner (one session, both corners
+loaded; the gating checks are part of the sign-off's ``slack``, which passed): worst setup 57.6 ps at SS to the peer
+table's gate (from ``u_egress.grant[0]`` through the packet builder's read-start logic), 84.9 ps to the first read gate
+(bank 7), and worst hold 99.2 ps at FF. The plan had foretold about 78 ps and 111 ps from r19's paths to the macros'
+own enables.
+
 Mutants
 -------
 
