@@ -35,8 +35,8 @@ ci:
 
 # Full sign-off: every level from a clean checkout to GDS, the command, then the project's own checks, which read the
 # command's report and parasitics. The release bars apply, so an item left open fails the run, and the run's figures
-# are written to runs/signoff.csv for the record check of later runs.
-SIGNOFF_FLAGS ?= --release --record -j 8
+# are compared with runs/signoff.csv, which a release may not write: renew it first with a run of --record.
+SIGNOFF_FLAGS ?= --release -j 8
 
 signoff: views
 	signoff run signoff/pag.toml $(SIGNOFF_FLAGS)
