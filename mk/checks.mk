@@ -164,3 +164,11 @@ xprop-selftest:
 	else \
 	  grep -h "^XPROP FAIL" $(XPROP_BAD_DIR)/xprop.log; echo "xprop: bad case refused"; \
 	fi
+
+# ROUTED STAGE
+# CI's bars on the last routed stage: router violations, wiring faults and negative slack must be listed in
+# signoff/pending.
+.PHONY: check-route
+check-route: $(FLOW_DIR)/12_eco.odb
+	$(PYTHON) scripts/check_route.py $(FLOW_DIR)/reports/12_eco.txt
+	! $(PYTHON) scripts/check_route.py tests/cases/route_bad/report.txt --pending /dev/null && echo "check_route: bad case refused, as it must be"
