@@ -10,7 +10,7 @@ the layer with most of its guide length. A net's error is (estimated - extracted
 and the target is 90% of each layer's nets within 15%.
 
 The table below is what ``make check-rc`` prints (``scripts/check_rc.py``) for r20, the release layout, in the release
-run at commit ``780b063`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
+run at commit ``46291f8`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
 out, ``within`` those within 15%, and p10 and p90 are the 10th and 90th percentiles of the error.
 
 .. code-block:: text
@@ -53,7 +53,7 @@ Stage timing
 The flow closes timing on its own view of each stage's wires, so each stage's worst setup slack has to foretell the
 sign-off's. ``make check-margins`` (``scripts/check_margins.py``) prints the table below from the flow's stage reports
 and the sign-off's ``func`` SS setup slack of the same layout; a stage may read at most 15 ps better than the sign-off.
-The figures are r20's (``runs/r20_macro_clock_gates.rst``), from the sign-off of r20.
+The figures are r20's (``runs/r20_macro_clock_gates.rst``).
 
 .. code-block:: text
 
@@ -63,8 +63,9 @@ The figures are r20's (``runs/r20_macro_clock_gates.rst``), from the sign-off of
    10_groute         -12.5           8.8       -21.3  pass
    setup slack in ps; sign-off setup_slack_func_SS_ns; the flow may read at most 15 ps better
 
-Every stage is within the bar. The table was printed on r20 by ``make check-margins`` against the sign-off run
-``signoff run --only slack,electrical,clocks,power,ir`` of r20; the release run gives the same slack.
+Every stage is within the bar. ``make check-margins`` printed this table on r20 against ``signoff run --only
+slack,electrical,clocks,power,ir``, and the same table in the release run's ``make checks`` against its own sign-off
+report (``runs/r20_release_run.rst``).
 
 How it is measured:
 

@@ -302,7 +302,7 @@ The requirements estimate about 82,000 placed cells. At ``NUM_BANKS`` 8, which t
 108,963 cells and its routed block holds 145,807 (``runs/r19``). We therefore plan on about 109,000 cells at synthesis
 and 146,000 after routing. Synthesis stays under the specification's 110,000 cells for a flat sign-off run on this
 machine, with 1,037 to spare. The macro clock gates (Clock and power, Macro clock gates) add 81 clock gates and a
-four-way enable decode in each bank. With them r20 synthesized to 108,697 cells (354 clock gates), and its routed block
+four-way enable decode in each bank. With them r20 synthesized to 108,697 cells with the 41 macros (354 clock gates), and its routed block
 holds 140,188, because hanging the gates by their feeding registers cut the tree stage's hold buffers from 13,698 to
 9,105 (``runs/r20_macro_clock_gates.rst``). The tables below are r19's.
 
