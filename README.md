@@ -60,7 +60,8 @@ Closed:
   pass with one survivor (16, equivalent in function as read from the RTL); nine deliberate design faults in
   `tests/faults/` each fail their named run (`faults`).
 - Layout to GDS from `make`, with a database at each stage; the flow repeats from a clean checkout and closes its own
-  timing (the ECO stage ends at +6.7 ps setup and +6.2 ps hold with no negative endpoint).
+  timing (the ECO stage ends at +6.7 ps setup and +6.2 ps hold with no negative endpoint). `.ci/run` in a fresh clone
+  at commit `6295a58`, with an empty `HOME`, passed in 23 minutes.
 - Static IR drop and power in the sign-off, at its own power: the macro clock gates took the block from 412.5 mW to
   121.4 mW and the drop from 5.02% / 5.56% to 1.14% / 1.23%.
 - The project's own checks: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through all 17
