@@ -44,8 +44,98 @@ What limits it:
 
 - The flow's own extraction reads 6% to 11% above the reference by layer (medians on r19), with the same rules. The
   scale takes that gap out of the estimate on average, but not net by net.
-- Guide lengths run from gcell to gcell, and short nets and nets of high fanout carry most of the tail.
+- Guide lengths run from gcell to gcell, and short nets carry most of the tail. On r19 nets of high fanout did too, but
+  on r20 they do not, and the router moves many nets off their guides' main layer (Layer RC spread on r20, below).
 - Clock nets, nets of 20 um or less, and nets mostly on M1, M8 or M9 are not judged.
+
+Layer RC spread on r20
+----------------------
+
+``make rc-spread`` (``scripts/rc_spread.py``) bins the nets that ``make check-rc`` judged. It reads the check's
+``nets.csv``, the global-route guides (``10_groute.guide``) and the first detailed route (``11_route.def``), and it
+gives no verdict. We ran ``make check-rc`` on r20's first detailed route, rebuilt by ``make finish`` at commit
+``8fc5f44``. It printed the table in Layer RC above to the decimal, and ``make rc-spread`` then read the same 19,042
+nets. Each cell below gives the share within 15% and, in brackets, the number of nets.
+
+By fanout (loads):
+
+=======  ===========  =============  =============  ===========  =============  =============  =============
+loads    M2           M3             M4             M5           M6             M7             all
+=======  ===========  =============  =============  ===========  =============  =============  =============
+1        75.7% (115)  66.9% (363)    85.0% (1,007)  81.1% (921)  85.0% (2,212)  82.0% (1,054)  82.5% (5,672)
+2        78.9% (71)   75.3% (292)    89.6% (589)    86.3% (539)  89.6% (1,362)  87.5% (504)    87.3% (3,357)
+3 to 4   82.7% (52)   78.0% (369)    87.6% (339)    85.9% (476)  86.8% (507)    86.4% (579)    85.1% (2,322)
+5 to 8   83.9% (31)   79.1% (220)    90.5% (346)    84.4% (358)  85.5% (601)    84.6% (345)    85.3% (1,901)
+9 to 16  81.2% (112)  85.7% (777)    89.3% (608)    83.1% (225)  86.8% (970)    83.1% (260)    86.2% (2,952)
+17+      82.4% (142)  89.8% (1,958)  90.3% (318)    89.0% (118)  89.1% (230)    91.7% (72)     89.4% (2,838)
+=======  ===========  =============  =============  ===========  =============  =============  =============
+
+By guide length (um):
+
+=========  ===========  =============  ===========  ===========  =============  =============  =============
+um         M2           M3             M4           M5           M6             M7             all
+=========  ===========  =============  ===========  ===========  =============  =============  =============
+20 to 30   69.2% (185)  82.7% (1,814)  83.6% (676)  79.8% (817)  81.1% (888)    79.3% (695)    81.1% (5,075)
+30 to 50   87.1% (132)  87.8% (1,619)  83.2% (822)  83.2% (883)  83.7% (1,673)  83.3% (1,050)  84.6% (6,179)
+50 to 80   94.0% (83)   80.1% (443)    91.0% (949)  86.6% (576)  89.1% (1,821)  87.1% (612)    88.1% (4,484)
+80 to 120  83.7% (104)  71.9% (89)     94.1% (640)  91.5% (259)  90.5% (1,238)  94.4% (302)    91.0% (2,632)
+120+       63.2% (19)   64.3% (14)     90.8% (120)  90.2% (102)  91.6% (262)    87.1% (155)    88.8% (672)
+=========  ===========  =============  ===========  ===========  =============  =============  =============
+
+Short nets still carry the tail. Nets of 20 to 30 um reach 81.1% and nets of 80 to 120 um 91.0%. Fanout no longer
+does. One load is the weakest bin at 82.5%, and 17 loads or more the best at 89.4%, where r19 had 67.7% at 17 or more
+against 82.3% at two (``runs/r19_rc_like_for_like.rst``). The weakest large group is M3 nets with one load (66.9% of
+363).
+
+The router often routes a net mostly on another layer than its guides. A net's routed layer here is the one with most
+wire length in the NETS section of ``11_route.def``, summed from point to point of each wire segment. Vias and patches
+add no length, so a via stack counts on no layer. ``kept`` counts the nets whose routed layer is the main layer of
+their guides.
+
+=====  ======  ======  =====  ===========  ============  ======================
+layer  nets    kept    share  kept within  moved within  moved mostly to
+=====  ======  ======  =====  ===========  ============  ======================
+M2     523     42      8.0%   95.2%        79.0%         M4 49%, M6 30%, M3 15%
+M3     3,979   2,245   56.4%  88.9%        78.1%         M5 59%, M7 18%, M4 15%
+M4     3,207   1,427   44.5%  89.3%        87.1%         M6 78%, M3 8%, M5 6%
+M5     2,637   1,625   61.6%  83.6%        84.6%         M7 56%, M3 25%, M6 10%
+M6     5,882   4,522   76.9%  86.1%        89.0%         M4 80%, M5 13%, M7 3%
+M7     2,814   1,027   36.5%  88.1%        82.5%         M5 85%, M3 7%, M6 5%
+all    19,042  10,888  57.2%  86.9%        83.7%         -
+=====  ======  ======  =====  ===========  ============  ======================
+
+Only 57.2% of the nets keep their main layer, 8.0% on M2 and 36.5% on M7. On M2, M3 and M7 the nets that keep it are
+within 15% more often than those that move, so the router's layer choice is part of the miss. It is not all of it.
+The nets that keep their layer reach only 83.6% on M5 and 86.1% on M6, and on those two layers the nets that move do
+better.
+
+A per-layer correction with a fanout term does not reach the target either. We fitted extracted = a × estimated + b ×
+fanout + c on each layer's own r20 nets, once by plain least squares and once weighted by 1 / extracted², which
+minimizes the relative error that the tolerance is stated in.
+
+=====  =====  ========  =========  ============
+layer  nets   check-rc  plain fit  relative fit
+=====  =====  ========  =========  ============
+M2     523    80.3%     86.4%      86.4%
+M3     3,979  84.2%     86.5%      86.8%
+M4     3,207  88.1%     88.4%      89.6%
+M5     2,637  84.0%     85.7%      85.4%
+M6     5,882  86.8%     86.7%      87.6%
+M7     2,814  84.5%     84.8%      85.7%
+=====  =====  ========  =========  ============
+
+Both fits are in sample, and neither reaches 90% on any layer, so no correction of this form can pass.
+
+What limits layer RC on r20:
+
+- The spread is per net and about as wide as the tolerance, with 10th and 90th percentiles of about -13% and +15%
+  around medians within 1.3% of zero.
+- Short nets carry most of the tail. High fanout no longer does.
+- The router moves the main layer of 42.8% of the judged nets away from that of the guides, which the estimate follows.
+- No per-layer scale with a fanout term and a constant passes, even fitted on the same nets (84.8% to 88.4% by
+  plain least squares, 85.4% to 89.6% weighted by relative error).
+
+We did not try an estimate that follows the router's layer choice, and the fits were not judged on another layout.
 
 Stage timing
 ------------

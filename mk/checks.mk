@@ -106,6 +106,12 @@ rc-extract:
 	mkdir -p $(dir $(RC_EXTRACTED))
 	$(call RC_EXTRACT,$(RC_EXTRACT_DEF),$(RC_EXTRACTED),$(basename $(RC_EXTRACTED)).log)
 
+# The spread of the last check-rc's nets by fanout, by length and by the routed layer, with no verdict.
+.PHONY: rc-spread
+rc-spread:
+	$(PYTHON) scripts/rc_spread.py $(RC_DIR)/nets.csv $(GROUTE_GUIDES) $(RC_ROUTE_DEF) \
+		--tolerance-pct $(RC_TOLERANCE_PCT) --out $(RC_DIR)/spread.txt
+
 # SCAN SHIFT
 check-scan:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
