@@ -35,6 +35,9 @@ package pag_model_pkg;
   localparam int COUNT_PACKETS = 3;
   localparam int COUNT_FULL = 4;
 
+  // Packets that a core reset can find granted inside egress; their signal increments stay.
+  localparam int GRANTED_AT_RESET = 4;
+
   function automatic int count_ones(bit [31:0] value);
     int total = 0;
     for (int i = 0; i < 32; i++) total += value[i];
@@ -303,7 +306,7 @@ package pag_model_pkg;
       if (value[47:0] != peer_table[row][47:0])
         fail($sformatf("peer table row %0d base %h, expected %h", row, value[47:0], peer_table[row][47:0]));
       gap = value[63:48] - peer_table[row][63:48];
-      if (gap > (signal_slack[row] ? 16'd2 : 16'd0))
+      if (gap > (signal_slack[row] ? 16'(GRANTED_AT_RESET) : 16'd0))
         fail($sformatf("peer table row %0d signal %h, expected %h", row, value[63:48], peer_table[row][63:48]));
       peer_table[row] = value;
       signal_slack[row] = 0;
@@ -420,8 +423,8 @@ package pag_model_pkg;
       base = row[47:0];
       signal = row[63:48] + 16'd1;
       if (signal_slack[packet.peer] && packet.signal != signal) begin
-        // a core reset may have taken one or two increments for packets it discarded
-        if (packet.signal == signal + 16'd1 || packet.signal == signal + 16'd2) signal = packet.signal;
+        // a core reset may have taken up to four increments for packets it discarded
+        if (16'(packet.signal - signal) <= 16'(GRANTED_AT_RESET)) signal = packet.signal;
       end
       if (packet.signal != signal)
         fail($sformatf("peer %0d signal %h, expected %h", packet.peer, packet.signal, signal));

@@ -2,8 +2,9 @@
 """Write the deliberate design faults of tests/faults/, one patch each.
 
 Each fault but the last plants, in a copy of the RTL, the failure of one case of the plan's second review
-(doc/design_review.rst, DR-18 to DR-22). The last leaves one macro clock gate open, which changes no function and is
-caught only by the macro models' clock edge check. The sign-off's faults check applies each patch to a copy of the
+(doc/design_review.rst, DR-18 to DR-22), or of the later case DR-33 on the signal counter across a core reset. The
+last leaves one macro clock gate open, which changes no function and is caught only by the macro models' clock edge
+check. The sign-off's faults check applies each patch to a copy of the
 project and expects the named bench run (or the four-state run) to fail. Run from the repository's root:
 python3 scripts/make_faults.py
 """
@@ -38,6 +39,14 @@ faults = {
    "    slot.fence = store.fence;\n",
    "    slot.fence = store.fence & store.matched;\n",
    "the fence of a store that matches no aperture is dropped with the store"),
+ 'writeback_core_reset': ('rtl/pag_packet_builder.sv',
+   "    .reset     (power_reset),\n    .scan_en   (scan_en),\n    .gated_clk (writeback_clk)\n  );\n\n"
+   "  always_ff @(posedge writeback_clk) begin\n    if (update) begin\n",
+   "    .reset     (core_reset),\n    .scan_en   (scan_en),\n    .gated_clk (writeback_clk)\n  );\n\n"
+   "  always_ff @(posedge writeback_clk) begin\n    if (core_reset) begin\n      writeback_signal <= '0;\n"
+   "    end else if (update) begin\n",
+   "a core reset clears the signal counter in the write-back register, which the next packet of that peer reads "
+   "through the bypass"),
  'payload_gate_open': ('rtl/pag_bank.sv',
    "    .write_clock_enable (payload_write[0]),\n",
    "    .write_clock_enable (1'b1),\n",

@@ -2128,6 +2128,219 @@ module pag_tb;
     ring_sync();
   endtask
 
+  // SIGNAL COUNTER ACROSS A CORE RESET
+  // DR-33: a core reset alone whose first edge steps one cycle at a time over packets to PEER_A, then that peer's row
+  // read back over the ring. Every reset ends with a store on each port in the first cycle after it, and a ring
+  // request that the node takes in the first ring cycle after it.
+  int    counter_tags[$];
+  int    counter_case = 0;
+  int    counter_exact = 0;
+  int    counter_ahead = 0;
+  int    counter_most_ahead = 0;
+  int    counter_refused = 0;
+  string counter_outcomes;
+
+  // Full pages of PEER_A, each in its own bank, on alternate ports. The tags of the stores that fill them are kept.
+  function automatic void counter_fill(int pages, bit [40:0] base);
+    bit [40:0] page;
+    for (int i = 0; i < pages; i++) begin
+      page = page_in(PEER_A, (4 * i + i / 2) % (1 << bank_bits), -1, base + 41'(16 * i));
+      counter_tags.push_back(fill_page(i % 2, 0, page));
+    end
+  endfunction
+
+  // Cycles from queueing the fills at a falling edge of clk to the first beat of the first packet, with no reset.
+  task automatic counter_latency(int pages, bit [40:0] base, output int latency);
+    int first;
+    longint unsigned start;
+    wait_quiet("counter latency");
+    ready_mode = READY_HIGH;
+    @(negedge clk);
+    start = cycle;
+    first = seen.size();
+    counter_tags.delete();
+    counter_fill(pages, base);
+    wait_packets(packets_seen + longint'(pages), 400, "counter latency");
+    latency = (seen.size() > first) ? int'(seen[first].first_cycle - start) : 0;
+    drain("counter latency");
+  endtask
+
+  // The fills are queued at falling edge start, rst_n is low from falling edge start + fall for length cycles, and
+  // latency places the first packet's first beat when no reset comes.
+  task automatic counter_reset_case(int pages, int fall, int length, bit hold, int latency);
+    bit [40:0] base;
+    bit [63:0] first_address[2];
+    bit [15:0] signal_before;
+    bit [63:0] other_row;
+    bit [15:0] expected;
+    bit [15:0] ahead;
+    bit [63:0] row;
+    int first_tags[2];
+    int first_seen;
+    int id;
+    int closed;
+    int left;
+    int limit;
+    int offset;
+    longint unsigned start;
+    longint unsigned reset_edge;
+    longint unsigned end_edge;
+    realtime end_time;
+    realtime send_time;
+    string egress_state;
+
+    base = 41'hE0000 + 41'(counter_case * 128);
+    if (hold) egress_state = "stalled";
+    else egress_state = "ready";
+    counter_case++;
+    wait_quiet("counter reset");
+    ring_sync();
+    signal_before = model.peer_table[PEER_A][63:48];
+    other_row = model.peer_table[PEER_B];
+    // The reset disables the apertures, so these stores into the two windows count as dropped and send nothing.
+    for (int p = 0; p < 2; p++) first_address[p] = address_of(p, base + 41'h40000, p + 1, 8 * p);
+    first_seen = seen.size();
+    counter_tags.delete();
+    ready_mode = hold ? READY_LOW : READY_HIGH;
+
+    // plan
+    @(negedge clk);
+    start = cycle + 8;
+    reset_edge = start + longint'(fall) + 3;
+    end_edge = start + longint'(fall + length) + 3;
+    end_time = $realtime + period_ns * real'(end_edge - cycle - 1) + period_ns / 2.0;
+    // ring_clk rises at 2 + 4k ns. The request goes out one ring cycle ahead of the first rising edge after the
+    // reset ends, so that the node takes it at that edge.
+    send_time = 4.0 * $ceil((end_time - 2.0) / 4.0) - 3.0;
+
+    fork
+      begin
+        while (cycle < start) @(negedge clk);
+        counter_fill(pages, base);
+        while (cycle < start + longint'(fall)) @(negedge clk);
+        rst_n = 1'b0;
+        while (cycle < reset_edge) @(negedge clk);
+        // A port still presenting a fill store keeps it, and that store is the one taken in the first cycle.
+        for (int p = 0; p < 2; p++) begin
+          port_queue[p].delete();
+          gap_left[p] = 0;
+          if (presenting[p]) first_tags[p] = current[p].tag;
+          else first_tags[p] = put(p, first_address[p], random_data(), p ? 32'h00FF_FF00 : '1);
+        end
+        while (cycle < start + longint'(fall + length)) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        #(send_time - $realtime);
+        id = ring_send(1'b1, REG_PT_ROW, PEER_A);
+      end
+    join
+    ring_wait(id);
+    ready_mode = READY_HIGH;
+    wait_core_out_of_reset();
+    wait_cycles(30);
+    if (in_packet) fail("counter reset: a packet started before the reset never ended");
+
+    // first cycle after the reset
+    if (core_reset_end_cycle != end_edge)
+      fail($sformatf("counter reset: the core left reset at cycle %0d, expected %0d", core_reset_end_cycle, end_edge));
+    for (int p = 0; p < 2; p++)
+      if (!tag_cycle.exists(first_tags[p]) || tag_cycle[first_tags[p]] != core_reset_end_cycle)
+        fail($sformatf("counter reset: the store on port %s was not accepted in the first cycle after the reset",
+                       p ? "B" : "A"));
+    if (request_time[id] > end_time || request_time[id] + 4.0 < end_time)
+      fail("counter reset: the ring request missed the first ring cycle after the reset");
+    if (reply_status[id] > 1)
+      fail($sformatf("counter reset: request in the first ring cycle after the reset answered status %0d",
+                     reply_status[id]));
+
+    // packets that left, contexts closed
+    closed = 0;
+    foreach (counter_tags[i])
+      if (tag_cycle.exists(counter_tags[i]) && tag_cycle[counter_tags[i]] < reset_edge) closed++;
+    left = 0;
+    for (int i = first_seen; i < seen.size(); i++) begin
+      if (seen[i].peer != PEER_A) fail($sformatf("counter reset: packet to peer %0d", seen[i].peer));
+      else left++;
+    end
+    offset = (left > 0) ? int'(reset_edge) - int'(seen[first_seen].first_cycle) : fall + 3 - latency;
+
+    // row read back
+    // A request answered 1 was not performed, so PT_ROW is written again.
+    if (reply_status[id] != 0) reg_write(REG_PT_ROW, PEER_A);
+    reg_check(REG_PT_ROW);
+    reg_write(REG_PT_COMMAND, 2);
+    reg_keep(REG_PT_LOW);
+    reg_keep(REG_PT_HIGH);
+    check_counters();
+    ring_sync();
+    row = {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]};
+
+    // The write-back of every packet that left is counted. Packets granted and not sent may add up to four more,
+    // and no more than the contexts that had closed.
+    expected = model.peer_table[PEER_A][63:48];
+    limit = (closed - left > GRANTED_AT_RESET) ? GRANTED_AT_RESET : (closed > left) ? closed - left : 0;
+    if (expected != signal_before + 16'(left))
+      fail($sformatf("counter reset: the model's signal %h for %0d packets from %h", expected, left, signal_before));
+    if (row[47:0] != model.peer_table[PEER_A][47:0])
+      fail($sformatf("counter reset: row %0d base %h, expected %h", PEER_A, row[47:0], model.peer_table[PEER_A][47:0]));
+    ahead = row[63:48] - expected;
+    if (closed < left || ahead > 16'(limit))
+      fail($sformatf("counter reset: %0d page(s), egress %s, reset of %0d cycles from edge %0d after the first sop: %s",
+                     pages, egress_state, length, offset,
+                     $sformatf("row %0d signal %h, expected %h to %h (packets left %0d, contexts closed %0d)",
+                               PEER_A, row[63:48], expected, expected + 16'(limit), left, closed)));
+    if (limit == 0) counter_exact++;
+    if (ahead != 0 && ahead <= 16'(limit)) counter_ahead++;
+    if (ahead <= 16'(limit) && int'(ahead) > counter_most_ahead) counter_most_ahead = ahead;
+    if (reply_status[id] == 1) counter_refused++;
+    counter_outcomes = {counter_outcomes, $sformatf(" %0d:%0d/%0d", offset, left, ahead)};
+
+    // signal of the next packet
+    restore_after_core_reset();
+    if (model.peer_table[PEER_B] != other_row)
+      fail($sformatf("counter reset: row %0d reads %h, held %h before the reset", PEER_B, model.peer_table[PEER_B],
+                     other_row));
+    first_seen = seen.size();
+    void'(fill_page(0, 0, base + 41'h40040));
+    wait_packets(packets_seen + 1, 400, "counter reset");
+    if (seen.size() > first_seen && seen[first_seen].signal != row[63:48] + 16'd1)
+      fail($sformatf("counter reset: first packet after the reset carries signal %h, the row read %h",
+                     seen[first_seen].signal, row[63:48]));
+    drain("counter reset");
+  endtask
+
+  task automatic run_counter_reset();
+    int latency;
+    int falls[7] = '{8, 14, 20, 30, 45, 70, 100};
+    setup_standard();
+
+    // one packet, then two back to back
+    // The first reset edge runs from the fill to ten cycles past the last eop, with egress ready.
+    for (int pages = 1; pages <= 2; pages++) begin
+      counter_latency(pages, 41'hD8000 + 41'(pages * 64), latency);
+      counter_outcomes = "";
+      for (int fall = 0; fall <= latency + 4 * pages + 6; fall++)
+        counter_reset_case(pages, fall, 3 + fall % 4, 0, latency);
+      $display("NOTE %0d four-beat packet(s), reset edge from the first sop: packets left / row ahead of them:%s",
+               pages, counter_outcomes);
+    end
+
+    // six packets behind a stalled egress
+    counter_latency(6, 41'hD8200, latency);
+    counter_outcomes = "";
+    foreach (falls[i]) counter_reset_case(6, falls[i], 3 + i % 4, 1, latency);
+    $display("NOTE six packets, egress stalled, reset edge from the first sop: packets left / row ahead of them:%s",
+             counter_outcomes);
+
+    $display("NOTE signal counter after %0d core resets: %0d fixed exactly, %0d ahead of the packets that left %s",
+             counter_case, counter_exact, counter_ahead, $sformatf("(most %0d)", counter_most_ahead));
+    $display("NOTE ring requests in the first ring cycle after those resets: %0d performed, %0d answered 1",
+             counter_case - counter_refused, counter_refused);
+    check_counters();
+    ring_sync();
+  endtask
+
   // RING RESET
   task automatic run_ring_reset();
     int id;
@@ -2198,6 +2411,7 @@ module pag_tb;
       "ring":              run_ring();
       "peer_table":        run_peer_table();
       "core_reset":        run_core_reset();
+      "counter_reset":     run_counter_reset();
       "reset_ring_access": run_reset_ring_access();
       "ring_reset":        run_ring_reset();
       default:             fail($sformatf("unknown test %s", test_name));
