@@ -288,7 +288,10 @@ Macro clock gates) was then read against the requirements before the RTL changed
      - What the macros do in shift was unstated: every gate is open, the macros are written from the chains, and the
        peer table, which survives a core reset, does not survive a scan test.
      - Stated in the plan and the integration notes, with the peer table to be written again after a scan test.
-     - integration notes; no simulation of a scan test followed by functional traffic was run
+     - ``make check-scan-traffic``: sixteen random scan patterns on all 17 chains of the routed netlist, then both
+       resets, the set-up over the ring and 1,000 stores checked against the reference model (passes; its bad case
+       leaves the peer table unwritten); ``make check-scan-capture`` on the same run fails, because the chains capture
+       unknown macro read data (``signoff/pending``)
    * - DR-36
      - low
      - Synthesis could merge the five equal read gates of a bank into one gate driving five pins.

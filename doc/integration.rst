@@ -355,10 +355,45 @@ its changes are not timed, the tester should change it only with the clocks stop
 
 Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
 gates are opened by ``scan_en`` as well, so in shift every macro clock pin is clocked, and each macro reads or writes
-with whatever enables, addresses and data the chains hold at that edge. The chains neither observe nor test the macros,
-and the contents of all 41 macros are lost during shift. After a scan test both resets must be applied together, as at
-power-up, and the peer table must be written again through the register ring before traffic starts. The constraints
-have no capture mode. A capture edge is timed only as functional mode, with ``scan_en`` at 0.
+with whatever enables, addresses and data the chains hold at that edge. The contents of all 41 macros are therefore
+lost during shift. After a scan test both resets must be applied together, as at power-up, and the peer table must be
+written again through the register ring before traffic starts. The constraints have no capture mode. A capture edge is
+timed only as functional mode, with ``scan_en`` at 0.
+
+The chains do not test the macros, but they do observe their read data. In capture, 2,432 flops load a macro's output
+through logic alone, and from a row that no write has set since power-up that value is unknown to the tester, which
+must mask these flops. ``make scan-capture-flops`` lists them from the routed layout.
+
+.. list-table:: Flops that capture macro read data (``make scan-capture-flops`` on r20)
+   :header-rows: 1
+
+   * - register
+     - flops
+   * - ``g_bank[0..7].u_bank.read_data``
+     - 2,048
+   * - ``g_bank[0..7].u_bank.read_be``
+     - 256
+   * - ``u_egress.u_builder.pt_read_data``
+     - 64
+   * - ``u_egress.u_builder.writeback_base``
+     - 48
+   * - ``u_egress.u_builder.writeback_signal``
+     - 16
+
+``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
+bench's ``after_scan`` test. After two peer table rows are written, sixteen scan patterns are applied to all 17 chains at
+10 ns. Each shifts in random state and captures once with ``scan_en`` low and random values on every functional input,
+``clk`` first and ``ring_clk`` one period later. Its unload shifts in the next pattern, and every unloaded bit must be
+known. The bench then applies both resets as at power-up, writes the two rows and two apertures again over the ring,
+and sends 1,000 random stores, whose packets are checked against the reference model. On r20 (seed 1) every chain
+shifted without a mismatch, the macros took 3,157,355 clock edges at register file pins and 39,473 at the peer table
+during the test, and all 155 packets after the resets were correct, so ``check-scan-traffic`` passes. The unload was
+not clean, so ``check-scan-capture`` fails. In pattern 10 the 64 ``pt_read_data`` flops captured the peer table's output
+from a row that no write had set. With nine of ten other seeds, run once and not kept, unknown bits also came from
+``writeback_base``, ``writeback_signal`` and a bank's ``read_data``, all in the table above. One pattern wrote only 42 to
+73 of the table's 128 rows (three seeds), so after a scan test the table holds a mix of old and unknown rows rather than
+rows all rewritten. Traffic started without writing the table again sent packets with the wrong signal counter and
+remote base, which is the traffic check's bad case.
 
 Power
 -----

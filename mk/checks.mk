@@ -32,14 +32,16 @@ KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 RC_DIR = $(CHECKS_DIR)/rc
 SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_TRAFFIC_DIR = $(CHECKS_DIR)/scan_traffic
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
-.PHONY: checks check-slvt check-margins check-rc check-scan rc-extract checks-selftest
+.PHONY: checks check-slvt check-margins check-rc check-scan check-scan-traffic rc-extract checks-selftest
 
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for check in check-slvt check-margins check-rc check-scan check-liberty check-liberty-selftest; do \
+	for check in check-slvt check-margins check-rc check-scan check-scan-capture check-scan-traffic check-liberty \
+	  check-liberty-selftest; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
@@ -122,6 +124,54 @@ check-scan:
 	$(call scan_simulation,$(SCAN_DIR))
 	$(PYTHON) scripts/check_scan.py judge --chains $(STITCH_LOG) --log $(SCAN_DIR)/simulation.log
 
+# SCAN TEST, THEN TRAFFIC
+# The bench's after_scan test on the routed netlist: scan patterns of random state, each captured once with random
+# inputs and unloaded, then both resets, the set-up over the ring and a short workload checked against the reference
+# model. One simulation gives two verdicts. check-scan-capture fails on any mismatch or unknown bit at the scan outputs,
+# and check-scan-traffic on any packet or output after the resets that the reference model does not expect. The
+# traffic's bad case starts without writing the peer table again.
+SCAN_TRAFFIC_SEED ?= 1
+SCAN_TRAFFIC_STORES ?= 1000
+SCAN_TRAFFIC_PLUSARG_FILES ?=
+SCAN_TRAFFIC_TIME_LIMIT ?= 900
+
+# The watchdog is raised, because sixteen patterns shifted at 10 ns take 395 us of simulated time and the bench's
+# default is 400 us.
+SCAN_TRAFFIC_PLUSARGS = +stores=$(SCAN_TRAFFIC_STORES) +watchdog_us=1000
+
+SCAN_TRAFFIC_JUDGE = $(PYTHON) scripts/check_scan.py judge-traffic --chains $(STITCH_LOG) \
+	--log $(SCAN_TRAFFIC_DIR)/simulation.log --status $(SCAN_TRAFFIC_DIR)/simulation.status \
+	--netlist $(SCAN_TRAFFIC_DIR)/netlist.v
+
+.PHONY: scan-traffic-simulation check-scan-capture
+scan-traffic-simulation:
+	rm -rf $(SCAN_TRAFFIC_DIR) && mkdir -p $(SCAN_TRAFFIC_DIR)
+	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_NETLIST_OUT=$(SCAN_TRAFFIC_DIR)/netlist.v $(OPENROAD) -exit -no_init \
+		scripts/write_netlist.tcl > $(SCAN_TRAFFIC_DIR)/netlist.log 2>&1 \
+		|| { tail -n 20 $(SCAN_TRAFFIC_DIR)/netlist.log; exit 1; }
+	$(PYTHON) scripts/check_scan.py prepare-traffic --netlist $(SCAN_TRAFFIC_DIR)/netlist.v --chains $(STITCH_LOG) \
+		--kit-models $(KIT_MODELS) --out $(SCAN_TRAFFIC_DIR)
+	$(call scan_traffic_simulation,$(SCAN_TRAFFIC_DIR),$(SCAN_TRAFFIC_SEED),$(SCAN_TRAFFIC_PLUSARGS),\
+		$(SCAN_TRAFFIC_PLUSARG_FILES))
+
+check-scan-capture: scan-traffic-simulation
+	$(SCAN_TRAFFIC_JUDGE) --part unload
+
+check-scan-traffic: scan-traffic-simulation
+	$(SCAN_TRAFFIC_JUDGE) --part traffic
+
+# The flops that load a macro's read data through logic alone capture an unknown value from any row not written
+# since power-up, so a tester masks them. This lists them from the routed layout.
+SCAN_CAPTURE_FLOPS ?= $(SCAN_DIR)/capture_flops.txt
+
+.PHONY: scan-capture-flops
+scan-capture-flops:
+	mkdir -p $(dir $(SCAN_CAPTURE_FLOPS))
+	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_CAPTURE_OUT=$(SCAN_CAPTURE_FLOPS) $(OPENROAD) -exit -no_init \
+		scripts/macro_capture_flops.tcl > $(basename $(SCAN_CAPTURE_FLOPS)).log 2>&1 \
+		|| { tail -n 20 $(basename $(SCAN_CAPTURE_FLOPS)).log; exit 1; }
+	cat $(SCAN_CAPTURE_FLOPS)
+
 # SELF-TEST
 # Each check must refuse its bad case in tests/cases, by its verdict line rather than for want of an input.
 # $(call expect_failure,NAME,VERDICT,COMMAND)
@@ -151,6 +201,8 @@ checks-selftest: xprop-selftest
 		GROUTE_GUIDES=tests/cases/rc_bad/groute.guide SIGNOFF_SPEF=tests/cases/rc_other_layout/extracted.spef RC_ESTIMATOR=)
 	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
 		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
+	@$(call expect_failure,scan_traffic,traffic after the scan test,$(SELFTEST_MAKE) check-scan-traffic \
+		SCAN_TRAFFIC_DIR=$(SELFTEST_DIR)/scan_traffic SCAN_TRAFFIC_PLUSARG_FILES=tests/cases/scan_traffic_bad/plusargs.f)
 
 # The four-state run's bad case: an ingress skid register loses its reset, so the port's ready keeps the unknown
 # power-up value.

@@ -14,6 +14,7 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 THRESHOLD_SUFFIXES = ["L", "SL"]
 MACRO_MODELS = [ROOT / "rtl/models/fakeregfile_64x64.sv", ROOT / "rtl/models/fakeram7_128x64.sv"]
+BENCH_SOURCES = [ROOT / "rtl/pag_pkg.sv", ROOT / "model/pag_model.sv", ROOT / "tb/pag_tb.sv"]
 EXTRA_CYCLES = 64
 HALF_PERIOD_NS = 5
 
@@ -173,29 +174,31 @@ endmodule
 """)
 
 
-def prepare(args):
+# The chains, the scan ports and a model for every cell of the netlist, or a ValueError naming what is wrong.
+def write_models(args):
     settings = read_settings()
     lengths = read_chains(args.chains)
     expected = int(settings["core_chains"]) + 1
     if sorted(lengths) != list(range(expected)):
-        print(f"FAIL {args.chains} lists chains {sorted(lengths)}, expected 0 to {expected - 1}")
-        return 1
+        raise ValueError(f"{args.chains} lists chains {sorted(lengths)}, expected 0 to {expected - 1}")
     ports = read_ports(args.netlist, settings["design_name"])
     for name in (settings["scan_in_port"], settings["scan_out_port"]):
         if ports.get(name, ("", 0))[1] != expected:
-            print(f"FAIL port {name} of the netlist is not {expected} bits wide")
-            return 1
+            raise ValueError(f"port {name} of the netlist is not {expected} bits wide")
 
-    out_dir = args.out
-    out_dir.mkdir(parents=True, exist_ok=True)
-    model_paths, defined = write_kit_models(args.kit_models, out_dir)
+    args.out.mkdir(parents=True, exist_ok=True)
+    model_paths, defined = write_kit_models(args.kit_models, args.out)
     for path in MACRO_MODELS:
         defined |= set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
     missing = sorted(masters(args.netlist) - defined)
     if missing:
-        print(f"FAIL {len(missing)} cells of the netlist have no model, such as {missing[0]}")
-        return 1
+        raise ValueError(f"{len(missing)} cells of the netlist have no model, such as {missing[0]}")
+    return settings, lengths, ports, model_paths
 
+
+def prepare(args):
+    settings, lengths, ports, model_paths = write_models(args)
+    out_dir = args.out
     bench = out_dir / "scan_shift_tb.sv"
     write_bench(bench, settings, ports, lengths)
     sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, bench)]
@@ -237,6 +240,168 @@ def judge(args):
     return 1 if failed else 0
 
 
+# SCAN TEST AND TRAFFIC
+UNKNOWN_REGISTERS_SHOWN = 12
+
+
+# Flops of each chain from its scan output back, through buffers and inverters, as far as the chain is connected.
+def chain_flops(netlist, top, scan_out, chains):
+    cell = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    pin = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+    text = netlist.read_text()
+    body = text[text.index(");", text.index(f"module {top}")) + 2:]
+    drivers = {}
+    for master, name, pins in cell.findall(body):
+        connections = dict(pin.findall(pins))
+        output = "QN" if master.startswith("SDF") else "Y" if master.startswith(("BUF", "HB", "INV")) else None
+        if output in connections:
+            drivers[connections[output]] = (master, name.lstrip("\\"), connections)
+    flops = {}
+    for chain in chains:
+        flops[chain] = []
+        net = f"{scan_out}[{chain}]"
+        while net in drivers:
+            master, name, connections = drivers[net]
+            if master.startswith("SDF"):
+                flops[chain].append(name)
+                net = connections["SI"]
+            else:
+                net = connections["A"]
+    return flops
+
+
+# Unknown captured bits by register. The bench gives each bit's place from the chain's scan input.
+def name_unknown(args, settings, lengths, unknown_bits):
+    flops = chain_flops(args.netlist, settings["design_name"], settings["scan_out_port"],
+                        sorted({chain for _, chain, _ in unknown_bits}))
+    for chain, order in flops.items():
+        if len(order) != lengths[chain]:
+            print(f"FAIL chain {chain} traces back to {len(order)} of its {lengths[chain]} flops in {args.netlist}")
+    registers = {}
+    for pattern, chain, position in unknown_bits:
+        from_output = lengths[chain] - 1 - position
+        if 0 <= from_output < len(flops[chain]):
+            name = flops[chain][from_output]
+            register = re.sub(r"\[\d+\]$", "", re.sub(r"\$_\w+$", "", name))
+        else:
+            name = f"{chain}:{position}"
+            register = f"flops of chain {chain} not reached from its scan output"
+        entry = registers.setdefault(register, (set(), set(), set()))
+        entry[0].add(name)
+        entry[1].add(chain)
+        entry[2].add(pattern)
+    ranked = sorted(registers.items(), key=lambda item: -len(item[1][0]))
+    for register, (names, chains, patterns) in ranked[:UNKNOWN_REGISTERS_SHOWN]:
+        print(f"FAIL unknown after capture: {register}, {len(names)} flops on chains "
+              f"{', '.join(map(str, sorted(chains)))}, in patterns {', '.join(map(str, sorted(patterns)))}")
+    if len(ranked) > UNKNOWN_REGISTERS_SHOWN:
+        print(f"FAIL and unknown bits in {len(ranked) - UNKNOWN_REGISTERS_SHOWN} more registers")
+
+
+# The bench's after_scan test reads the chain lengths as plusargs.
+def prepare_traffic(args):
+    _, lengths, _, model_paths = write_models(args)
+    sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, *BENCH_SOURCES)]
+    (args.out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
+    (args.out / "chains.f").write_text("".join(f"+scan_length_{chain}={length}\n"
+                                               for chain, length in sorted(lengths.items())))
+    print(f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
+          f"bench {ROOT / 'tb/pag_tb.sv'} on {args.netlist}")
+    return 0
+
+
+def judge_traffic(args):
+    settings = read_settings()
+    lengths = read_chains(args.chains)
+    status = args.status.read_text().strip()
+    results = {}
+    patterns = edges = macro_edges = packets = None
+    verdicts = []
+    traffic_errors = []
+    unknown_bits = []
+    for line in open(args.log, errors="replace"):
+        match = re.match(r"SCAN chain (\d+) clock (\S+) length (\d+) compared (\d+) captured (\d+) mismatches (\d+) "
+                         r"unknown (\d+)", line)
+        if match:
+            results[int(match.group(1))] = [match.group(2), *map(int, match.groups()[2:])]
+        match = re.match(r"SCAN unknown pattern (\d+) chain (\d+) flop (\d+)", line)
+        if match:
+            unknown_bits.append(tuple(map(int, match.groups())))
+        match = re.match(r"SCAN (\d+) patterns of (\d+) shift edges", line)
+        if match:
+            patterns, edges = map(int, match.groups())
+        match = re.match(r"SCAN macro clock edges in the test: (\d+) at register file pins, (\d+) at the peer table",
+                         line)
+        if match:
+            macro_edges = match.groups()
+        match = re.match(r"NOTE (\d+) packets", line)
+        if match:
+            packets = int(match.group(1))
+        if line.startswith("BENCH ERROR") and ": scan test: " not in line:
+            traffic_errors.append(line.strip())
+        if line.startswith(("BENCH PASS", "BENCH FAIL")):
+            verdicts.append(line.strip())
+
+    # RUN
+    run_failed = False
+    if status != "0":
+        print(f"FAIL the simulation ended with code {status}{' (time limit)' if status == '124' else ''}")
+        run_failed = True
+    if not verdicts:
+        print(f"FAIL {args.log} holds no verdict of the bench")
+        run_failed = True
+
+    # UNLOAD
+    if args.part == "unload":
+        failed = run_failed or patterns is None or patterns < 1 or edges < max(lengths.values())
+        print(f"{'chain':>5} {'clock':<9} {'flops':>6} {'compared':>9} {'captured':>9} {'mismatches':>11} "
+              f"{'unknown':>8}  result")
+        for chain in sorted(lengths):
+            if chain not in results:
+                print(f"{chain:>5} {'-':<9} {lengths[chain]:>6} {'-':>9} {'-':>9} {'-':>11} {'-':>8}  FAIL (no result)")
+                failed = True
+                continue
+            clock, length, compared, captured, mismatches, unknown = results[chain]
+            expected_clock = settings["ring_clock_port"] if chain == int(settings["ring_chain"]) \
+                else settings["core_clock_port"]
+            passed = (clock == expected_clock and length == lengths[chain] and compared > 0
+                      and captured == (patterns or 0) * length and mismatches == 0 and unknown == 0)
+            failed |= not passed
+            print(f"{chain:>5} {clock:<9} {length:>6} {compared:>9} {captured:>9} {mismatches:>11} {unknown:>8}  "
+                  f"{'pass' if passed else 'FAIL'}")
+        if patterns is None:
+            print(f"FAIL {args.log} does not show the scan patterns")
+        else:
+            print(f"{len(results)} chains, {patterns} patterns of {edges} shift edges: "
+                  f"{edges * (patterns + 1) * len(results)} bits shifted in, "
+                  f"{sum(result[3] for result in results.values())} captured bits unloaded, "
+                  f"{sum(result[5] for result in results.values())} unknown")
+        if unknown_bits:
+            name_unknown(args, settings, lengths, unknown_bits)
+        if macro_edges:
+            print(f"macro clock edges in the scan test: {macro_edges[0]} at register file pins, {macro_edges[1]} at "
+                  f"the peer table")
+        print("scan unload", "failed" if failed else "passed")
+        return 1 if failed else 0
+
+    # TRAFFIC
+    # Bench errors of the scan test itself belong to the unload's verdict, so a bench that failed on them alone
+    # passes here.
+    for error in traffic_errors[:3]:
+        print(f"FAIL {error}")
+    if len(traffic_errors) > 3:
+        print(f"FAIL and {len(traffic_errors) - 3} more bench errors in {args.log}")
+    if packets:
+        print(f"{packets} packets checked against the reference model after the resets")
+    elif packets is None:
+        print(f"FAIL {args.log} holds no packet count, so the bench stopped before the end of the workload")
+    else:
+        print("FAIL no packet was checked after the scan test")
+    failed = run_failed or bool(traffic_errors) or not packets
+    print("traffic after the scan test", "failed" if failed else "passed")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -248,9 +413,22 @@ def main():
     result = commands.add_parser("judge", help="read the simulation log")
     result.add_argument("--chains", type=Path, required=True)
     result.add_argument("--log", type=Path, required=True)
+    traffic = commands.add_parser("prepare-traffic", help="write the cell models and the file lists of the bench")
+    traffic.add_argument("--netlist", type=Path, required=True)
+    traffic.add_argument("--chains", type=Path, required=True, help="log of the stitch stage")
+    traffic.add_argument("--kit-models", type=Path, required=True)
+    traffic.add_argument("--out", type=Path, required=True)
+    verdict = commands.add_parser("judge-traffic", help="read the log of the bench's after_scan test")
+    verdict.add_argument("--chains", type=Path, required=True)
+    verdict.add_argument("--log", type=Path, required=True)
+    verdict.add_argument("--netlist", type=Path, required=True, help="to name the flops of unknown bits")
+    verdict.add_argument("--status", type=Path, required=True, help="file holding the simulator's exit code")
+    verdict.add_argument("--part", choices=("unload", "traffic"), required=True,
+                         help="the scan unload after each capture, or the traffic after the scan test")
     args = parser.parse_args()
+    steps = {"prepare": prepare, "judge": judge, "prepare-traffic": prepare_traffic, "judge-traffic": judge_traffic}
     try:
-        return prepare(args) if args.command == "prepare" else judge(args)
+        return steps[args.command](args)
     except (OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"FAIL {error}")
         return 1

@@ -2392,6 +2392,215 @@ module pag_tb;
     end
   endtask
 
+  // AFTER A SCAN TEST
+  // Only the routed netlist has chains, so this test runs there, four-state, with the length of chain N given as
+  // +scan_length_N=FLOPS. The RTL ties scan_out low.
+  localparam int  SCAN_CHAINS = 17;
+  localparam int  RING_SCAN_CHAIN = 16;
+  localparam int  SCAN_EXTRA_CYCLES = 64;
+  localparam int  SCAN_UNKNOWN_LIST = 1000;
+  localparam real SCAN_HALF_PERIOD_NS = 5.0;
+
+  int scan_length [SCAN_CHAINS];
+  bit scan_sent [SCAN_CHAINS][$];
+  int scan_compared [SCAN_CHAINS];
+  int scan_captured [SCAN_CHAINS];
+  int scan_mismatches [SCAN_CHAINS];
+  int scan_unknown [SCAN_CHAINS];
+  int scan_unknown_listed = 0;
+  bit unknown_watch = 0;
+
+  // UNKNOWN OUTPUTS
+  // The monitors keep what they see in two-state variables, where an unknown reads as 0, so a four-state run looks at
+  // the outputs here, half a cycle after each edge.
+  always @(negedge clk) begin
+    if (unknown_watch && ports_defined) begin
+      if ($isunknown({sa_ready, sb_ready, eg_valid}))
+        fail($sformatf("unknown control output: sa_ready %b sb_ready %b eg_valid %b", sa_ready, sb_ready, eg_valid));
+      else if (eg_valid && $isunknown({eg_sop, eg_eop, eg_hdr, eg_data, eg_be}))
+        fail($sformatf("unknown bits in an egress beat: sop %b eop %b be %h hdr %h", eg_sop, eg_eop, eg_be, eg_hdr));
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (unknown_watch && ring_started && ring_sync2) begin
+      if ($isunknown(ring_out_valid)) fail("unknown ring_out_valid");
+      else if (ring_out_valid && $isunknown(ring_out_data))
+        fail($sformatf("unknown bits in ring_out_data: %h", ring_out_data));
+    end
+  end
+
+  // SCAN CLOCKS
+  // The free-running clocks are stopped low by a force, so that scan_en and the inputs change only while no clock runs.
+  task automatic scan_clocks_stop();
+    @(negedge ring_clk);
+    force ring_clk = 1'b0;
+    @(negedge clk);
+    force clk = 1'b0;
+  endtask
+
+  task automatic scan_pulse(bit core, bit ring);
+    #(SCAN_HALF_PERIOD_NS);
+    if (core) force clk = 1'b1;
+    if (ring) force ring_clk = 1'b1;
+    #(SCAN_HALF_PERIOD_NS);
+    force clk = 1'b0;
+    force ring_clk = 1'b0;
+  endtask
+
+  // SHIFT
+  // Before shift edge k, a chain of L flops shows flop L - 1 - k of the state in place, counted from its scan input, or
+  // for k >= L the bit shifted in at edge k - L, inverted when L is odd. The first load has no pattern to unload
+  // (pattern -1). Unknown bits of a pattern are listed by position, for the judge to name the flops.
+  task automatic scan_shift(int pattern, int edges);
+    bit [SCAN_CHAINS-1:0] bits;
+    foreach (scan_sent[chain]) scan_sent[chain].delete();
+    for (int k = 0; k < edges; k++) begin
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (k < scan_length[chain]) begin
+          if (pattern >= 0) begin
+            scan_captured[chain]++;
+            if ($isunknown(scan_out[chain])) begin
+              scan_unknown[chain]++;
+              scan_unknown_listed++;
+              if (scan_unknown_listed <= SCAN_UNKNOWN_LIST)
+                $display("SCAN unknown pattern %0d chain %0d flop %0d", pattern, chain, scan_length[chain] - 1 - k);
+            end
+          end
+        end else begin
+          scan_compared[chain]++;
+          if (scan_out[chain] !== (scan_sent[chain][k - scan_length[chain]] ^ scan_length[chain][0])) begin
+            scan_mismatches[chain]++;
+            if ($isunknown(scan_out[chain])) scan_unknown[chain]++;
+          end
+        end
+      end
+      bits = SCAN_CHAINS'($urandom);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) scan_sent[chain].push_back(bits[chain]);
+      scan_in = bits;
+      scan_pulse(1'b1, 1'b1);
+    end
+  endtask
+
+  // CAPTURE
+  // Every functional input takes a random value. The core domain captures first and the ring domain one period later,
+  // so that no path between the two races in the zero-delay netlist.
+  task automatic scan_capture();
+    bit [3:0] node;
+    node = ring_id;
+    scan_en = 1'b0;
+    rst_n = 1'($urandom);
+    ring_rst_n = 1'($urandom);
+    sa_valid = 1'($urandom);
+    sa_addr = {$urandom, $urandom};
+    sa_data = random_data();
+    sa_be = $urandom;
+    sa_fence = 1'($urandom);
+    sb_valid = 1'($urandom);
+    sb_addr = {$urandom, $urandom};
+    sb_data = random_data();
+    sb_be = $urandom;
+    sb_fence = 1'($urandom);
+    eg_ready = 1'($urandom);
+    ring_in_valid = 1'($urandom);
+    ring_in_data = {$urandom, 16'($urandom)};
+    ring_id = 4'($urandom);
+    $display("SCAN capture: rst_n %b ring_rst_n %b sa_valid %b sb_valid %b eg_ready %b ring_in_valid %b ring_id %0d",
+             rst_n, ring_rst_n, sa_valid, sb_valid, eg_ready, ring_in_valid, ring_id);
+    scan_pulse(1'b1, 1'b0);
+    scan_pulse(1'b0, 1'b1);
+    scan_en = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    ring_id = node;
+  endtask
+
+  // Patterns as a tester applies them: random state shifted in, one capture, and the unload shifting in the next
+  // pattern. The block then starts as at power-up. Random state seldom sets the peer table's write enable, so one
+  // pattern writes only part of the table, and sixteen are applied. +keep_peer_table leaves out the rewrite of the peer
+  // table that must follow a scan test.
+  task automatic run_after_scan();
+    int edges;
+    int patterns;
+    int stores;
+    int failing;
+    longint unsigned register_file_edges;
+    longint unsigned peer_table_edges;
+    edges = 0;
+    foreach (scan_length[chain]) begin
+      if (!$value$plusargs($sformatf("scan_length_%0d=%%d", chain), scan_length[chain]) || scan_length[chain] < 1) begin
+        fail($sformatf("no length for scan chain %0d (+scan_length_%0d)", chain, chain));
+        return;
+      end
+      if (scan_length[chain] > edges) edges = scan_length[chain];
+    end
+    edges += SCAN_EXTRA_CYCLES;
+    if (!$value$plusargs("scan_patterns=%d", patterns)) patterns = 16;
+    if (!$value$plusargs("stores=%d", stores)) stores = 1000;
+    unknown_watch = 1;
+
+    // The model keeps these rows through the resets, as the block keeps its table through a core reset, while the scan
+    // test overwrites the block's.
+    setup_peer(PEER_A, 48'hABCD_1234_5678, 16'hFFF0);
+    setup_peer(PEER_B, 48'hFFFF_FFFF_F000, 16'h0100);
+    ring_sync();
+
+    // SCAN TEST
+    // The ports hold scan state until both resets have acted, so the bench stops judging them.
+    started = 0;
+    ring_started = 0;
+    ports_defined = 0;
+    scan_clocks_stop();
+    register_file_edges = fakeregfile_64x64_check::bitmap_write_edges + fakeregfile_64x64_check::payload_write_edges
+                          + fakeregfile_64x64_check::read_edges;
+    peer_table_edges = fakeram7_128x64_check::edges;
+    scan_en = 1'b1;
+    scan_shift(-1, edges);
+    for (int pattern = 0; pattern < patterns; pattern++) begin
+      scan_capture();
+      scan_shift(pattern, edges);
+    end
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    release clk;
+    release ring_clk;
+
+    failing = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      string clock_name;
+      clock_name = chain == RING_SCAN_CHAIN ? "ring_clk" : "clk";
+      $display("SCAN chain %0d clock %s length %0d compared %0d captured %0d mismatches %0d unknown %0d", chain,
+               clock_name, scan_length[chain], scan_compared[chain], scan_captured[chain], scan_mismatches[chain],
+               scan_unknown[chain]);
+      if (scan_mismatches[chain] > 0 || scan_unknown[chain] > 0) failing++;
+    end
+    register_file_edges = fakeregfile_64x64_check::bitmap_write_edges + fakeregfile_64x64_check::payload_write_edges
+                          + fakeregfile_64x64_check::read_edges - register_file_edges;
+    peer_table_edges = fakeram7_128x64_check::edges - peer_table_edges;
+    $display("SCAN %0d patterns of %0d shift edges", patterns, edges);
+    $display("SCAN macro clock edges in the test: %0d at register file pins, %0d at the peer table",
+             register_file_edges, peer_table_edges);
+    if (failing > 0) fail($sformatf("scan test: %0d chains with mismatches or unknown bits", failing));
+
+    // RECOVERY
+    power_up();
+    if ($test$plusargs("keep_peer_table")) begin
+      setup_aperture(0, 64'h0000_0100_0000_0000, WINDOW_MASK, 48'h0, PEER_A, 1);
+      setup_aperture(1, 64'h0000_0200_0000_0000, WINDOW_MASK, 48'h1200_0000_0000, PEER_B, 1);
+      ring_sync();
+      wait_cycles(80);
+    end else setup_standard();
+
+    // WORKLOAD
+    traffic(stores, 16, 41'hE0000, 2, 5, 5);
+    for (int i = 0; i < 4; i++) void'(fill_page(i % 2, i % 2, 41'hE1000 + 41'(i)));
+    wait_ports();
+    drain("after scan test");
+    check_counters();
+    ring_sync();
+  endtask
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "ring";
@@ -2414,6 +2623,7 @@ module pag_tb;
       "counter_reset":     run_counter_reset();
       "reset_ring_access": run_reset_ring_access();
       "ring_reset":        run_ring_reset();
+      "after_scan":        run_after_scan();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

@@ -1,0 +1,1 @@
++keep_peer_table
