@@ -55,17 +55,20 @@ Closed:
 - The RTL at full size (eight banks, 41 macros, a clock gate on each macro clock pin), its specification
   (`doc/plan.rst`, `doc/interface.rst`), the design review with its later cases on the macro clocks and layer RC
   (`doc/design_review.rst`), and the two ordering models (`make model`).
-- The testbench: all 12 runs pass on the RTL and on both netlists (`gatesim`), with `store_rate` 2.000 and
-  `full_flush_latency` 10; every macro clock edge is checked against the macro's own access; coverage passes; mutants
-  pass with one survivor (16, equivalent in function as read from the RTL); nine deliberate design faults in
-  `tests/faults/` each fail their named run (`faults`).
+- The testbench: all 13 runs pass on the RTL and on both netlists (`gatesim`), with `store_rate` 2.000 and
+  `full_flush_latency` 10; every macro clock edge is checked against the macro's own access; `counter_reset` reads the
+  signal counter over the ring after 65 core resets stepped over packets (DR-33); coverage passes; mutants catch 29 of
+  30 (20 of 20 in control logic), with one survivor, 16, whose equivalence in function is argued from the RTL in
+  `runs/r20_verification_1_1.rst`; ten deliberate design faults in `tests/faults/` each fail their named run
+  (`faults`).
 - Layout to GDS from `make`, with a database at each stage; the flow repeats from a clean checkout and closes its own
   timing (the ECO stage ends at +6.7 ps setup and +6.2 ps hold with no negative endpoint). `.ci/run` in a fresh clone
   at commit `6295a58`, with an empty `HOME`, passed in 23 minutes.
 - Static IR drop and power in the sign-off, at its own power: the macro clock gates took the block from 412.5 mW to
   121.4 mW and the drop from 5.02% / 5.56% to 1.14% / 1.23%.
 - The project's own checks: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through all 17
-  chains (`make check-scan`), the SLVT share, the four-state power-up run (`make xprop`, which now also reaches the
+  chains (`make check-scan`), functional traffic after a scan test on the routed netlist (`make check-scan-traffic`,
+  DR-35), the SLVT share, the four-state power-up run (`make xprop`, which now also reaches the
   macro clock gates), the floorplan check, the routed-stage bars (`make check-route`), the stage margins and the Liberty
   views against the sign-off's port slack. Each is seen to refuse a bad case: those in `tests/cases`, and for the
   four-state run an RTL copy without one reset (`make xprop-selftest`).
@@ -80,6 +83,11 @@ Open (details in `signoff/pending` and `runs/`):
   every layer (medians -1.3% to +0.2%) but left the spread per net about as wide as the tolerance. `make checks`
   therefore fails on `check-rc`, and the block is not signed off by the requirements' own test, which needs the
   project's scripts to pass as well (`doc/correlation.rst`).
+- Scan capture: after a scan test the chains unload unknown bits, because 2,432 flops capture macro read data, which is
+  unknown for any row not written since power-up (64 bits in one of sixteen patterns with the check's seed). A tester
+  must mask those flops (`make scan-capture-flops`, `doc/integration.rst`, Test), and holding them in capture needs a
+  change of RTL and ports that this release does not make. `make check-scan-capture` therefore fails and is listed in
+  `signoff/pending`. Traffic after the scan test is correct (`make check-scan-traffic`).
 - The placed cell count (140,188) is far over the requirements' estimate of about 82,000; the plan's Size section gives
   the breakdown.
 - Weaknesses found and not removed: the placement stage is within the stage margin by only 1.4 ps; 31 of the 81 macro
@@ -87,8 +95,8 @@ Open (details in `signoff/pending` and `runs/`):
   plan's 40 ps (SS) and 20 ps (FF) ahead of their earliest feeding register (73 hold buffers at macro inputs); the DRC
   ran on 109 of the 544 windows; 10 compare points of the rtl check rest on random cycles; the macros' timing views are
   typical only; the SPEF of both corners comes from one set of RC rules; the port registers span 42.8 ps at SS from
-  earliest to latest, each within 30 ps of the mean; no directed case reads the peer table's written-back counter
-  after a core reset (DR-33), and no simulation runs functional traffic after a scan test (DR-35).
+  earliest to latest, each within 30 ps of the mean; the scan capture check has no bad case of its own (it fails on
+  the design), and the unknown bits of seeds other than the check's own were seen once and not kept.
 
 ## Release 1.0
 
@@ -108,7 +116,7 @@ listed under Status.
 | path | contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds our behavioural models of both macros |
-| `tb/`, `model/` | the self-checking testbench (12 runs) and its transaction-level reference model |
+| `tb/`, `model/` | the self-checking testbench (13 runs, and the gate-level `after_scan` test) and its transaction-level reference model |
 | `murphi/` | the two ordering models (`make model`, outside CI) |
 | `constraints/` | `func` and `shift` constraints, by clock and interface |
 | `flow/` | the layout flow: a small library (`flow/lib/`), this block's stage scripts and settings, and `flow/tech/`, which generates the ASAP7 set-up at build time (`flow/README.rst`) |
@@ -134,7 +142,8 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make route`, `make eco`, `make finish` | the layout to detailed routing, the ECO stage, fill and GDS (`build/flow/`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
 | `make signoff` | everything from a clean checkout, the full sign-off run and the project's own checks |
-| `make checks` | the project's own checks that read a sign-off run: SLVT share, stage margins, layer RC, scan shift, and the Liberty views against the sign-off's port slack with its bad case |
+| `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, stage margins, layer RC, scan shift, scan capture and traffic after a scan test, and the Liberty views against the sign-off's port slack with its bad case |
+| `make rc-spread`, `make scan-capture-flops` | the layer RC check's nets binned by fanout, length and routed layer; the flops that capture macro read data, which a tester masks |
 | `make model` | the Murphi ordering models |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -143,8 +152,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
-early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT, scan and self-test checks,
-and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
+early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT and scan shift checks,
+traffic after a scan test, the self-test checks, and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
 not part of CI: it takes about two and a half hours from a clean checkout, most of it in the timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
 renewed first with `signoff run signoff/pag.toml --record`.
