@@ -80,7 +80,10 @@ Open (details in `signoff/pending` and `runs/`):
 - Layer RC: the flow's estimate of net capacitance at global routing is within 15% of the sign-off's extractor on the
   first detailed route for 80.3% to 88.1% of nets by layer on r20, against 90%. Four estimators were tried; the last
   scales the extraction rules by layer toward the sign-off's extractor, fitted on r19 and judged on r20, which centred
-  every layer (medians -1.3% to +0.2%) but left the spread per net about as wide as the tolerance. `make checks`
+  every layer (medians -1.3% to +0.2%) but left the spread per net about as wide as the tolerance. On r20 short nets
+  carry the tail (81.1% within at 20 to 30 um) and high fanout no longer does (89.4% at 17 loads or more), the router
+  keeps the guides' main layer for only 57.2% of the nets, and a per-layer fit with a fanout term reaches at most 89.6%
+  even on the nets it was fitted to (`make rc-spread`, `doc/correlation.rst`). `make checks`
   therefore fails on `check-rc`, and the block is not signed off by the requirements' own test, which needs the
   project's scripts to pass as well (`doc/correlation.rst`).
 - Scan capture: after a scan test the chains unload unknown bits, because 2,432 flops capture macro read data, which is
@@ -98,18 +101,34 @@ Open (details in `signoff/pending` and `runs/`):
   earliest to latest, each within 30 ps of the mean; the scan capture check has no bad case of its own (it fails on
   the design), and the unknown bits of seeds other than the check's own were seen once and not kept.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its sign-off is the release run of `runs/r20_release_run.rst`: `make signoff` in a fresh
-clone built from an empty build folder, whose sign-off step ran at commit `46291f8` (`signoff run signoff/pag.toml
---release -j 8`) and ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with the record check
+Each release is named by two commits: the one whose files its release run built and signed off, and the one that adds
+that run's records. Between the two, only documents and run records change, so every file that the build and the
+sign-off read is as the run read it. A release builds from either commit with `make signoff`.
+
+| version | commit of the run's inputs | commit of its records | run record | verdict | rows still open |
+| --- | --- | --- | --- | --- | --- |
+| 1.0 | `46291f8` | `8fc5f44` | `runs/r20_release_run.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` | `layer_rc` |
+
+### Release 1.0
+
+Release 1.0's sign-off is the release run of `runs/r20_release_run.rst`: `make signoff` in a fresh clone built from an
+empty build folder, whose sign-off step ran at commit `46291f8` (`signoff run signoff/pag.toml --release -j 8`) and
+ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with the record check
 passing against `runs/signoff.csv`. Its `make checks` failed on layer RC alone, so the release is not signed off by the
-requirements' test. The tagged commit adds to `46291f8` only documents, run records and the `check-route` target that
-CI runs and `make signoff` does not; every file that the build and the sign-off read is as the run read it. The
-release builds from its tag with `make signoff`, about two and a half hours on 8 threads.
+requirements' test. Commit `8fc5f44` adds to `46291f8` only documents, run records and the `check-route` target that
+CI runs and `make signoff` does not. A tag `v1.0` was set on `8fc5f44` where the release was made, but a clone need not
+carry it, and nothing here rests on it.
+
+A later `make signoff` of `8fc5f44` in a fresh clone on another machine repeated the release's figures (its `lock` check
+was not applicable there, because no locked files lay beside that clone). It took 176 minutes in all and 8,428 s in the
+sign-off step, against about two and a half hours and 4,700 s in the release run, so the run time is a figure of one
+machine.
 
 Still open at the release: layer RC (80.3% to 88.1% of nets within 15% by layer, against 90%), and the weaknesses
-listed under Status.
+then listed under Status, among them no directed case for the counter write-back across a core reset (DR-33) and no
+simulation of traffic after a scan test (DR-35).
 
 ## Layout of the repository
 
@@ -154,6 +173,7 @@ It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,c
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
 early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT and scan shift checks,
 traffic after a scan test, the self-test checks, and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
-not part of CI: it takes about two and a half hours from a clean checkout, most of it in the timing audits. A release
+not part of CI: it took about two and a half hours from a clean checkout on the release machine and three hours on
+another, most of it in the timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
 renewed first with `signoff run signoff/pag.toml --record`.
