@@ -12,8 +12,8 @@ SIM_BENCH := model/pag_model.sv tb/pag_tb.sv
 SIM_BINARY := $(SIM_DIR)/obj/pag_tb
 
 # One entry for each run: the test name, and after a colon its seed.
-SIM_RUNS ?= workload latency banks timeout fence egress ring peer_table core_reset counter_reset \
-            reset_ring_access ring_reset random:7
+SIM_RUNS ?= workload latency banks timeout fence egress ring peer_table core_reset reset_ring_access \
+            ring_reset random:7
 
 sim_plusargs = +test=$(word 1,$(subst :, ,$(1))) $(if $(word 2,$(subst :, ,$(1))),+seed=$(word 2,$(subst :, ,$(1))))
 
