@@ -72,7 +72,6 @@
       "+test=ring",
       "+test=peer_table",
       "+test=core_reset",
-      "+test=counter_reset",
       "+test=reset_ring_access",
       "+test=ring_reset",
       "+test=random +seed=7"

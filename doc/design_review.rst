@@ -273,11 +273,11 @@ Macro clock gates) was then read against the requirements before the RTL changed
      - The plan's reason for gates without a reset term ("a macro needs no edge in reset") invites a reset-cleared
        enable, which would lose the peer table's counter write-back that finishes during a core reset.
      - Reworded: each enable is the macro's own access, which must pass in a core reset too.
-     - ``core_reset`` (a core reset alone at each beat of a packet); ``counter_reset`` (65 core resets alone whose first
-       edge steps one cycle at a time from before the fill of one or two four-beat packets to ten cycles after the last
-       end of packet, and over six packets behind a stalled egress, each followed by the peer's row read over the ring
-       and judged exactly or within four, and by a store on each port and a ring request in the first cycle after the
-       reset); fault ``writeback_core_reset``
+     - ``core_reset``: a core reset alone at each beat of a packet, and 65 core resets alone whose first edge steps one
+       cycle at a time from before the fill of one or two four-beat packets to ten cycles after the last end of
+       packet, and over six packets behind a stalled egress, each followed by the peer's row read over the ring and
+       judged exactly or within four, and by a store on each port and a ring request in the first cycle after the
+       reset; fault ``writeback_core_reset``
    * - DR-34
      - low
      - The plan gave no expected power or drop for the gated design.

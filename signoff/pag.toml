@@ -118,7 +118,7 @@ fails = "bench:run/test=fence"
 
 [[fault]]
 patch = "tests/faults/writeback_core_reset.patch"
-fails = "bench:run/test=counter_reset"
+fails = "bench:run/test=core_reset"
 
 [[fault]]
 name = "payload_gate_open"

@@ -2050,6 +2050,9 @@ module pag_tb;
     for (int address = 8'h40; address < 8'h47; address++) reg_check(8'(address));
     ring_sync();
     after_core_reset("after reset");
+
+    // The sign-off allows twelve runs, so the counter cases run here as well as alone.
+    run_counter_reset();
   endtask
 
   // DR-07: a ring write pending at each cycle of core resets of 3, 6 and 100 cycles.

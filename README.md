@@ -55,9 +55,9 @@ Closed:
 - The RTL at full size (eight banks, 41 macros, a clock gate on each macro clock pin), its specification
   (`doc/plan.rst`, `doc/interface.rst`), the design review with its later cases on the macro clocks and layer RC
   (`doc/design_review.rst`), and the two ordering models (`make model`).
-- The testbench: all 13 runs pass on the RTL and on both netlists (`gatesim`), with `store_rate` 2.000 and
-  `full_flush_latency` 10; every macro clock edge is checked against the macro's own access; `counter_reset` reads the
-  signal counter over the ring after 65 core resets stepped over packets (DR-33); coverage passes; mutants catch 29 of
+- The testbench: all 12 runs pass on the RTL and on both netlists (`gatesim`), with `store_rate` 2.000 and
+  `full_flush_latency` 10; every macro clock edge is checked against the macro's own access; `core_reset` reads the
+  signal counter over the ring after 65 more core resets stepped over packets (DR-33); coverage passes; mutants catch 29 of
   30 (20 of 20 in control logic), with one survivor, 16, whose equivalence in function is argued from the RTL in
   `runs/r20_verification_1_1.rst`; ten deliberate design faults in `tests/faults/` each fail their named run
   (`faults`).
@@ -135,7 +135,7 @@ simulation of traffic after a scan test (DR-35).
 | path | contents |
 | --- | --- |
 | `rtl/` | the RTL, one module per file; `rtl/models/` holds our behavioural models of both macros |
-| `tb/`, `model/` | the self-checking testbench (13 runs, and the gate-level `after_scan` test) and its transaction-level reference model |
+| `tb/`, `model/` | the self-checking testbench (12 runs, and the gate-level `after_scan` test) and its transaction-level reference model |
 | `murphi/` | the two ordering models (`make model`, outside CI) |
 | `constraints/` | `func` and `shift` constraints, by clock and interface |
 | `flow/` | the layout flow: a small library (`flow/lib/`), this block's stage scripts and settings, and `flow/tech/`, which generates the ASAP7 set-up at build time (`flow/README.rst`) |
