@@ -80,20 +80,36 @@ The whole target takes about 20 s, so ``check-scan-traffic`` runs in CI.
 Mutants and faults
 ------------------
 
-``signoff run signoff/pag.toml --only bench,mutants,faults -j 4`` with the new run, and ``--only gatesim`` on r20's
-netlists:
+With the counter cases as a run of their own, ``signoff run signoff/pag.toml --only bench,mutants,faults -j 4`` and
+``--only gatesim`` on r20's netlists gave:
 
 .. code-block:: text
 
    PASS  bench        17 of 17 items passed, 39 s
    PASS  mutants      2 of 2 items passed, 325 s
-           note: survivor 16 (all): rtl/pag_clock_gate.sv:13: ...g_tag[0].u_gate.reset stuck at 0 in 'enable | reset',
-           in the logic of g_bank[3].u_bank.u_contexts.g_tag[9].u_gate.open
    PASS  faults       10 of 10 items passed, 172 s
    PASS  gatesim      26 of 26 items passed, 626 s
 
-The mutants caught 29 of 30 in all (one other proved equivalent by the command) and 20 of 20 in control logic, as at
-release 1.0. No new survivor came up. Every fault failed its named run, ``writeback_core_reset`` included.
+With the cases inside ``core_reset``, ``--only design,bench,coverage,mutants,faults -j 8`` gave:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 26 s
+   PASS  bench        16 of 16 items passed, 62 s
+   PASS  coverage     3 of 3 items passed, 68 s
+   PASS  mutants      2 of 2 items passed, 252 s
+           note: survivor 16 (all): rtl/pag_clock_gate.sv:13: ...g_tag[0].u_gate.reset stuck at 0 in 'enable | reset',
+           in the logic of g_bank[3].u_bank.u_contexts.g_tag[9].u_gate.open
+   PASS  faults       10 of 10 items passed, 281 s
+
+The twelve runs took 9.2 s of simulation. The mutants caught 29 of 30 in all (one other proved equivalent by the
+command) and 20 of 20 in control logic in both runs, as at release 1.0, and no new survivor came up. Every fault failed
+its named run. ``writeback_core_reset`` fails ``core_reset`` in its earlier cases already (``peer table row 10 signal
+0000, expected 0119``), so it shows that the counter cases can fail, not that they find more than those cases did.
+Run alone, the counter cases failed on it with ``peer 3 signal 0001, expected fff2``. No fault was found that only the
+counter cases catch. In the RTL a packet's write-back ends two cycles after its grant, before its first beat, so a
+write-back lost to a reset belongs to a packet that the reset then discards, and the interface allows the counter
+either value. This was reasoned from the RTL and not run.
 
 Survivor 16 holds the ``reset`` term of one tag register's clock gate at 0 (bank 3, context 9), so that gate opens
 only on its enable, ``head_valid & head_set & free``. Behind it sit only the context's tag flops, ``peer`` and
