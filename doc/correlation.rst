@@ -10,7 +10,8 @@ the layer with most of its guide length. A net's error is (estimated - extracted
 and the target is 90% of each layer's nets within 15%.
 
 The table below is what ``make check-rc`` prints (``scripts/check_rc.py``) for r20, the release layout, in the release
-run at commit ``46291f8`` (``runs/r20_release_run.rst``). ``nets`` counts the nets judged, ``left`` those left
+run at commit ``46291f8`` (``runs/r20_release_run.rst``). Release 1.1's run at commit ``3292f8d`` printed the same
+(``runs/r20_release_run_1_1.rst``). ``nets`` counts the nets judged, ``left`` those left
 out, ``within`` those within 15%, and p10 and p90 are the 10th and 90th percentiles of the error.
 
 .. code-block:: text

@@ -6,8 +6,8 @@ notes give what the chip needs to place, time, test and feed it. What is seen at
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
 Figures marked r20 were measured on the final layout, r20 (``runs/r20_macro_clock_gates.rst``), in which every macro
-clock pin has a clock gate of its own. The release run rebuilt r20 from a clean clone and gave the same stage reports,
-power, drop and port comparison (``runs/r20_release_run.rst``).
+clock pin has a clock gate of its own. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same
+stage reports, power, drop and port comparison (``runs/r20_release_run.rst``, ``runs/r20_release_run_1_1.rst``).
 
 Outline
 -------

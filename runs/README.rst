@@ -103,6 +103,7 @@ r20    global route, repaired    140,181  -12.5     -0.027       +5.1      15   
 r20    detailed route            140,181  -71.9     -0.113       +6.2      n/a         0      23,865
 r20    ECO                       140,188  +6.7      0            +6.2      n/a         0      23,867
 rel    ECO (release clone)       140,188  +6.7      0            +6.2      n/a         0      23,867
+rel11  ECO (release 1.1 clone)   140,188  +6.7      0            +6.2      n/a         0      23,867
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -125,7 +126,8 @@ registered payload enables, r20b and r20c with the enables decoded from the writ
 nearest leaf (r20c counting the offset from the feeding registers). r20 hangs each gate where its feeding registers'
 clock path leaves the free tree, and its global-route estimates read the rules scaled by layer
 (``runs/r20_macro_clock_gates.rst``). The rel row is the release run, which rebuilt r20's inputs in a fresh clone
-from an empty build folder and gave every stage report of r20 line for line (``runs/r20_release_run.rst``).
+from an empty build folder and gave every stage report of r20 line for line (``runs/r20_release_run.rst``). The rel11
+row is release 1.1's release run, which did the same at commit ``3292f8d`` (``runs/r20_release_run_1_1.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'

@@ -12,14 +12,14 @@ placement                     122,604    +13.8        -14.5 (ideal)   not routed
 clock tree                    148,802    -48.8        +3.7            not routed
 global route, before repair   148,802    -460.3       -109.1          1,375
 global route, after repair    161,002    -293.0       -50.9           2,169
-detailed route                           failed: 1,677 violations after six rounds (24 minutes), 114 wiring faults
+detailed route                161,002    failed       failed          n/a
 ============================  =========  ===========  ==============  ==============
 
 The ``eg_ready`` path into the clock gate enable is gone from the worst paths after the tree. The clock tree stage
 inserted 23,513 hold buffers (20,866 at registers, 2,647 at macro inputs).
 
-Detailed routing did not close: the router stopped with 1,677 violations after six rounds and named the wires over the
-macros of bank 4 as the main cause. The stage's extraction then refused the layout (647 faults) and the stage failed.
+Detailed routing did not close: the router stopped with 1,677 violations and 114 wiring faults after six rounds (24
+minutes) and named the wires over the macros of bank 4 as the main cause. The stage's extraction then refused the layout (647 faults) and the stage failed.
 Global routing had overflowed at 2,169 edges, most of them horizontal in a 20 um wide column at x = 200 to 220 um over
 the whole height of the die, where the back-to-back macro stacks of banks 4 and 5 leave only M6 for horizontal wires.
 

@@ -51,16 +51,16 @@ Nets over 20 um by global route, within 15%, median error, and 10th and 90th per
 default reference. The third is the estimate of the proposed per-layer rules scale, fitted on these same nets, so it is
 no test of the scale.
 
-=====  ==============================  ==============================  ==============================
-layer  sign-off SPEF (final layout)    first detailed route (default)  scaled rules, fitted on r19
-=====  ==============================  ==============================  ==============================
-M2     600: 53.3%, +11.8 (-7.2/+29.4)  602: 53.3%, +11.8 (-7.2/+29.2)  76.6%, +1.3 (-16.1/+15.6)
+=====  ==============================  ===============================  ===========================
+layer  sign-off SPEF (final layout)    first detailed route (default)   scaled rules, fitted on r19
+=====  ==============================  ===============================  ===========================
+M2     600: 53.3%, +11.8 (-7.2/+29.4)  602: 53.3%, +11.8 (-7.2/+29.2)   76.6%, +1.3 (-16.1/+15.6)
 M3     3,914: 69.6%, +8.9              3,919: 69.9%, +8.9 (-7.0/+23.6)  83.7%, +0.0 (-14.0/+13.4)
 M4     3,380: 81.2%, +5.2              3,389: 81.1%, +5.1 (-5.4/+20.2)  88.8%, -0.6 (-10.4/+13.7)
 M5     2,644: 78.3%, +4.2              2,657: 78.2%, +4.0 (-8.5/+20.9)  83.3%, -0.5 (-12.3/+15.6)
 M6     5,934: 77.7%, +6.2              5,960: 77.6%, +6.2 (-5.2/+21.9)  86.9%, +0.3 (-10.6/+14.9)
 M7     2,878: 76.4%, +6.1              2,892: 77.1%, +6.0 (-6.4/+22.2)  85.0%, +0.0 (-11.7/+15.0)
-=====  ==============================  ==============================  ==============================
+=====  ==============================  ===============================  ===========================
 
 The ECO stage was not the cause: like for like, the shares moved by 0.7 points at most. With the ECO's nets left out of
 the sign-off's SPEF the shares were 51.7% to 80.6%. Against the flow's own extraction of ``11_route`` the same estimate

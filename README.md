@@ -14,10 +14,10 @@ The picture is the finished layout of r20 (`make picture`); `doc/congestion.png`
 ## Targets and measured results
 
 The final layout is r20 (`runs/r20_macro_clock_gates.rst`): r19 with a clock gate on each of the 81 macro clock pins.
-Its figures below come from the release run of `make signoff` in a fresh clone (`runs/r20_release_run.rst`): the clone
-built synthesis, the flow, the GDS and the views from an empty build folder at commit `780b063`, and, brought to
-`46291f8` (one make flag changed; nothing to rebuild), ran `signoff run signoff/pag.toml --release -j 8` and
-`make checks`. Every stage report equalled r20's. The status lines are in `runs/r20_release_excerpt.txt`. The macros
+Its figures below come from release 1.1's run of `make signoff` in a fresh clone of commit `3292f8d`
+(`runs/r20_release_run_1_1.rst`), which built synthesis, the flow, the GDS and the views from an empty build folder and
+ran `signoff run signoff/pag.toml --release -j 8` and `make checks`. Every stage report equalled r20's, and every
+sign-off figure equalled release 1.0's. The status lines are in `runs/r20_release_1_1_excerpt.txt`. The macros
 have typical-only timing views with a 10% derate, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
@@ -34,6 +34,7 @@ have typical-only timing views with a 10% derate, so every figure that rests on 
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed | sign-off `sdc`, `constrained`, `exceptions` |
 | static IR drop per rail | <= 2.5% | 1.14% (VDD), 1.23% (VSS) at 121.4 mW, the specification's macro power added to the macros' own | sign-off `ir` |
 | power | | 121.4 mW at TT on the workload, 63.8 mW of it in the macros (412.5 mW on r19, before the macro clock gates) | sign-off `power` |
+| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | 17 chains shift without a mismatch; after sixteen scan patterns, 64 unknown bits unloaded from macro read data (missed) and all 155 packets correct after the resets | `make check-scan`, `make check-scan-capture`, `make check-scan-traffic` |
 | SLVT share of cells | <= 28% | 10.5% (14,742 of 140,188) | `make check-slvt` |
 | placed WNS at SS | within 5% of the period (-36 ps) | +22.4 ps, with a 30 ps allowance for the tree's skew | flow |
 | stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree 0.0 ps and global route -12.5 ps against +8.8 ps: met, placement by 1.4 ps | `make check-margins` |
@@ -45,9 +46,10 @@ have typical-only timing views with a 10% derate, so every figure that rests on 
 ## Status
 
 The release run's sign-off ended **SIGNOFF PASS** under the release bars: 30 checks passed, and frozen, antenna,
-rebuilt and levels had nothing to judge (`runs/r20_release_excerpt.txt`). The block is nevertheless **not signed off** by
-the requirements' own test, which also needs the project's scripts to pass: `make checks` fails on layer RC, whose
-estimate misses the 90% share on every layer (see Open). RTL freeze is declared in `doc/plan.rst` (RTL freeze), with the
+rebuilt and levels had nothing to judge (`runs/r20_release_1_1_excerpt.txt`). The block is nevertheless **not signed
+off** by the requirements' own test, which also needs the project's scripts to pass: `make checks` fails on layer RC,
+whose estimate misses the 90% share on every layer, and on scan capture, whose unload holds unknown bits from macro
+read data (see Open). RTL freeze is declared in `doc/plan.rst` (RTL freeze), with the
 outline and the one change after it, the macro clock gates.
 
 Closed:
@@ -63,7 +65,7 @@ Closed:
   (`faults`).
 - Layout to GDS from `make`, with a database at each stage; the flow repeats from a clean checkout and closes its own
   timing (the ECO stage ends at +6.7 ps setup and +6.2 ps hold with no negative endpoint). `.ci/run` in a fresh clone
-  at commit `6295a58`, with an empty `HOME`, passed in 23 minutes.
+  at commit `3292f8d`, with an empty `HOME`, passed in 19 minutes.
 - Static IR drop and power in the sign-off, at its own power: the macro clock gates took the block from 412.5 mW to
   121.4 mW and the drop from 5.02% / 5.56% to 1.14% / 1.23%.
 - The project's own checks: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through all 17
@@ -104,12 +106,35 @@ Open (details in `signoff/pending` and `runs/`):
 ## Releases
 
 Each release is named by two commits: the one whose files its release run built and signed off, and the one that adds
-that run's records. Between the two, only documents and run records change, so every file that the build and the
-sign-off read is as the run read it. A release builds from either commit with `make signoff`.
+that run's records. Between the two, only documents, run records and make targets that `make signoff` does not run
+change, so every file that the build and the sign-off read is as the run read it. A release builds from either commit with `make signoff`.
 
 | version | commit of the run's inputs | commit of its records | run record | verdict | rows still open |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | `46291f8` | `8fc5f44` | `runs/r20_release_run.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` | `layer_rc` |
+| 1.1 | `3292f8d` | the commit that adds this row | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
+
+### Release 1.1
+
+Release 1.1 closes the two verification cases that release 1.0 left open, with the same layout (r20) and no change of
+RTL, constraint or layout script (`runs/r20_verification_1_1.rst`).
+
+- DR-33: `core_reset` now also steps a core reset alone over every cycle of one and two packets and six stalled ones
+  (65 resets), reads the peer's signal counter over the ring after each, and judges it exactly where the interface fixes
+  it and otherwise within four of the packets counted at egress. All passed, the counter at most one ahead. The cases
+  were first a run of their own, which the sign-off's limit of twelve runs refused. A new fault,
+  `writeback_core_reset`, fails them.
+- DR-35: sixteen random scan patterns on the routed netlist, then both resets, the set-up over the ring and 1,000
+  stores. The traffic is correct (`make check-scan-traffic`, now in CI). The unload is not: 2,432 flops capture macro
+  read data, unknown for rows not written since power-up, which a tester must mask (`make check-scan-capture`, listed).
+- The mutants and faults ran again with the new cases: 29 of 30 and 20 of 20 caught, survivor 16 alone, whose
+  equivalence is argued in the run record; ten faults, each failing its run.
+- Layer RC on r20 is binned by fanout, length and routed layer (`make rc-spread`, `doc/correlation.rst`).
+
+Its release run, `make signoff` in a fresh clone of `3292f8d` from an empty build folder, gave every stage report of
+r20 and ended **SIGNOFF PASS** under `--release` (30 passed, record 20 of 20), with every figure equal to release 1.0's.
+`make checks` failed on layer RC and scan capture, so release 1.1 is not signed off by the requirements' test. Still
+open: `layer_rc`, `scan_capture`, and the weaknesses listed under Status.
 
 ### Release 1.0
 
@@ -173,7 +198,7 @@ It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,c
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
 early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT and scan shift checks,
 traffic after a scan test, the self-test checks, and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
-not part of CI: it took about two and a half hours from a clean checkout on the release machine and three hours on
-another, most of it in the timing audits. A release
+not part of CI: from a clean checkout it took 95 minutes for release 1.1 and about two and a half hours for release
+1.0 on the machines of their release runs, and three hours on another, most of it in the timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
 renewed first with `signoff run signoff/pag.toml --record`.
