@@ -112,7 +112,7 @@ change, so every file that the build and the sign-off read is as the run read it
 | version | commit of the run's inputs | commit of its records | run record | verdict | rows still open |
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | `46291f8` | `8fc5f44` | `runs/r20_release_run.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` | `layer_rc` |
-| 1.1 | `3292f8d` | the commit that adds this row | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
+| 1.1 | `3292f8d` | `361b07f` | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 
 ### Release 1.1
 
