@@ -49,8 +49,8 @@ The release run's sign-off ended **SIGNOFF PASS** under the release bars: 30 che
 rebuilt and levels had nothing to judge (`runs/r20_release_1_1_excerpt.txt`). The block is nevertheless **not signed
 off** by the requirements' own test, which also needs the project's scripts to pass: `make checks` fails on layer RC,
 whose estimate misses the 90% share on every layer, and on scan capture, whose unload holds unknown bits from macro
-read data (see Open). RTL freeze is declared in `doc/plan.rst` (RTL freeze), with the
-outline and the one change after it, the macro clock gates.
+read data (see Open). RTL freeze is declared in `doc/plan.rst` (RTL freeze), with the outline and the one change
+after it, the macro clock gates.
 
 Closed:
 
@@ -70,8 +70,8 @@ Closed:
   121.4 mW and the drop from 5.02% / 5.56% to 1.14% / 1.23%.
 - The project's own checks: equivalence of the routed netlist to the RTL (`make equiv`), the scan shift through all 17
   chains (`make check-scan`), functional traffic after a scan test on the routed netlist (`make check-scan-traffic`,
-  DR-35), the SLVT share, the four-state power-up run (`make xprop`, which now also reaches the
-  macro clock gates), the floorplan check, the routed-stage bars (`make check-route`), the stage margins and the Liberty
+  DR-35), the SLVT share, the four-state power-up run (`make xprop`, which now also reaches the macro clock gates), the
+  floorplan check, the routed-stage bars (`make check-route`), the stage margins and the Liberty
   views against the sign-off's port slack. Each is seen to refuse a bad case: those in `tests/cases`, and for the
   four-state run an RTL copy without one reset (`make xprop-selftest`).
 - Hand-off views (`make views`): database, GDS, LEF, Liberty at SS and FF, netlist, SPEF (the sign-off's extraction),
@@ -85,9 +85,9 @@ Open (details in `signoff/pending` and `runs/`):
   every layer (medians -1.3% to +0.2%) but left the spread per net about as wide as the tolerance. On r20 short nets
   carry the tail (81.1% within at 20 to 30 um) and high fanout no longer does (89.4% at 17 loads or more), the router
   keeps the guides' main layer for only 57.2% of the nets, and a per-layer fit with a fanout term reaches at most 89.6%
-  even on the nets it was fitted to (`make rc-spread`, `doc/correlation.rst`). `make checks`
-  therefore fails on `check-rc`, and the block is not signed off by the requirements' own test, which needs the
-  project's scripts to pass as well (`doc/correlation.rst`).
+  even on the nets it was fitted to (`make rc-spread`, `doc/correlation.rst`). `make checks` therefore fails on
+  `check-rc`, and the block is not signed off by the requirements' own test, which needs the project's scripts to pass
+  as well.
 - Scan capture: after a scan test the chains unload unknown bits, because 2,432 flops capture macro read data, which is
   unknown for any row not written since power-up (64 bits in one of sixteen patterns with the check's seed). A tester
   must mask those flops (`make scan-capture-flops`, `doc/integration.rst`, Test), and holding them in capture needs a
@@ -107,7 +107,8 @@ Open (details in `signoff/pending` and `runs/`):
 
 Each release is named by two commits: the one whose files its release run built and signed off, and the one that adds
 that run's records. Between the two, only documents, run records and make targets that `make signoff` does not run
-change, so every file that the build and the sign-off read is as the run read it. A release builds from either commit with `make signoff`.
+change, so every file that the build and the sign-off read is as the run read it. A release builds from either commit
+with `make signoff`.
 
 | version | commit of the run's inputs | commit of its records | run record | verdict | rows still open |
 | --- | --- | --- | --- | --- | --- |
@@ -133,8 +134,9 @@ RTL, constraint or layout script (`runs/r20_verification_1_1.rst`).
 
 Its release run, `make signoff` in a fresh clone of `3292f8d` from an empty build folder, gave every stage report of
 r20 and ended **SIGNOFF PASS** under `--release` (30 passed, record 20 of 20), with every figure equal to release 1.0's.
-`make checks` failed on layer RC and scan capture, so release 1.1 is not signed off by the requirements' test. Still
-open: `layer_rc`, `scan_capture`, and the weaknesses listed under Status.
+`make checks` failed on layer RC and scan capture, so release 1.1 is not signed off by the requirements' test.
+`.ci/run` passed in a fresh clone of `3292f8d`. A tag `v1.1` was set on `361b07f` where the release was made; nothing
+here rests on it. Still open: `layer_rc`, `scan_capture`, and the weaknesses listed under Status.
 
 ### Release 1.0
 
