@@ -1,0 +1,113 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+.. Release 1.2 is in progress; its figures are added with its release run.
+
+Release 1.1
+-----------
+
+Release 1.1 closes the two verification cases that release 1.0 left open, with the same layout (r20) and no change of
+RTL, constraint or layout script (``runs/r20_verification_1_1.rst``).
+
+- DR-33: ``core_reset`` now also steps a core reset alone over every cycle of one and two packets and six stalled ones
+  (65 resets), reads the peer's signal counter over the ring after each, and judges it exactly where the interface fixes
+  it and otherwise within four of the packets counted at egress. All passed, the counter at most one ahead. The cases
+  were first a run of their own, which the sign-off's limit of twelve runs refused. A new fault,
+  ``writeback_core_reset``, fails them.
+- DR-35: sixteen random scan patterns on the routed netlist, then both resets, the set-up over the ring and 1,000
+  stores. The traffic is correct (``make check-scan-traffic``, now in CI). The unload is not: 2,432 flops capture macro
+  read data, unknown for rows not written since power-up, which a tester must mask (``make check-scan-capture``,
+  listed).
+- The mutants and faults ran again with the new cases: 29 of 30 and 20 of 20 caught, survivor 16 alone, whose
+  equivalence is argued in the run record; ten faults, each failing its run.
+- Layer RC on r20 is binned by fanout, length and routed layer (``make rc-spread``, ``doc/correlation.rst``).
+
+Its release run, ``make signoff`` in a fresh clone of ``3292f8d`` from an empty build folder, gave every stage report of
+r20 and ended **SIGNOFF PASS** under ``--release`` (30 passed, record 20 of 20), with every figure equal to release
+1.0's. ``make checks`` failed on layer RC and scan capture, so release 1.1 is not signed off by the requirements' test.
+``.ci/run`` passed in a fresh clone of ``3292f8d``. A tag ``v1.1`` was set on ``361b07f`` where the release was made;
+nothing here rests on it. Still open: ``layer_rc``, ``scan_capture``, and the weaknesses listed under Status.
+
+Status
+~~~~~~
+
+The release run's sign-off ended **SIGNOFF PASS** under the release bars: 30 checks passed, and frozen, antenna,
+rebuilt and levels had nothing to judge (``runs/r20_release_1_1_excerpt.txt``). The block is nevertheless **not signed
+off** by the requirements' own test, which also needs the project's scripts to pass: ``make checks`` fails on layer RC,
+whose estimate misses the 90% share on every layer, and on scan capture, whose unload holds unknown bits from macro
+read data (see Open). RTL freeze is declared in ``doc/plan.rst`` (RTL freeze), with the outline and the one change
+after it, the macro clock gates.
+
+Closed:
+
+- The RTL at full size (eight banks, 41 macros, a clock gate on each macro clock pin), its specification
+  (``doc/plan.rst``, ``doc/interface.rst``), the design review with its later cases on the macro clocks and layer RC
+  (``doc/design_review.rst``), and the two ordering models (``make model``).
+- The testbench: all 12 runs pass on the RTL and on both netlists (``gatesim``), with ``store_rate`` 2.000 and
+  ``full_flush_latency`` 10; every macro clock edge is checked against the macro's own access; ``core_reset`` reads the
+  signal counter over the ring after 65 more core resets stepped over packets (DR-33); coverage passes; mutants catch 29
+  of 30 (20 of 20 in control logic), with one survivor, 16, whose equivalence in function is argued from the RTL in
+  ``runs/r20_verification_1_1.rst``; ten deliberate design faults in ``tests/faults/`` each fail their named run
+  (``faults``).
+- Layout to GDS from ``make``, with a database at each stage; the flow repeats from a clean checkout and closes its own
+  timing (the ECO stage ends at +6.7 ps setup and +6.2 ps hold with no negative endpoint). ``.ci/run`` in a fresh clone
+  at commit ``3292f8d``, with an empty ``HOME``, passed in 19 minutes.
+- Static IR drop and power in the sign-off, at its own power: the macro clock gates took the block from 412.5 mW to
+  121.4 mW and the drop from 5.02% / 5.56% to 1.14% / 1.23%.
+- The project's own checks: equivalence of the routed netlist to the RTL (``make equiv``), the scan shift through all 17
+  chains (``make check-scan``), functional traffic after a scan test on the routed netlist (``make check-scan-traffic``,
+  DR-35), the SLVT share, the four-state power-up run (``make xprop``, which now also reaches the macro clock gates),
+  the floorplan check, the routed-stage bars (``make check-route``), the stage margins and the Liberty views against the
+  sign-off's port slack. Each is seen to refuse a bad case: those in ``tests/cases``, and for the four-state run an RTL
+  copy without one reset (``make xprop-selftest``).
+- Hand-off views (``make views``): database, GDS, LEF, Liberty at SS and FF, netlist, SPEF (the sign-off's extraction),
+  SDC per mode; listed in ``doc/integration.rst``.
+
+Open (details in ``signoff/pending`` and ``runs/``):
+
+- Layer RC: the flow's estimate of net capacitance at global routing is within 15% of the sign-off's extractor on the
+  first detailed route for 80.3% to 88.1% of nets by layer on r20, against 90%. Four estimators were tried; the last
+  scales the extraction rules by layer toward the sign-off's extractor, fitted on r19 and judged on r20, which centred
+  every layer (medians -1.3% to +0.2%) but left the spread per net about as wide as the tolerance. On r20 short nets
+  carry the tail (81.1% within at 20 to 30 um) and high fanout no longer does (89.4% at 17 loads or more), the router
+  keeps the guides' main layer for only 57.2% of the nets, and a per-layer fit with a fanout term reaches at most 89.6%
+  even on the nets it was fitted to (``make rc-spread``, ``doc/correlation.rst``). ``make checks`` therefore fails on
+  ``check-rc``, and the block is not signed off by the requirements' own test, which needs the project's scripts to pass
+  as well.
+- Scan capture: after a scan test the chains unload unknown bits, because 2,432 flops capture macro read data, which is
+  unknown for any row not written since power-up (64 bits in one of sixteen patterns with the check's seed). A tester
+  must mask those flops (``make scan-capture-flops``, ``doc/integration.rst``, Test), and holding them in capture needs
+  a change of RTL and ports that this release does not make. ``make check-scan-capture`` therefore fails and is listed
+  in ``signoff/pending``. Traffic after the scan test is correct (``make check-scan-traffic``).
+- The placed cell count (140,188) is far over the requirements' estimate of about 82,000; the plan's Size section gives
+  the breakdown.
+- Weaknesses found and not removed: the placement stage is within the stage margin by only 1.4 ps; 31 of the 81 macro
+  clock pins, the read clocks fed by the egress grant register and two write clocks, see the clock less early than the
+  plan's 40 ps (SS) and 20 ps (FF) ahead of their earliest feeding register (73 hold buffers at macro inputs); the DRC
+  ran on 109 of the 544 windows; 10 compare points of the rtl check rest on random cycles; the macros' timing views are
+  typical only; the SPEF of both corners comes from one set of RC rules; the port registers span 42.8 ps at SS from
+  earliest to latest, each within 30 ps of the mean; the scan capture check has no bad case of its own (it fails on the
+  design), and the unknown bits of seeds other than the check's own were seen once and not kept.
+
+Release 1.0
+-----------
+
+Release 1.0's sign-off is the release run of ``runs/r20_release_run.rst``: ``make signoff`` in a fresh clone built from
+an empty build folder, whose sign-off step ran at commit ``46291f8`` (``signoff run signoff/pag.toml --release -j 8``)
+and ended **SIGNOFF PASS** (30 checks passed; frozen, antenna, rebuilt and levels not applicable), with the record check
+passing against ``runs/signoff.csv``. Its ``make checks`` failed on layer RC alone, so the release is not signed off by
+the requirements' test. Commit ``8fc5f44`` adds to ``46291f8`` only documents, run records and the ``check-route``
+target that CI runs and ``make signoff`` does not. A tag ``v1.0`` was set on ``8fc5f44`` where the release was made, but
+a clone need not carry it, and nothing here rests on it.
+
+A later ``make signoff`` of ``8fc5f44`` in a fresh clone on another machine repeated the release's figures (its ``lock``
+check was not applicable there, because no locked files lay beside that clone). It took 176 minutes in all and 8,428 s
+in the sign-off step, against about two and a half hours and 4,700 s in the release run, so the run time is a figure of
+one machine.
+
+Still open at the release: layer RC (80.3% to 88.1% of nets within 15% by layer, against 90%), and the weaknesses
+then listed under Status, among them no directed case for the counter write-back across a core reset (DR-33) and no
+simulation of traffic after a scan test (DR-35).
