@@ -167,6 +167,28 @@ proc nearest_inst {insts x y} {
 
 set tree [tree_cells $core_clock_port]
 set offsets {}
+set hung {}
+
+proc drives_registers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"
+        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Cells of the free tree, nearest a point first
+proc cells_by_distance {tree x y} {
+  set found {}
+  foreach name [dict keys $tree] {
+    set inst [[block] findInst $name]
+    lassign [center $inst] cx cy
+    lappend found [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
+  }
+  return [lmap entry [lsort -real -index 0 $found] {lindex $entry 1}]
+}
 foreach entry $macro_gates {
   lassign $entry gate pin
   set macro [$pin getInst]
@@ -213,8 +235,50 @@ foreach entry $macro_gates {
     if {$margin >= 0} break
   }
 
-  # A higher branch can come later at a far macro, so the best level seen is kept.
+  # A higher branch can come later at a far macro, where its wire runs far and feeds other gates too: in r20 and r21a,
+  # 29 read clocks and two write clocks climbed to one buffer whose net spanned banks 5 to 7, and their gates saw the
+  # clock up to 46 ps (FF) after that buffer's output. A write clock still short of the target therefore tries the
+  # cells of the tree nearest its gate that drive no register, whose output is early enough by the gate's own delay,
+  # nearest first, and keeps the best place seen. Read clocks stay where the climb left them: their earliest feeding
+  # register is the egress grant register in the south band, whose paths run to the bank's read controls, and before
+  # hold repair no read input missed hold at either corner in r21a (plan, Clock and power).
+  if {[lindex $best 0] < 0 && [string index [[$pin getMTerm] getName] 0] ne "r"} {
+    set tried 0
+    foreach candidate [cells_by_distance $tree $pin_x $pin_y] {
+      if {$tried >= $macro_clock_tries} break
+      set name [$candidate getName]
+      if {[dict exists $hung $name] && [dict get $hung $name] >= $macro_clock_net_gates} continue
+      if {[drives_registers $candidate]} continue
+      set early_enough 1
+      dict for {corner target} $macro_clock_early {
+        set limit [expr {[feeding_arrival $representatives $corner] - $target - [dict get $macro_gate_delay $corner]}]
+        set time [clock_arrival "$name/Y" $corner $core_clock_port]
+        if {$time eq "" || $time > $limit} {
+          set early_enough 0
+          break
+        }
+      }
+      if {!$early_enough} continue
+      incr tried
+      $input disconnect
+      $input connect [[$candidate findITerm Y] getNet]
+      estimate_parasitics -placement
+      set early [dict create level "near $name"]
+      set margin {}
+      dict for {corner target} $macro_clock_early {
+        set time [expr {[feeding_arrival $representatives $corner] - [clock_arrival $pin_name $corner $core_clock_port]}]
+        dict set early $corner $time
+        lappend margin [expr {$time - $target}]
+      }
+      set margin [tcl::mathfunc::min {*}$margin]
+      if {$margin > [lindex $best 0]} {
+        set best [list $margin $candidate $early]
+      }
+      if {$margin >= 0} break
+    }
+  }
   lassign $best margin source early
+  dict incr hung [$source getName]
   if {[$input getNet] ne [[$source findITerm Y] getNet]} {
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
@@ -223,10 +287,216 @@ foreach entry $macro_gates {
 }
 detailed_placement
 
-# SCAN ORDER BY CLOCK LEAF
-# Within each chain, flops on one leaf buffer of the tree now follow each other, so that most hops see neither
-# skew nor the derate of unshared clock paths and need no hold buffers. A chain keeps its flops, its ports and
-# each synchronizer pair, and its groups keep the order of the stitch.
+# PORT REGISTER BRANCHES
+# Input port paths have no minimum input delay, and their hold check sets the reference register's early latency
+# against the capture register's late one, so the 5% derates alone take about a tenth of the latency (40 ps at SS).
+# The store ports' input registers sit behind the ingress slot gates, whose branches the tree builder left 12 to 28 ps
+# (SS) behind the mean, and hold repair gave their 1,331 inputs about four buffers each (r20, runs/r21). Each clock
+# gate whose registers are nearly all input registers of one port group therefore takes its clock from the place that
+# brings its registers' mean arrival at SS nearest port_branch_target ahead of the mean register arrival, so that the
+# input registers of both store ports see the clock together, while none of them is more than port_branch_early ahead
+# of the mean at any corner, inside the window that the port budgets allow. The places are the cells above its source
+# and the cells of the tree near it that drive no register. Each is predicted from its output's arrival against the
+# gate's clock input, without the wire to the gate, which comes later by up to port_branch_wire; the places predicted
+# nearest the aim are then tried, and the best one measured is kept.
+# Registers whose data pins an input port reaches through logic alone
+proc input_registers {pattern} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master findMTerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock pins behind a clock gate, through the buffers and inverters of its branch
+proc gate_sinks {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_passing_cell $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL"} {
+        lappend pins [$inst getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_register_arrival {clock corner step} {
+  set times {}
+  set index 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == true"] {
+    if {[incr index] % $step} continue
+    set time [clock_arrival [get_full_name $pin] $corner $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [mean $times]
+}
+
+# Earliest, latest and mean arrival of registers about each corner's mean register arrival, and the earliest over all
+# corners
+proc branch_window {registers means} {
+  set window {}
+  set earliest {}
+  dict for {corner reference} $means {
+    set offsets {}
+    foreach register $registers {
+      set time [clock_arrival "$register/CLK" $corner $::core_clock_port]
+      if {$time ne ""} {
+        lappend offsets [expr {$time - $reference}]
+      }
+    }
+    set low [tcl::mathfunc::min {*}$offsets]
+    dict set window $corner [list $low [tcl::mathfunc::max {*}$offsets] [mean $offsets]]
+    lappend earliest $low
+  }
+  return [list [tcl::mathfunc::min {*}$earliest] $window]
+}
+
+# How far a branch's mean arrival at the judging corner lies from the target, or no use if its earliest register is
+# earlier than the window allows at any corner
+proc branch_miss {earliest window} {
+  if {$earliest < -$::port_branch_early} {
+    return 1e9
+  }
+  return [expr {abs([lindex [dict get $window $::port_branch_corner] 2] - $::port_branch_target)}]
+}
+
+# Places to hang a port gate: the cells above its source, and the cells of the tree near the gate that drive no register
+proc port_candidates {gate source tree} {
+  set found {}
+  set inst $source
+  for {set level 0} {$level < 4} {incr level} {
+    set above [driver_inst [[$inst findITerm A] getNet]]
+    if {$above eq "NULL" || ![dict exists $tree [$above getName]]} break
+    lappend found $above
+    set inst $above
+  }
+  lassign [center $gate] x y
+  foreach name [dict keys $tree] {
+    set cell [[block] findInst $name]
+    lassign [center $cell] cx cy
+    if {$cell ne $source && abs($cx - $x) + abs($cy - $y) <= $::port_branch_reach && ![drives_registers $cell]} {
+      lappend found $cell
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set means {}
+foreach corner [dict keys $corner_libs] {
+  dict set means $corner [mean_register_arrival $core_clock_port $corner 20]
+}
+set port_branches {}
+foreach pattern $port_branch_groups {
+  set inputs [input_registers $pattern]
+  set gates {}
+  foreach name [dict keys $inputs] {
+    set net [[[[block] findInst $name] findITerm CLK] getNet]
+    while {$net ne "NULL" && [set driver [driver_inst $net]] ne "NULL"} {
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        dict set gates [$driver getName] 1
+        break
+      }
+      if {![is_passing_cell $driver]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  foreach name [lsort [dict keys $gates]] {
+    set gate [[block] findInst $name]
+    set sinks [gate_sinks $gate]
+    set share [expr {[llength [lmap sink $sinks {expr {[dict exists $inputs $sink] ? 1 : [continue]}}]] / double([llength $sinks])}]
+    if {$share < $port_branch_share} continue
+    set input [$gate findITerm CLK]
+    set source [driver_inst [$input getNet]]
+    lassign [branch_window $sinks $means] earliest start
+    set kept [list [branch_miss $earliest $start] $source $start]
+    set ranked {}
+    foreach candidate [port_candidates $gate $source $tree] {
+      set valid 1
+      set shifted {}
+      foreach corner [dict keys $means] {
+        set time [clock_arrival "[$candidate getName]/Y" $corner $core_clock_port]
+        set base [clock_arrival "[$gate getName]/CLK" $corner $core_clock_port]
+        if {$time eq "" || $base eq ""} {
+          set valid 0
+          break
+        }
+        lassign [dict get $start $corner] low high average
+        if {$low + $time - $base < -$port_branch_early - $port_branch_wire} {
+          set valid 0
+          break
+        }
+        dict set shifted $corner [expr {$average + $time - $base}]
+      }
+      if {$valid} {
+        lappend ranked [list [expr {abs([dict get $shifted $port_branch_corner] - $port_branch_target)}] $candidate]
+      }
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_branch_tries - 1}]] {
+      set candidate [lindex $entry 1]
+      $input disconnect
+      $input connect [[$candidate findITerm Y] getNet]
+      estimate_parasitics -placement
+      lassign [branch_window $sinks $means] earliest window
+      set miss [branch_miss $earliest $window]
+      if {$miss < [lindex $kept 0]} {
+        set kept [list $miss $candidate $window]
+      }
+    }
+    lassign $kept miss chosen window
+    if {[driver_inst [$input getNet]] ne $chosen} {
+      $input disconnect
+      $input connect [[$chosen findITerm Y] getNet]
+      estimate_parasitics -placement
+    }
+    set level [expr {$chosen eq $source ? "kept on [$source getName]" : "moved from [$source getName] to [$chosen getName]"}]
+    dict set port_branches $name [list $pattern [llength $sinks] $share $level $start $window]
+  }
+}
+
+# SCAN ORDER BY THE TREE
+# Within each chain, flops on one leaf buffer of the tree follow each other, and the leaves follow the tree: those
+# under one buffer come together, at every level, and among the branches under one buffer the later comes first.
+# Most hops then share all of their clock path but the leaf, and go from a later to an earlier leaf, so that they
+# see neither skew against them nor much derate of unshared clock paths. In r20 the leaves kept the order of the
+# stitch, which was made before the tree, and 501 hops between leaves still missed hold by up to 33 ps (FF) before
+# repair (runs/r21). A chain keeps its flops, its ports and each synchronizer pair, and so its length.
 proc scan_successor {net path} {
   upvar $path passed
   foreach iterm [$net getITerms] {
@@ -286,6 +556,59 @@ proc remove_dangling {net} {
   }
 }
 
+# Cells of the tree above a leaf, from the root down, each with its output's clock arrival at the fast corner
+set tree_arrivals {}
+proc tree_arrival {inst pin} {
+  set name [$inst getName]
+  if {![dict exists $::tree_arrivals $name]} {
+    set time ""
+    foreach clock [list $::core_clock_port $::ring_clock_port] {
+      set time [clock_arrival "$name/$pin" fast $clock]
+      if {$time ne ""} break
+    }
+    dict set ::tree_arrivals $name [expr {$time eq "" ? 0.0 : $time}]
+  }
+  return [dict get $::tree_arrivals $name]
+}
+
+proc tree_path {leaf} {
+  set path {}
+  set inst $leaf
+  while {$inst ne "NULL"} {
+    if {[is_passing_cell $inst]} {
+      set pin Y
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set pin GCLK
+      set input [$inst findITerm CLK]
+    } else {
+      break
+    }
+    set path [linsert $path 0 [list [tree_arrival $inst $pin] [$inst getName]]]
+    set net [$input getNet]
+    if {$net eq "NULL"} break
+    set inst [driver_inst $net]
+    if {[llength $path] > 64} {
+      error "the clock path above [$leaf getName] does not end"
+    }
+  }
+  return $path
+}
+
+# Order of two leaves: at the first cell where their paths part, the later branch first
+proc compare_tree_paths {a b} {
+  foreach first $a second $b {
+    if {$first eq ""} { return -1 }
+    if {$second eq ""} { return 1 }
+    if {[lindex $first 1] eq [lindex $second 1]} continue
+    if {[lindex $first 0] != [lindex $second 0]} {
+      return [expr {[lindex $first 0] > [lindex $second 0] ? -1 : 1}]
+    }
+    return [string compare [lindex $first 1] [lindex $second 1]]
+  }
+  return 0
+}
+
 set passed {}
 set reordered 0
 for {set index 0} {$index <= $ring_chain} {incr index} {
@@ -303,11 +626,25 @@ for {set index 0} {$index <= $ring_chain} {incr index} {
       lappend unit [lindex $flops [incr position]]
     }
     set leaf [driver_inst [[$flop findITerm CLK] getNet]]
-    dict lappend groups [expr {$leaf eq "NULL" ? "" : [$leaf getName]}] {*}$unit
+    set last_leaf [expr {$leaf eq "NULL" ? "" : [$leaf getName]}]
+    dict lappend groups $last_leaf {*}$unit
   }
   set tail [chain_tail "$scan_out_port\[$index\]"]
   set previous [[[lindex $flops 0] findITerm SI] getNet]
-  dict for {leaf members} $groups {
+  set leaves {}
+  foreach leaf [dict keys $groups] {
+    set inst [expr {$leaf eq "" ? "NULL" : [[block] findInst $leaf]}]
+    lappend leaves [list [expr {$inst eq "NULL" ? {} : [tree_path $inst]}] $leaf]
+  }
+  # The leaves of the chain's first and last flops stay at its ends, beside its scan ports, since the ports carry a
+  # budget in func too: with the ends in tree order, a chain's last flop lay across the die from its output port, and
+  # setup repair at the tree stage started from -156.6 ps at scan_out[14] (r21).
+  set order [lmap entry [lsort -command {apply {{a b} {compare_tree_paths [lindex $a 0] [lindex $b 0]}}} $leaves] {lindex $entry 1}]
+  set first_leaf [lindex [dict keys $groups] 0]
+  set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $first_leaf] $last_leaf]
+  set order [concat [list $first_leaf] $middle [expr {$last_leaf ne $first_leaf ? [list $last_leaf] : {}}]]
+  foreach leaf $order {
+    set members [dict get $groups $leaf]
     foreach flop $members {
       set si [$flop findITerm SI]
       $si disconnect
@@ -346,7 +683,10 @@ estimate_parasitics -placement
 choose_port_reference
 repair_timing -setup -setup_margin $setup_margin
 set before [lmap inst [[block] getInsts] {$inst getName}]
-repair_timing -hold -hold_margin $hold_margin
+write_hold_misses [file join $flow_dir reports 9_cts_hold_before.txt] $hold_margin
+set hold_options {}
+hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -366,7 +706,15 @@ puts $channel "\nmacro clock pins behind their gates, ps ahead of the earliest r
 dict for {macro early} $offsets {
   set level [dict get $early level]
   set times [dict remove $early level]
-  puts $channel [format "  %-50s level %d, %s" $macro $level [join [lmap {corner time} $times {format "%s %.1f" $corner $time}] ", "]]
+  puts $channel [format "  %-50s %s, %s" $macro [expr {[string is integer $level] ? "level $level" : $level}] [join [lmap {corner time} $times {format "%s %.1f" $corner $time}] ", "]]
+}
+puts $channel "\nport register branches, the gate's registers against the mean register arrival (min, max, mean), ps:"
+dict for {gate entry} $port_branches {
+  lassign $entry pattern sinks share level start window
+  puts $channel [format "  %-50s %-5s %4d registers, %.0f%% input registers, %s" $gate $pattern $sinks [expr {100.0 * $share}] $level]
+  foreach {name figures} [list before $start after $window] {
+    puts $channel [format "      %-6s %s" $name [join [lmap {corner triple} $figures {format "%s %.1f %.1f %.1f" $corner {*}$triple}] ", "]]
+  }
 }
 puts $channel "\nport registers against the mean register arrival, ps:"
 dict for {corner groups} [port_register_skew $south_groups $core_clock_port 20] {

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] lib stage.tcl]
+source [file join [file dirname [info script]] lib clock.tcl]
+source [file join [file dirname [info script]] lib hold.tcl]
 
 open_stage 12_eco 1 [stage_file 12_eco spef]
 
@@ -19,6 +21,16 @@ foreach net [[block] getNets] {
   }
 }
 puts "renamed $renamed nets that shared a cell's name"
+
+# HOLD BUFFERS IN THE FINISHED BLOCK
+# Every hold buffer that the stages left, by endpoint group and by cause, counted as at each stage.
+set known {}
+foreach inst [[block] getInsts] {
+  if {![string match $hold_buffer_pattern [$inst getName]]} {
+    dict set known [$inst getName] 1
+  }
+}
+set hold [write_hold_report [file join $flow_dir reports 13_finish_hold.txt] $known $hold_buffer_pattern]
 
 # FINAL TIMING
 # Extraction drops the router's patches, so the database is written first.

@@ -24,7 +24,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set known [instance_names]
-repair_timing -hold -hold_margin $hold_margin
+write_hold_misses [file join $flow_dir reports 10_groute_hold_before.txt] $hold_margin
+set hold_options {}
+hook hold_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 write_hold_report [file join $flow_dir reports 10_groute_hold.txt] $known
 detailed_placement
 check_placement

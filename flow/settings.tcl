@@ -113,6 +113,17 @@ set macro_clock_pin_names {wclk rclk clk}
 set macro_clock_climb 3                 ;# levels that a macro clock gate may climb above its feeding registers' branch
 set sink_cluster_size 24
 set macro_clock_early {slow 40 fast 20}
+set macro_clock_tries 4                 ;# nearby tree cells that a pin still short of the target may try
+set macro_clock_net_gates 4             ;# macro clock gates on one tree net, at most, for those tries
+set macro_gate_delay {slow 52 fast 30}  ;# ps from a macro clock gate's input to its pin, ICGx4 beside the pin (r21a)
+set port_branch_groups {sa_* sb_* eg_*}   ;# port groups whose input registers' clock gates may climb the tree
+set port_branch_share 0.9              ;# least share of a gate's registers that are input registers of the group
+set port_branch_early 25.0             ;# ps ahead of the mean register arrival, at most, at any corner; the budgets allow 30
+set port_branch_target -20.0           ;# ps, the aim for the mean of such a gate's registers at the judging corner
+set port_branch_corner slow
+set port_branch_tries 6                ;# places tried for each gate, those predicted nearest the aim first
+set port_branch_wire 20.0              ;# ps that the wire to a gate may add to its place's predicted arrival
+set port_branch_reach 60.0             ;# um from the gate, for tree cells that may take its clock input
 set hold_buffer_pattern hold*               ;# names that hold repair gives its buffers
 set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
 set setup_margin 0

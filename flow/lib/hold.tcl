@@ -95,6 +95,7 @@ proc hold_buffer_causes {known pattern} {
 
 proc write_hold_report {file known {pattern *}} {
   set result [hold_buffer_causes $known $pattern]
+  file mkdir [file dirname $file]
   set channel [open $file w]
   puts $channel "hold buffers by endpoint group: [dict get $result groups]"
   puts $channel "hold buffers by cause (mode, driver->first load):"
@@ -103,4 +104,67 @@ proc write_hold_report {file known {pattern *}} {
   }
   close $channel
   return $result
+}
+
+# HOLD MISSES BEFORE REPAIR
+# Endpoints under the margin at each corner, by path class (what starts the path, what ends it), with the worst slack and
+# the sum of what each misses the margin by, which is what hold repair has to add.
+proc path_start_kind {pin} {
+  if {[get_ports -quiet $pin] ne ""} {
+    return input
+  }
+  set inst [[block] findInst [file dirname $pin]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    return macro
+  }
+  return register
+}
+
+proc path_end_kind {pin} {
+  if {[get_ports -quiet $pin] ne ""} {
+    return output
+  }
+  set inst [[block] findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    return unknown
+  }
+  # A register file's read pins start with r and its write pins with w
+  if {[[$inst getMaster] isBlock]} {
+    return [dict get {r macro_read w macro_write} [string index [file tail $pin] 0]]
+  }
+  return [end_kind [$inst findITerm [file tail $pin]]]
+}
+
+proc hold_misses {margin} {
+  set classes {}
+  foreach corner [dict keys $::corner_libs] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin -corner $corner] {
+      set start [get_full_name [[lindex [$path points] 0] pin]]
+      set class "$corner [path_start_kind $start]->[path_end_kind [get_full_name [$path pin]]]"
+      set slack [expr {[$path slack] * 1e12}]
+      if {![dict exists $classes $class]} {
+        dict set classes $class [list 0 $slack 0.0]
+      }
+      lassign [dict get $classes $class] count worst short
+      dict set classes $class [list [incr count] [expr {min($worst, $slack)}] [expr {$short + $margin - $slack}]]
+    }
+  }
+  return $classes
+}
+
+proc write_hold_misses {file margin} {
+  set classes [hold_misses $margin]
+  file mkdir [file dirname $file]
+  set channel [open $file w]
+  puts $channel [format "hold checks under the margin of %.1f ps before hold repair, by corner and path class:" $margin]
+  puts $channel [format "  %-6s %-24s %8s %10s %12s" corner class endpoints "worst ps" "short ps"]
+  foreach class [lsort [dict keys $classes]] {
+    lassign [dict get $classes $class] count worst short
+    puts $channel [format "  %-6s %-24s %8d %10.1f %12.0f" {*}$class $count $worst $short]
+  }
+  if {![dict size $classes]} {
+    puts $channel "  none"
+  }
+  close $channel
+  return $classes
 }
