@@ -168,6 +168,18 @@ proc nearest_inst {insts x y} {
 set tree [tree_cells $core_clock_port]
 set offsets {}
 set hung {}
+set macro_feeders {}
+
+# Loads of a net: input pins and output ports
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
 
 proc drives_registers {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -279,6 +291,7 @@ foreach entry $macro_gates {
   }
   lassign $best margin source early
   dict incr hung [$source getName]
+  dict set macro_feeders $pin_name $representatives
   if {[$input getNet] ne [[$source findITerm Y] getNet]} {
     $input disconnect
     $input connect [[$source findITerm Y] getNet]
@@ -291,14 +304,15 @@ detailed_placement
 # Input port paths have no minimum input delay, and their hold check sets the reference register's early latency
 # against the capture register's late one, so the 5% derates alone take about a tenth of the latency (40 ps at SS).
 # The store ports' input registers sit behind the ingress slot gates, whose branches the tree builder left 12 to 28 ps
-# (SS) behind the mean, and hold repair gave their 1,331 inputs about four buffers each (r20, runs/r21). Each clock
-# gate whose registers are nearly all input registers of one port group therefore takes its clock from the place that
-# brings its registers' mean arrival at SS nearest port_branch_target ahead of the mean register arrival, so that the
-# input registers of both store ports see the clock together, while none of them is more than port_branch_early ahead
-# of the mean at any corner, inside the window that the port budgets allow. The places are the cells above its source
-# and the cells of the tree near it that drive no register. Each is predicted from its output's arrival against the
-# gate's clock input, without the wire to the gate, which comes later by up to port_branch_wire; the places predicted
-# nearest the aim are then tried, and the best one measured is kept.
+# (SS) behind the mean, and hold repair gave their 1,331 inputs about four buffers each (r20). The egress port's
+# registers hang on 26 leaves spread from +0.8 to +24.1 ps, and the routed block put them 8 to 12 ps further out (r20:
+# +33.2 ps). Each branch head (a clock gate, or else a leaf buffer) whose registers are nearly all port registers of one
+# group therefore takes its clock from the place that brings its registers' mean arrival at SS nearest the group's aim,
+# while every one of them stays within port_branch_window of the mean register arrival at every corner, with room for
+# what routing adds. The places are the cells above its source and the cells of the tree near it that drive no
+# register. Each is predicted from its output's arrival against the head's clock input, without the wire to the head,
+# which comes later by up to port_branch_wire; the places predicted nearest the aim are then tried, and the best one
+# measured is kept.
 # Registers whose data pins an input port reaches through logic alone
 proc input_registers {pattern} {
   set found {}
@@ -335,10 +349,58 @@ proc input_registers {pattern} {
   return $found
 }
 
-# Register clock pins behind a clock gate, through the buffers and inverters of its branch
-proc gate_sinks {gate} {
+# Registers whose outputs reach an output port through logic alone
+proc output_registers {pattern} {
+  set found {}
+  set seen {}
   set pins {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  while {[llength $pins]} {
+    set iterm [lindex $pins end]
+    set pins [lrange $pins 0 end-1]
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master findMTerm CLK] ne "NULL"} {
+      if {![string match ICG* [$master getName]]} {
+        dict set found [$inst getName] 1
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        set driver [driver_inst [$input getNet]]
+        if {$driver ne "NULL"} {
+          lappend pins [output_iterm $driver]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock pins of a branch head: a clock gate's GCLK or a buffer's Y, and its clock input
+proc head_pins {head} {
+  if {[string match ICG* [[$head getMaster] getName]]} {
+    return {CLK GCLK}
+  }
+  return {A Y}
+}
+
+# Register clock pins below a branch head, through the buffers and inverters of its branch
+proc head_sinks {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm [lindex [head_pins $gate] 1]] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -390,11 +452,14 @@ proc branch_window {registers means} {
 
 # How far a branch's mean arrival at the judging corner lies from the target, or no use if its earliest register is
 # earlier than the window allows at any corner
-proc branch_miss {earliest window} {
-  if {$earliest < -$::port_branch_early} {
-    return 1e9
+proc branch_miss {window target} {
+  dict for {corner figures} $window {
+    lassign $figures low high
+    if {$low < -$::port_branch_window || $high > $::port_branch_window} {
+      return [expr {1e6 + max(-$low, $high)}]
+    }
   }
-  return [expr {abs([lindex [dict get $window $::port_branch_corner] 2] - $::port_branch_target)}]
+  return [expr {abs([lindex [dict get $window $::port_branch_corner] 2] - $target)}]
 }
 
 # Places to hang a port gate: the cells above its source, and the cells of the tree near the gate that drive no register
@@ -418,54 +483,65 @@ proc port_candidates {gate source tree} {
   return [lsort -unique $found]
 }
 
+estimate_parasitics -placement
 set means {}
 foreach corner [dict keys $corner_libs] {
   dict set means $corner [mean_register_arrival $core_clock_port $corner 20]
 }
 set port_branches {}
-foreach pattern $port_branch_groups {
-  set inputs [input_registers $pattern]
-  set gates {}
-  foreach name [dict keys $inputs] {
+set group_heads {}
+dict for {pattern spec} $port_branch_groups {
+  set target [dict get $spec target]
+  set registers [expr {[dict get $spec side] eq "capture" ? [input_registers $pattern] : [output_registers $pattern]}]
+  # Each register's branch head: the clock gate above it, or else the leaf buffer that drives it
+  set heads {}
+  foreach name [dict keys $registers] {
     set net [[[[block] findInst $name] findITerm CLK] getNet]
+    set head [driver_inst $net]
     while {$net ne "NULL" && [set driver [driver_inst $net]] ne "NULL"} {
       if {[string match ICG* [[$driver getMaster] getName]]} {
-        dict set gates [$driver getName] 1
+        set head $driver
         break
       }
       if {![is_passing_cell $driver]} break
       set net [[$driver findITerm A] getNet]
     }
+    if {$head ne "NULL"} {
+      dict set heads [$head getName] 1
+    }
   }
-  foreach name [lsort [dict keys $gates]] {
-    set gate [[block] findInst $name]
-    set sinks [gate_sinks $gate]
-    set share [expr {[llength [lmap sink $sinks {expr {[dict exists $inputs $sink] ? 1 : [continue]}}]] / double([llength $sinks])}]
+  foreach name [lsort [dict keys $heads]] {
+    set head [[block] findInst $name]
+    lassign [head_pins $head] input_pin output_pin
+    set sinks [head_sinks $head]
+    if {![llength $sinks]} continue
+    set share [expr {[llength [lmap sink $sinks {expr {[dict exists $registers $sink] ? 1 : [continue]}}]] / double([llength $sinks])}]
     if {$share < $port_branch_share} continue
-    set input [$gate findITerm CLK]
+    set input [$head findITerm $input_pin]
     set source [driver_inst [$input getNet]]
+    if {$source eq "NULL" || ![dict exists $tree [$source getName]]} continue
     lassign [branch_window $sinks $means] earliest start
-    set kept [list [branch_miss $earliest $start] $source $start]
+    set kept [list [branch_miss $start $target] $source $start]
     set ranked {}
-    foreach candidate [port_candidates $gate $source $tree] {
+    foreach candidate [port_candidates $head $source $tree] {
       set valid 1
       set shifted {}
       foreach corner [dict keys $means] {
         set time [clock_arrival "[$candidate getName]/Y" $corner $core_clock_port]
-        set base [clock_arrival "[$gate getName]/CLK" $corner $core_clock_port]
+        set base [clock_arrival "$name/$input_pin" $corner $core_clock_port]
         if {$time eq "" || $base eq ""} {
           set valid 0
           break
         }
         lassign [dict get $start $corner] low high average
-        if {$low + $time - $base < -$port_branch_early - $port_branch_wire} {
+        if {$low + $time - $base < -$port_branch_window - $port_branch_wire || $high + $time - $base > $port_branch_window + $port_branch_wire} {
           set valid 0
           break
         }
         dict set shifted $corner [expr {$average + $time - $base}]
       }
       if {$valid} {
-        lappend ranked [list [expr {abs([dict get $shifted $port_branch_corner] - $port_branch_target)}] $candidate]
+        lappend ranked [list [expr {abs([dict get $shifted $port_branch_corner] - $target)}] $candidate]
       }
     }
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_branch_tries - 1}]] {
@@ -474,7 +550,7 @@ foreach pattern $port_branch_groups {
       $input connect [[$candidate findITerm Y] getNet]
       estimate_parasitics -placement
       lassign [branch_window $sinks $means] earliest window
-      set miss [branch_miss $earliest $window]
+      set miss [branch_miss $window $target]
       if {$miss < [lindex $kept 0]} {
         set kept [list $miss $candidate $window]
       }
@@ -487,8 +563,88 @@ foreach pattern $port_branch_groups {
     }
     set level [expr {$chosen eq $source ? "kept on [$source getName]" : "moved from [$source getName] to [$chosen getName]"}]
     dict set port_branches $name [list $pattern [llength $sinks] $share $level $start $window]
+    dict set group_heads $name [list $target $sinks]
   }
+
+  # A tree cell that drives nothing but this group's heads sets their arrival by its own delay too, in finer steps than a
+  # move to another cell: the store ports' slot gates hung on a BUFx12 of their own, and their one earlier place put
+  # the registers 33 ps ahead of the mean on the sign-off's extraction (r21l). Each such cell takes the size of the
+  # list that brings its heads' registers nearest their aim within the window.
+  set drivers {}
+  dict for {head entry} $group_heads {
+    set inst [[block] findInst $head]
+    set net [[$inst findITerm [lindex [head_pins $inst] 0]] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_inst $net]}]
+    if {$driver ne "NULL" && [is_passing_cell $driver]} {
+      dict lappend drivers [$driver getName] $head
+    }
+  }
+  dict for {driver heads} $drivers {
+    set inst [[block] findInst $driver]
+    if {[load_count [[$inst findITerm Y] getNet]] != [llength $heads]} continue
+    set original [[$inst getMaster] getName]
+    set best {}
+    foreach cell [lsort -unique [concat [list $original] $port_branch_driver_cells]] {
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "port branch driver cell $cell is not in the libraries"
+      }
+      $inst swapMaster $master
+      estimate_parasitics -placement
+      set miss 0.0
+      set windows {}
+      foreach head $heads {
+        lassign [dict get $group_heads $head] target sinks
+        lassign [branch_window $sinks $means] earliest window
+        set miss [expr {$miss + [branch_miss $window $target]}]
+        dict set windows $head $window
+      }
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $cell $windows]
+      }
+    }
+    lassign $best miss cell windows
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    dict for {head window} $windows {
+      lassign [dict get $port_branches $head] pattern count share level start
+      dict set port_branches $head [list $pattern $count $share "$level, $driver sized from $original to $cell" $start $window]
+    }
+  }
+  set group_heads {}
 }
+
+# TREE CELLS LEFT WITHOUT LOADS
+# A gate moved off a leaf can leave that leaf's buffer driving nothing (r21l: clkbuf_leaf_33_clk), and such a cell would
+# switch at the clock's rate for no function, so it goes, and so does any cell of the tree that is left without loads
+# by that.
+proc remove_unloaded_tree_cells {tree} {
+  set removed {}
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $tree] {
+      if {[dict exists $removed $name]} continue
+      set inst [[block] findInst $name]
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([load_count $net] > 0 || [llength [$net getBTerms]] > 0)} continue
+      dict set removed $name 1
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set again 1
+    }
+  }
+  return [dict keys $removed]
+}
+
+set unloaded [remove_unloaded_tree_cells $tree]
+foreach name $unloaded {
+  dict unset tree $name
+}
+puts "removed [llength $unloaded] clock tree cells left without loads: $unloaded"
+estimate_parasitics -placement
 
 # SCAN ORDER BY THE TREE
 # Within each chain, flops on one leaf buffer of the tree follow each other, and the leaves follow the tree: those
@@ -516,16 +672,6 @@ proc scan_successor {net path} {
   return NULL
 }
 
-# Loads of a net: input pins and output ports
-proc load_count {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
 
 # The element at the end of a chain that leads to its scan output: the port itself or its port buffer. The walk
 # back passes buffers alone, because the input of an inverter carries the last flop's output inverted, and stops at a
@@ -566,7 +712,10 @@ proc tree_arrival {inst pin} {
       set time [clock_arrival "$name/$pin" fast $clock]
       if {$time ne ""} break
     }
-    dict set ::tree_arrivals $name [expr {$time eq "" ? 0.0 : $time}]
+    if {$time eq ""} {
+      error "no clock arrival was found at $name/$pin"
+    }
+    dict set ::tree_arrivals $name $time
   }
   return [dict get $::tree_arrivals $name]
 }
@@ -702,16 +851,19 @@ set hold [write_hold_report [file join $flow_dir reports 9_cts_hold.txt] $known]
 # CLOCK REPORT
 set channel [open [file join $flow_dir reports 9_cts_clock.txt] w]
 puts $channel "hold buffers by endpoint group: [dict get $hold groups]"
-puts $channel "\nmacro clock pins behind their gates, ps ahead of the earliest register that feeds them:"
+puts $channel "\nmacro clock pins behind their gates, ps ahead of the earliest register that feeds them, timed after repair:"
 dict for {macro early} $offsets {
   set level [dict get $early level]
-  set times [dict remove $early level]
+  set times {}
+  foreach corner [dict keys $macro_clock_early] {
+    lappend times $corner [expr {[feeding_arrival [dict get $macro_feeders $macro] $corner] - [clock_arrival $macro $corner $core_clock_port]}]
+  }
   puts $channel [format "  %-50s %s, %s" $macro [expr {[string is integer $level] ? "level $level" : $level}] [join [lmap {corner time} $times {format "%s %.1f" $corner $time}] ", "]]
 }
-puts $channel "\nport register branches, the gate's registers against the mean register arrival (min, max, mean), ps:"
+puts $channel "\nport register branches, the head's registers against the mean register arrival (min, max, mean), ps:"
 dict for {gate entry} $port_branches {
   lassign $entry pattern sinks share level start window
-  puts $channel [format "  %-50s %-5s %4d registers, %.0f%% input registers, %s" $gate $pattern $sinks [expr {100.0 * $share}] $level]
+  puts $channel [format "  %-50s %-5s %4d registers, %.0f%% port registers, %s" $gate $pattern $sinks [expr {100.0 * $share}] $level]
   foreach {name figures} [list before $start after $window] {
     puts $channel [format "      %-6s %s" $name [join [lmap {corner triple} $figures {format "%s %.1f %.1f %.1f" $corner {*}$triple}] ", "]]
   }

@@ -116,23 +116,36 @@ set macro_clock_early {slow 40 fast 20}
 set macro_clock_tries 4                 ;# nearby tree cells that a pin still short of the target may try
 set macro_clock_net_gates 4             ;# macro clock gates on one tree net, at most, for those tries
 set macro_gate_delay {slow 52 fast 30}  ;# ps from a macro clock gate's input to its pin, ICGx4 beside the pin (r21a)
-set port_branch_groups {sa_* sb_* eg_*}   ;# port groups whose input registers' clock gates may climb the tree
-set port_branch_share 0.9              ;# least share of a gate's registers that are input registers of the group
-set port_branch_early 25.0             ;# ps ahead of the mean register arrival, at most, at any corner; the budgets allow 30
-set port_branch_target -20.0           ;# ps, the aim for the mean of such a gate's registers at the judging corner
+# Port groups whose branch heads (a clock gate, or else a leaf buffer) may take their clock from another tree cell: the
+# side (input registers that capture, or output registers that launch) and the aim for the mean of a head's
+# registers at the judging corner, in ps against the mean register arrival.
+set port_branch_groups {
+  sa_* {side capture target -12.0}
+  sb_* {side capture target -12.0}
+  eg_* {side launch target 8.0}
+}
+set port_branch_share 0.9              ;# least share of a head's registers that are port registers of the group
+set port_branch_window 20.0            ;# ps from the mean, at most, for a moved head's registers at every corner; routing
+                                       ;# moved the south band's registers 8 to 12 ps further out (r20, r21l), and the
+                                       ;# budgets allow 30
 set port_branch_corner slow
-set port_branch_tries 6                ;# places tried for each gate, those predicted nearest the aim first
-set port_branch_wire 20.0              ;# ps that the wire to a gate may add to its place's predicted arrival
-set port_branch_reach 60.0             ;# um from the gate, for tree cells that may take its clock input
+set port_branch_tries 6                ;# places tried for each head, those predicted nearest the aim first
+set port_branch_wire 20.0              ;# ps that the wire to a head may add to its place's predicted arrival
+set port_branch_reach 100.0            ;# um from the head, for tree cells that may take its clock input
+set port_branch_driver_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}  ;# sizes for a tree cell that drives nothing but one group's heads
 set hold_buffer_pattern hold*               ;# names that hold repair gives its buffers
-set hold_margin 3                       ;# on top of the constraints' own hold uncertainty
+set hold_margin 3                       ;# ps on top of the constraints' own hold uncertainty: from the tree stage's estimates to
+                                        ;# the global routes', hold slack moved by a median of -0.1 ps and a 10th percentile
+                                        ;# of -3.0 ps on register paths (r20, runs/r21); the ECO stage mends the rest
 set setup_margin 0
 # Setup allowance for the clock tree's skew before it is built, on top of the constraints' uncertainty: about half the
 # spread of register clock arrivals that the tree leaves at SS (425 to 484 ps by the timer in r17). At 20 ps the
 # placement read 17.7 ps better than the sign-off in r18; a trial at 30 read 13.3 ps better (runs/r18).
 set pre_tree_setup_allowance 30.0
 set eco_setup_margin 5                  ;# ps in hand after routing: r09 and r10 ended within 2 ps of zero
-set eco_hold_margin 6                   ;# ps; the flow read +3.1 ps at FF where sign-off read -1.0 ps on r17
+set eco_hold_margin 8                   ;# ps; the flow's extraction read hold up to 6.1 ps better at FF than the sign-off's on
+                                        ;# r21l (median 0.8 ps), and r17 +3.1 against -1.0 ps
 
 # ROUTING
 set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}

@@ -128,9 +128,13 @@ proc path_end_kind {pin} {
   if {$inst eq "NULL"} {
     return unknown
   }
-  # A register file's read pins start with r and its write pins with w
+  # A register file's read pins start with r and its write pins with w; the peer table's pins are neither
   if {[[$inst getMaster] isBlock]} {
-    return [dict get {r macro_read w macro_write} [string index [file tail $pin] 0]]
+    switch -- [string index [file tail $pin] 0] {
+      r { return macro_read }
+      w { return macro_write }
+      default { return macro }
+    }
   }
   return [end_kind [$inst findITerm [file tail $pin]]]
 }
