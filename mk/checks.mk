@@ -114,6 +114,18 @@ rc-spread:
 	$(PYTHON) scripts/rc_spread.py $(RC_DIR)/nets.csv $(GROUTE_GUIDES) $(RC_ROUTE_DEF) \
 		--tolerance-pct $(RC_TOLERANCE_PCT) --out $(RC_DIR)/spread.txt
 
+# HOLD SHIFT FROM THE TREE STAGE TO GLOBAL ROUTING
+# Hold slack per endpoint on the tree stage's database, on placement estimates and on global-route estimates, compared
+# by path class; the tree stage's hold margin is set from it. A measurement with no verdict.
+.PHONY: hold-shift
+HOLD_SHIFT_DIR ?= $(CHECKS_DIR)/hold_shift
+hold-shift: $(FLOW_DIR)/9_cts.odb
+	mkdir -p $(HOLD_SHIFT_DIR)
+	HOLD_SHIFT_OUT=$(HOLD_SHIFT_DIR)/slack $(PNR) -exit scripts/hold_shift.tcl > $(HOLD_SHIFT_DIR)/timing.log 2>&1 \
+		|| { tail -n 20 $(HOLD_SHIFT_DIR)/timing.log; exit 1; }
+	$(PYTHON) scripts/hold_shift.py $(HOLD_SHIFT_DIR)/slack --margin $$(tclsh flow/lib/print_setting.tcl hold_margin | cut -f2) \
+		--out $(HOLD_SHIFT_DIR)/shift.txt
+
 # SCAN SHIFT
 check-scan:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
