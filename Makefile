@@ -30,7 +30,7 @@ ci:
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
 	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/12_eco.v
-	$(MAKE) check-slvt check-scan check-scan-traffic checks-selftest
+	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-traffic checks-selftest
 	$(MAKE) xprop
 
 # Full sign-off: every level from a clean checkout to GDS, the command, then the project's own checks, which read the

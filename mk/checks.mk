@@ -35,12 +35,12 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 SCAN_TRAFFIC_DIR = $(CHECKS_DIR)/scan_traffic
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
-.PHONY: checks check-slvt check-margins check-rc check-scan check-scan-traffic rc-extract checks-selftest
+.PHONY: checks check-slvt check-hold-buffers check-margins check-rc check-scan check-scan-traffic rc-extract checks-selftest
 
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for check in check-slvt check-margins check-rc check-scan check-scan-capture check-scan-traffic check-liberty \
+	for check in check-slvt check-hold-buffers check-margins check-rc check-scan check-scan-capture check-scan-traffic check-liberty \
 	  check-liberty-selftest; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -49,6 +49,14 @@ checks:
 # SLVT SHARE
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(FINAL_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# HOLD BUFFERS
+# Release 1.2's aim of at most 6,000 hold buffers in the routed block (plan, Clock and power), counted in the final DEF
+# by the name that the flow's hold repair gives them.
+HOLD_BUFFER_LIMIT ?= 6000
+check-hold-buffers:
+	$(PYTHON) scripts/check_hold_buffers.py $(FINAL_DEF) --limit $(HOLD_BUFFER_LIMIT) \
+		--pattern "$$(tclsh flow/lib/print_setting.tcl hold_buffer_pattern | cut -f2)"
 
 # STAGE MARGINS
 check-margins:
@@ -202,6 +210,8 @@ SELFTEST_MAKE = $(MAKE) --no-print-directory
 
 checks-selftest: xprop-selftest
 	@$(call expect_failure,slvt,SLVT share,$(SELFTEST_MAKE) check-slvt FINAL_DEF=tests/cases/slvt_bad/bad.def)
+	@$(call expect_failure,hold_buffers,hold buffer count,$(SELFTEST_MAKE) check-hold-buffers \
+		FINAL_DEF=tests/cases/hold_buffers_bad/layout.def HOLD_BUFFER_LIMIT=2)
 	@$(call expect_failure,margins,stage margins,$(SELFTEST_MAKE) check-margins \
 		FLOW_DIR=tests/cases/margins_bad SIGNOFF_REPORT=tests/cases/margins_bad/report.json \
 		FINAL_DEF=tests/cases/margins_bad/layout.def)

@@ -68,6 +68,18 @@ scheme = "qualified"
 from = ["u_ring.u_responder.reply_status", "u_ring.u_responder.reply_data"]
 reason = "reply bundle, loaded before the acknowledge rises; captured by the ring node only after the synchronized acknowledge"
 
+# RELEASE 1.2 GOALS
+# The project's own aims for release 1.2, below release 1.1's layout (r20); the specification's limits are in
+# pag.limits.toml. The third aim, at most 6,000 hold buffers in the routed block, is no figure of the sign-off's, so
+# make check-hold-buffers holds the final DEF to it (plan, Clock and power).
+[[goal]]
+figure = "cell_area_um2"           # standard-cell area, r20: 23,867.2 um2
+max = 23867.2
+
+[[goal]]
+figure = "power_mw"                # power at TT on the workload, r20: 121.387 mW
+max = 121.387
+
 # STRUCTURE
 [[allow]]
 what = "constant_output"
