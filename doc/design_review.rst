@@ -297,3 +297,87 @@ Macro clock gates) was then read against the requirements before the RTL changed
      - Synthesis could merge the five equal read gates of a bank into one gate driving five pins.
      - Synthesis keeps every gate as the RTL places it, and the tree stage stops if a gate drives more than its pin.
      - the tree stage's log (81 macro clock gates taken off the tree)
+
+Later review: hold recovery at the tree stage
+---------------------------------------------
+
+The tree-stage change of release 1.2 (port register branches, scan order by the tree, write clocks by tree cells
+beside them, hold repair without padding; ``runs/r21_hold_recovery.rst``) was read against the requirements and the
+plan by a reviewer who had no part in it, on trial r21l: the code, its stage reports and logs, and the reviewer's own
+timing of r21l's and r20's databases on the flow's extraction. The reviewer did not run the sign-off, the gate-level
+simulation or equivalence. Each finding below names its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-37
+     - high
+     - Port registers leave the window after routing. On r21l's ECO stage the ``sa_*`` registers lay -33.3 to -26.4 ps
+       from the mean at SS and ``eg_*`` up to +35.6 ps, against -22.8 ps and +24.1 ps at the tree stage: routing moved
+       the south band 8 to 12 ps further out, and the 25 ps cap was judged only on placement estimates. The sign-off's
+       extraction gave -32.7 ps and +34.7 ps.
+     - Every port head stays within 20 ps of the mean at the tree stage on either side, egress leaves included; the
+       ``sa_*`` slot gates keep their branch and its driver is sized (BUFx12 to BUFx6f, +2.5 ps at SS).
+     - the tree report's port window (r21: -18.6 to +19.7 ps at SS); the sign-off's ``clocks`` check in release 1.2's
+       run
+   * - DR-38
+     - medium
+     - Without padding the routed block's hold margins are thin: r21l's sign-off read +0.8 ps at FF where the flow's
+       ECO stage read +6.1 ps, and the flow's extraction read FF hold up to 6.1 ps better than the sign-off's.
+     - The ECO stage's hold margin rises from 6 to 8 ps.
+     - the flow's ECO stage (r21: +8.1 ps); the sign-off's ``slack`` check in release 1.2's run
+   * - DR-39
+     - medium
+     - Moving the ``sa_*`` slot gates one level up moved their clock 36 ps earlier and left the enable from ``sa_valid``
+       13.9 ps of setup at SS on r21l (79.5 ps on r20); the branch choice never looked at the gate's enable.
+     - In r21 the slot gates stay on their branch; the sized driver moves them about 10 ps.
+     - the sign-off's ``slack`` check (clock gating setup) in release 1.2's run
+   * - DR-40
+     - medium
+     - The move left ``clkbuf_leaf_33_clk`` driving nothing, a cell switching at the clock's rate for no function.
+     - The tree stage removes tree cells left without loads, and logs how many.
+     - the tree stage's log (r21: none left; the driver is kept and sized)
+   * - DR-41
+     - low
+     - The hold-miss report would stop on a peer table pin (``ce_in``, ``addr_in``), whose name starts with neither r nor
+       w.
+     - Such pins are classed as macro.
+     - the code; no peer table input was under the margin in r21
+   * - DR-42
+     - low
+     - The plan, the integration notes and this review did not state the new structures, and the code cited run records
+       that did not exist yet.
+     - The plan (Clock and power, Size), the integration notes' clock arrivals and ``runs/r21_hold_recovery.rst``.
+     - this release's documents
+   * - DR-43
+     - low
+     - 29 read clocks stay short of 40/20 ps, eight of them later than their earliest feeding register at FF (down to
+       -24.7 ps).
+     - The plan restates the offset for read clocks from the hold checks: no read input missed hold before repair, and
+       r21l's routed read inputs kept +21.4 ps at FF.
+     - ``9_cts_hold_before.txt`` (no read input under the margin); the sign-off's ``slack`` check
+   * - DR-44
+     - low
+     - The macro offsets in the tree report were timed before later moves, by up to 3 ps, and the limit of four gates
+       on one net applies only to the nearby tries.
+     - The report times the offsets after repair; the limit is documented as it is.
+     - ``9_cts_clock.txt`` of r21
+   * - DR-45
+     - low
+     - With the ``sa_*`` slot gates early, 160 endpoints fed by their registers came under 10 ps at FF at the tree
+       stage.
+     - Gone with DR-37's fix: the slot gates keep their branch.
+     - the sign-off's ``slack`` check in release 1.2's run
+   * - DR-46
+     - low
+     - A missing clock arrival read as 0 ps in the scan order; two timings used stale wires; the stage counts of hold
+       buffers do not add up to the final DEF's.
+     - A missing arrival stops the stage; the wires are estimated again before the mean is taken; the run record
+       explains the count (placement's 132 and setup repair's buffers are in the final DEF only).
+     - the code; ``runs/r21_hold_recovery.rst``

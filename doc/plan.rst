@@ -304,7 +304,46 @@ and 146,000 after routing. Synthesis stays under the specification's 110,000 cel
 machine, with 1,037 to spare. The macro clock gates (Clock and power, Macro clock gates) add 81 clock gates and a
 four-way enable decode in each bank. With them r20 synthesized to 108,697 cells with the 41 macros (354 clock gates), and its routed block
 holds 140,188, because hanging the gates by their feeding registers cut the tree stage's hold buffers from 13,698 to
-9,105 (``runs/r20_macro_clock_gates.rst``). The tables below are r19's.
+9,105 (``runs/r20_macro_clock_gates.rst``). From r21 the tree stage holds the port branches near their aims, orders
+the chains by the tree and repairs hold without padding (Clock and power, Branches and hold after the tree), and the
+routed block holds 133,451 cells, 5,175 of them hold buffers against r20's 11,695, with 23,376.1 um\ :sup:`2` of
+standard cells against 23,867.2 (``runs/r21_hold_recovery.rst``). We therefore plan on about 109,000 cells at synthesis
+and 134,000 after routing. From synthesis to the routed block in r21 (stage reports; hold buffers counted in each
+stage's DEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - cell area (um\ :sup:`2`)
+     - hold buffers
+   * - synthesis, scan swap
+     - 108,656
+     - 21,010.2
+     - 0
+   * - scan stitch
+     - 110,753
+     - 21,224.8
+     - 0
+   * - placement
+     - 126,068
+     - 22,381.1
+     - 132
+   * - clock tree
+     - 133,045
+     - 23,258.4
+     - 4,361
+   * - global route, repaired
+     - 132,889
+     - 23,332.4
+     - 4,631
+   * - ECO
+     - 133,451
+     - 23,376.1
+     - 5,175
+
+The tables below are r19's.
 
 Synthesized cells by unit, r19's RTL:
 
@@ -557,6 +596,59 @@ budgets count from is chosen once each stage's wires are in, as sign-off chooses
 the estimates read the extraction rules, so that the repair there works to the wires that routing will give
 (``runs/r17``).
 
+Branches and hold after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the nominal tree: 18.2 ps of skew at 396.2 to 414.5 ps of latency in r20 and r21. Every hold
+check across two branches also pays the 5% derates on the clock paths that the two do not share, about a tenth of the
+latency at the far ends (40 ps at SS, 24 ps at FF), so the timer's spread of the registers is 72.5 ps and the sign-off's
+clock skew 74.4 ps on r20 (``runs/r21_hold_recovery.rst``). The 30 ps limit bounds the nominal balance. What a hold
+check affords before it needs a buffer, as skew between launch and capture with the derates in it, measured at r21l's
+tree stage before repair at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - skew afforded at FF (10th percentile, median)
+     - what the tree stage does
+   * - scan hop (clock-to-output and wire into the scan input)
+     - 15.7 ps, 17.9 ps
+     - orders each chain by the tree, so that most hops stay under one buffer and go from a later to an earlier leaf
+   * - register to register
+     - 1.9 ps, 29.1 ps
+     - nothing beyond the builder's balance; the misses are between gated branches of ``u_steer`` and ingress B
+   * - input port to register
+     - -2.0 ps, -1.0 ps
+     - holds each port group's branches near an aim within 20 ps of the mean (below)
+   * - register to macro input
+     - -22.2 ps, -19.1 ps
+     - hangs each macro clock gate ahead of its feeding registers (Macro clock gates)
+
+Input port paths afford no skew: their minimum input delay is 0 ps from the reference register near the mean, and the
+derates take the rest. The store ports' input registers sit behind the four ingress slot gates. After the tree, each
+branch head (a clock gate, or else a leaf buffer) whose registers are at least 90% port registers of one group takes its
+clock from the tree cell, above it or beside it, that brings its registers' mean arrival at SS nearest the group's aim:
+12 ps ahead of the mean for the input registers of ``sa_*`` and ``sb_*``, 8 ps behind it for the launching registers of
+``eg_*``, whose outputs also have a minimum delay of 0 ps. A tree cell that drives nothing but one group's heads takes
+the buffer size nearest the aim. Every register of a moved head stays within 20 ps of the mean at every corner at the
+tree stage, because routing moved the south band's registers 8 to 12 ps further out: in r21l the ``sa_*`` slot gates,
+moved one level up, lay 16 ps ahead at the tree stage and 33 ps ahead on the sign-off's extraction. In r21 the
+``sa_*`` slot driver went from BUFx12 to BUFx6f (+12.0 to +2.5 ps at SS), ``sb_*`` stayed at -12.4 ps, and five egress
+leaves moved to earlier cells (``eg_*`` at most +19.7 ps, from +23.8 ps).
+
+The chains are stitched by location before the tree, with each synchronizer pair together. Once the tree is in, each
+chain keeps its flops and ports and the tree stage orders its leaf groups depth first along the tree, the later branch
+first among those under one buffer, with the groups of the chain's first and last flops kept at its ends beside the
+scan ports. Shift hold buffers fell from 2,289 to 59 in the routed block.
+
+Hold repair mends the ends under the stage's margin and pads no others. The tree stage's margin is 3 ps, the 10th
+percentile of the shift of register paths' hold slack from its estimates to the global routes' (``make hold-shift``);
+global routing repairs with the same margin, and the ECO stage with 8 ps, because the sign-off's extraction read FF hold
+up to 6.1 ps worse than the flow's on r21l. Hold buffers expected by class, from r21's final DEF: about 2,800 at input
+ports and 2,200 after their first gate (input port paths, with some register paths), 60 in scan hops, 70 at register
+outputs, none at macro inputs, about 5,200 in all, against 11,695 in r20.
+
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
@@ -597,10 +689,19 @@ Each gate stands beside its pin. The tree stage hangs the gate's clock input on 
 the nearest register that feeds the macro leaves it (for a write clock, the net that drives the bank's write gate), and
 climbs up to three levels so that the pin sees the clock 40 ps (SS) and 20 ps (FF) before the earliest register that
 feeds it. Gates hung by the nearest leaf, as the macro buffers were, saw the clock after the bank's write registers,
-which sit behind their own gate on an early branch, and left about 2,000 macro inputs to hold repair (``runs/r20``). In
-r20, 50 of the 81 pins reach the offset. The 31 that miss are read clocks but two: their earliest feeding register is
-the egress grant register in the south band, up to 25 ps (FF) earlier than the pin, and hold repair gave all macro
-inputs together 73 buffers. The tree stage stops if a macro clock pin is driven by anything but a gate. An ``ICGx4``
+which sit behind their own gate on an early branch, and left about 2,000 macro inputs to hold repair (``runs/r20``). A
+higher level can come later at a far macro: in r20 two write clocks climbed to a buffer whose net spanned banks 5 to 7,
+and their pins stayed up to 15 ps (FF) after their registers. From r21 a write clock still short after the climb tries
+the tree cells beside its gate that drive no register, nearest first, and every write clock and the peer table's clock
+meet the offset (``runs/r21_hold_recovery.rst``).
+
+The offset serves the hold of the macro inputs, whose paths from the bank's write registers are short. A read clock's
+earliest feeding register is the egress grant register in the south band, whose paths to the read controls run across
+the die. In r21, timed after the tree stage's repair, 35 read clocks reach less than 40/20 ps, 21 of them even after
+that register at FF (down to -30.2 ps). No read input missed hold before repair at either corner in r20, r21l or r21,
+and the routed read inputs of r21l kept +21.4 ps at FF. So the offset of 40 ps (SS) and 20 ps (FF) is the plan for the write clocks and the peer
+table; a read clock is held to the hold checks of its inputs, which the tree stage reports by class before repair
+(``9_cts_hold_before.txt``). The tree stage stops if a macro clock pin is driven by anything but a gate. An ``ICGx4``
 driving one pin takes about 53 ps at SS, against about 52 ps for the ``BUFx12`` that drove both pins of a macro, and an
 ``ICGx2`` about 90 ps. The gate's enable is required about a gate delay earlier than the macro's own, and its setup time
 (44 to 55 ps) is close to the macro's 50 ps. On r19 the worst paths to the macros' ``ren_in`` had 164 ps of setup slack,

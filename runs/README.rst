@@ -104,6 +104,34 @@ r20    detailed route            140,181  -71.9     -0.113       +6.2      n/a  
 r20    ECO                       140,188  +6.7      0            +6.2      n/a         0      23,867
 rel    ECO (release clone)       140,188  +6.7      0            +6.2      n/a         0      23,867
 rel11  ECO (release 1.1 clone)   140,188  +6.7      0            +6.2      n/a         0      23,867
+r21a   clock tree                133,073  +0.8      0            +3.2      n/a         n/a    23,297
+r21a   global route, repaired    132,882  -80.2     -0.242       +3.2      8           n/a    23,313
+r21a   detailed route            132,882  -63.6     -0.473       -0.6      n/a         0      23,313
+r21a   ECO                       133,220  +7.5      0            +6.0      n/a         0      23,339
+r21b   clock tree                135,791  +0.8      0            +7.7      n/a         n/a    23,510
+r21b   global route, repaired    136,759  -39.7     -0.104       +6.6      10          n/a    23,620
+r21c   clock tree                134,192  -0.4      -0.0004      +3.2      n/a         n/a    23,629
+r21d   clock tree                136,078  -8.5      -0.0381      +3.3      n/a         n/a    23,483
+r21e   clock tree                134,081  -0.0      0            +3.3      n/a         n/a    23,467
+r21f   clock tree                134,260  -13.8     -0.07        +3.2      n/a         n/a    23,371
+r21f   global route, repaired    134,384  -76.1     -0.189       +3.2      13          n/a    23,446
+r21i   clock tree                132,770  +0.2      0            +2.7      n/a         n/a    23,280
+r21i   global route, repaired    132,621  -40.7     -0.108       +3.2      12          n/a    23,292
+r21j   clock tree                133,392  +1.3      0            +3.2      n/a         n/a    23,272
+r21j   global route, repaired    133,287  -92.4     -0.178       +3.2      13          n/a    23,337
+r21l   clock tree                132,578  +0.7      0            +3.2      n/a         n/a    23,261
+r21l   global route, repaired    132,407  -49.3     -0.245       +3.2      8           n/a    23,261
+r21l   detailed route            132,407  -89.6     -0.459       +0.4      n/a         0      23,261
+r21l   ECO                       132,706  +6.1      0            +6.1      n/a         0      23,285
+r21m   clock tree                133,781  +3.7      0            +3.1      n/a         n/a    23,373
+r21m   global route, repaired    134,131  -124.7    -0.358       +3.3      15          n/a    23,391
+r21m   detailed route            134,131  -150.7    -0.806       +0.2      n/a         0      23,391
+r21m   ECO                       134,415  +5.5      0            +5.9      n/a         0      23,414
+r21    placement                 126,068  +22.4     0            -14.6     n/a         n/a    22,381
+r21    clock tree                133,045  +1.2      0            +3.2      n/a         n/a    23,258
+r21    global route, repaired    132,889  -52.8     -0.137       +3.2      9           n/a    23,332
+r21    detailed route            132,889  -41.7     -0.332       -1.0      n/a         0      23,332
+r21    ECO                       133,451  +5.5      0            +8.1      n/a         0      23,376
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -127,7 +155,10 @@ nearest leaf (r20c counting the offset from the feeding registers). r20 hangs ea
 clock path leaves the free tree, and its global-route estimates read the rules scaled by layer
 (``runs/r20_macro_clock_gates.rst``). The rel row is the release run, which rebuilt r20's inputs in a fresh clone
 from an empty build folder and gave every stage report of r20 line for line (``runs/r20_release_run.rst``). The rel11
-row is release 1.1's release run, which did the same at commit ``3292f8d`` (``runs/r20_release_run_1_1.rst``).
+row is release 1.1's release run, which did the same at commit ``3292f8d`` (``runs/r20_release_run_1_1.rst``). r21a to
+r21m are trials of the tree stage from r20's placement, in folders of their own outside the build folder, and r21 is
+the final layout of release 1.2, built by ``make finish``; r21b to r21f and r21i and r21j stopped after the tree or
+global routing (``runs/r21_hold_recovery.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
