@@ -5,9 +5,12 @@ The put aggregator (``pag``) is a flat ASAP7 block, and the NIC places eight of 
 notes give what the chip needs to place, time, test and feed it. What is seen at the ports is in the Interface of the
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
-Figures marked r20 were measured on the final layout, r20 (``runs/r20_macro_clock_gates.rst``), in which every macro
-clock pin has a clock gate of its own. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same
-stage reports, power, drop and port comparison (``runs/r20_release_run.rst``, ``runs/r20_release_run_1_1.rst``).
+Figures marked r21 were measured on the final layout, r21 (``runs/r21_hold_recovery.rst``), which release 1.2 hands
+off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
+the clock tree stage on: port branches held near their aims, scan chains ordered by the tree, hold repair without
+padding. Figures marked r20 that concern the outline, the pins, the placement, the chains' flops and the scan-enable
+tree therefore hold for r21 too. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same stage
+reports, power, drop and port comparison (``runs/r20_release_run.rst``, ``runs/r20_release_run_1_1.rst``).
 
 Outline
 -------
@@ -223,11 +226,31 @@ budget. Before the tree they count from the ideal edge.
   and the macros by 10%, because their views are typical only.
 
 The chip must line up its neighbours' register clocks with the block's mean register arrival, or time the ports with the
-Liberty view, whose arcs include the block's clock tree. At r20's tree stage the mean register arrival was 411.2 ps
-after the ``clk`` pin at SS and 240.0 ps at FF, and the ``ring_clk`` tree was 164 to 169 ps deep. The port registers lay
-within -19.0 to +23.8 ps of the mean at SS and -9.1 to +18.4 ps at FF (r20), against a 30 ps window. Each lies within
-30 ps of the mean, but from the earliest (``sb_*``) to the latest (``eg_*``) they span 42.8 ps at SS, where r19's
-spanned 25.8 ps.
+Liberty view, whose arcs include the block's clock tree. At r21's tree stage the mean register arrival was 411.2 ps
+after the ``clk`` pin at SS and 240.0 ps at FF, and the ``ring_clk`` tree was 164 to 169 ps deep. The tree stage holds
+each port group's branches near an aim, within 20 ps of the mean at the tree stage (Put aggregator plan, Clock and
+power). On the sign-off's extraction of r21, timed with every fifth register as the mean (400.4 ps at SS, 234.4 ps at
+FF), the port registers lie:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+   * - ``sa_*``
+     - -11.5 to -4.4 ps
+     - -11.0 to -3.7 ps
+   * - ``sb_*``
+     - -23.9 to -9.2 ps
+     - -12.2 to +0.3 ps
+   * - ``eg_*``
+     - -9.3 to +28.6 ps
+     - -4.5 to +20.4 ps
+
+Each lies within 30 ps of the mean. From the earliest (``sb_*``) to the latest (``eg_*``) they span 52.5 ps at SS on the
+extracted block; at the tree stage they spanned 38.3 ps (r20: 42.8 ps). On r20's extraction release 1.1's sign-off read a
+port skew of 31.6 ps.
 
 Clocks and resets
 -----------------
@@ -487,10 +510,11 @@ Hand-off views
      - the SS or FF cell libraries and the macros' typical-only views, so an estimate, and functional mode only
    * - ``pag_func.sdc``, ``pag_shift.sdc``
      - each mode's constraints read behind the tree with both corners' parasitics, written flat
-     - the reference register chosen on that layout, in r20 ``g_bank[3].u_bank.u_contexts.g_tag[1].page[40]`` for
+     - the reference register chosen on that layout, in r21 ``g_bank[6].u_bank.u_queue.g_entry[3].entry[148]`` for
        ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views handed off so far were made from r20.
+The views handed off from release 1.2 are made from r21 (``make views``); those of releases 1.0 and 1.1 were made from
+r20.
 
 Liberty view against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

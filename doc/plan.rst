@@ -308,8 +308,13 @@ holds 140,188, because hanging the gates by their feeding registers cut the tree
 the chains by the tree and repairs hold without padding (Clock and power, Branches and hold after the tree), and the
 routed block holds 133,451 cells, 5,175 of them hold buffers against r20's 11,695, with 23,376.1 um\ :sup:`2` of
 standard cells against 23,867.2 (``runs/r21_hold_recovery.rst``). We therefore plan on about 109,000 cells at synthesis
-and 134,000 after routing. From synthesis to the routed block in r21 (stage reports; hold buffers counted in each
-stage's DEF):
+and 134,000 after routing.
+
+Release 1.2 aims below r20's layout, as the project's own goals beside the specification's limits: at most 6,000 hold
+buffers in the routed block (``make check-hold-buffers`` on the final DEF), standard-cell area under 23,867.2
+um\ :sup:`2` and power at TT on the workload under 121.387 mW (goals in ``signoff/pag.toml``), every check of the
+release sign-off passing with setup and hold met at every corner, and the stage margins and the other own checks as at
+release 1.1. From synthesis to the routed block in r21 (stage reports; hold buffers counted in each stage's DEF):
 
 .. list-table::
    :header-rows: 1
