@@ -212,6 +212,31 @@ answer it. What the port moves buy: r21j against r21l, 704 hold buffers at the t
 moved one level up; r21 keeps them on their own buffer and sizes it from BUFx12 to BUFx6f, which moves them from
 +12.0 to +2.5 ps at SS and buys 511 against r21m.
 
+Hold margins by stage
+---------------------
+
+``make hold-shift`` on r21's tree stage (``build/checks/hold_shift/shift.txt``), hold slack per endpoint within 25 ps
+of failing, from the tree stage's placement estimates to global-route estimates of the same database, margin 3 ps:
+
+.. code-block:: text
+
+   corner class                endpoints   median      p10      p90  under margin: tree  groute  newly
+   fast   input->register            590     +5.0     -1.7     +6.1                   0      17     17
+   fast   input->scan_in               4     -7.9    -21.8     -4.1                   0       2      2
+   fast   register->macro           1577     +1.0     -0.1     +4.1                   0       0      0
+   fast   register->register        4261     +0.1     -2.6     +2.5                   0     144    144
+   fast   register->scan_in        28638     -0.1     -0.6     +0.5                   0      10     10
+   slow   input->register             70     -0.5     -7.2     +1.0                   0       0      0
+   slow   input->scan_in               2     -2.7     -3.5     -2.0                   0       0      0
+   slow   register->register         336     -1.6     -5.5     +0.9                   0       0      0
+   slow   register->scan_in           12     -2.3     -8.3     +0.6                   0       1      1
+
+At FF, where hold binds, the 10th percentile of the classes with many endpoints is -2.6 ps or less, so the tree stage
+keeps its 3 ps margin; the 174 endpoints that go under it are global routing's to mend (231 buffers). From the flow's
+extraction of the routed block to the sign-off's, hold slack at FF moved by a median of -0.8 ps and at worst -6.1 ps on
+r21l (2,510 endpoints within 15 ps on both, timed on r21l's final database with the flow's SPEF and with the sign-off's), so
+the ECO stage mends to 8 ps.
+
 Results
 -------
 
