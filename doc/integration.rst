@@ -372,8 +372,8 @@ once, and no chain ends on a synchronizer's first stage. The scan flops drive th
      - 130
      - no
 
-``make check-scan`` on r20 shifted the core chains and then the ring chain through the routed netlist and found no
-mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
+``make check-scan`` on r20, and on r21 in release 1.2's run, shifted the core chains and then the ring chain through
+the routed netlist and found no mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
 its changes are not timed, the tester should change it only with the clocks stopped.
 
 Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
@@ -418,6 +418,13 @@ from a row that no write had set. With nine of ten other seeds, run once and not
 rows all rewritten. Traffic started without writing the table again sent packets with the wrong signal counter and
 remote base, which is the traffic check's bad case.
 
+On r21 (release 1.2's run, seed 1) every chain shifted without a mismatch, the macros took 3,157,382 clock edges at
+register file pins and 39,473 at the peer table, and all 155 packets were correct. The unload held 664 unknown bits of
+579,088: the 64 ``pt_read_data`` flops (chains 2 and 4, in patterns 0, 1, 7, 8 and 11) and ``writeback_base`` (48) and
+``writeback_signal`` (16) on chain 4 in patterns 0, 4, 5, 7, 8 and 9. r21's chains hold the same flops in another order
+(ordered by the clock tree), so the same patterns load and capture other values; the flops are those of the table
+above.
+
 Power
 -----
 
@@ -428,7 +435,7 @@ bump pads.
   die. That gives seven pads east to west and three south to north (11 VDD and 10 VSS). Each pad feeds every M9 strap of
   its supply that lies wholly under it, at points one strap width apart over the pad's 16 um height.
 - ``make power-sources`` writes these points for the sign-off from the final DEF (``scripts/bump_sources.py``). On r20
-  they are 200 VDD and 192 VSS points.
+  and r21 they are 200 VDD and 192 VSS points.
 - A chip whose bump array lies otherwise over the block must repeat the analysis with its own pad positions.
 
 .. list-table::
@@ -440,6 +447,11 @@ bump pads.
      - VSS drop
      - source
    * - sign-off, macro Liberty power plus the specification's
+     - 121.0 mW at TT, 63.8 mW of it in the macros
+     - 1.17% (8.2 mV)
+     - 1.21% (8.5 mV)
+     - sign-off ``power`` and ``ir``, r21 (release 1.2's run)
+   * - the same on r20
      - 121.4 mW at TT, 63.8 mW of it in the macros
      - 1.14% (8.0 mV)
      - 1.23% (8.6 mV)
@@ -524,36 +536,37 @@ constraints that the models were written with. It times the sign-off's netlist a
 the same constraints, and compares the worst setup and hold slack of each port group. A group whose view is more than
 10 ps better than the layout fails, and one whose view is worse is noted.
 
-On r20 the check passed at both corners. Every data port group (``sa``, ``sb``, ``eg``, scan and the ring outputs)
-agrees within 2.1 ps at both corners. The view is worse than the layout by 22.2 ps (slow) and 9.9 ps (fast) on reset
-setup, and by 11.2 ps (slow) and 5.7 ps (fast) on ring input hold, so a chip timed with the views is pessimistic there.
-The views' SPEF is now the sign-off's extraction, with its via resistances. On r19, extracted without them, the views
-were up to 26 ps optimistic on the outputs.
+On r21 the check passed at both corners (release 1.2's run). Every data port group (``sa``, ``sb``, ``eg``, scan and
+the ring) agrees within 1.0 ps at both corners, except ``eg_ready`` hold, where the view is 7.3 ps (slow) and 1.0 ps
+(fast) worse than the layout. The view is worse than the layout by 20.2 ps (slow) and 7.9 ps (fast) on reset setup, so
+a chip timed with the views is pessimistic there. On r20 the groups agreed within 2.1 ps, and reset setup and ring
+input hold were up to 22.2 ps pessimistic. The views' SPEF is the sign-off's extraction, with its via resistances. On
+r19, extracted without them, the views were up to 26 ps optimistic on the outputs.
 
-Port slack in ps at the slow corner on r20 (``make check-liberty``):
+Port slack in ps at the slow corner on r21 (``make check-liberty`` in release 1.2's run):
 
 .. code-block:: text
 
    group     check       view    layout      diff  view port              layout port
-   sa_in     setup       91.9      91.9      -0.0  sa_valid               sa_valid
-   sa_in     hold        47.3      47.3       0.0  sa_data[171]           sa_data[171]
-   sa_out    setup      118.7     119.3      -0.6  sa_ready               sa_ready
-   sa_out    hold       171.3     171.4      -0.1  sa_ready               sa_ready
-   sb_in     setup       16.5      16.6      -0.1  sb_valid               sb_valid
-   sb_in     hold        42.3      42.1       0.2  sb_addr[49]            sb_addr[49]
-   sb_out    setup      108.3     108.7      -0.4  sb_ready               sb_ready
-   sb_out    hold       189.8     190.0      -0.3  sb_ready               sb_ready
-   eg_in     setup       32.2      32.2      -0.1  eg_ready               eg_ready
-   eg_in     hold        30.0      32.1      -2.1  eg_ready               eg_ready
-   eg_out    setup      145.0     145.9      -0.9  eg_valid               eg_valid
-   eg_out    hold        95.2      95.3      -0.1  eg_data[52]            eg_data[44]
-   ring_in   setup     1519.0    1519.2      -0.2  ring_in_data[41]       ring_in_data[41]
-   ring_in   hold        18.7      29.8     -11.2  ring_in_data[4]        ring_in_data[4]
-   ring_out  setup     1824.9    1825.0      -0.1  ring_out_valid         ring_out_valid
-   ring_out  hold        97.4      97.4      -0.0  ring_out_data[1]       ring_out_data[1]
-   scan_in   setup      249.4     249.5      -0.2  scan_in[15]            scan_in[15]
-   scan_in   hold        37.0      37.0       0.0  scan_in[16]            scan_in[16]
-   scan_out  setup      164.4     164.9      -0.5  scan_out[14]           scan_out[14]
-   scan_out  hold       132.3     132.5      -0.1  scan_out[16]           scan_out[16]
-   resets    setup      634.4     656.6     -22.2  rst_n                  rst_n
+   sa_in     setup       57.6      57.5       0.0  sa_valid               sa_valid
+   sa_in     hold        47.8      47.8       0.0  sa_data[190]           sa_data[190]
+   sa_out    setup      170.6     171.5      -0.9  sa_ready               sa_ready
+   sa_out    hold       165.3     165.6      -0.3  sa_ready               sa_ready
+   sb_in     setup       53.9      54.1      -0.2  sb_valid               sb_valid
+   sb_in     hold        23.2      23.0       0.2  sb_addr[36]            sb_addr[36]
+   sb_out    setup      124.6     125.1      -0.5  sb_ready               sb_ready
+   sb_out    hold       195.8     195.9      -0.1  sb_ready               sb_ready
+   eg_in     setup       31.0      30.9       0.1  eg_ready               eg_ready
+   eg_in     hold         9.5      16.8      -7.3  eg_ready               eg_ready
+   eg_out    setup      136.9     137.5      -0.6  eg_valid               eg_valid
+   eg_out    hold        93.0      93.2      -0.2  eg_data[52]            eg_data[52]
+   ring_in   setup     1515.2    1515.4      -0.3  ring_in_data[41]       ring_in_data[41]
+   ring_in   hold        18.3      18.4      -0.1  ring_in_data[16]       ring_in_data[16]
+   ring_out  setup     1821.0    1821.4      -0.4  ring_out_data[47]      ring_out_data[47]
+   ring_out  hold        97.0      97.0      -0.0  ring_out_data[1]       ring_out_data[1]
+   scan_in   setup      251.5     251.7      -0.3  scan_in[15]            scan_in[15]
+   scan_in   hold        19.8      19.8       0.0  scan_in[16]            scan_in[16]
+   scan_out  setup      155.9     155.7       0.3  scan_out[15]           scan_out[15]
+   scan_out  hold       127.8     127.9      -0.1  scan_out[0]            scan_out[16]
+   resets    setup      635.3     655.5     -20.2  rst_n                  ring_rst_n
 

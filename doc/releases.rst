@@ -4,7 +4,72 @@ Releases
 Release 1.2
 -----------
 
-.. Release 1.2 is in progress; its figures are added with its release run.
+Release 1.2 takes out the cells and power that the layout added for no function: r20's routed block held 11,695 hold
+buffers, 8.3% of its cells. The RTL, the constraints, the testbench and the reference model are unchanged; the
+testbench and model are locked as they stood at ``3292f8d``. Only the clock tree stage, the hold repair settings and the
+ECO stage's hold margin changed (``runs/r21_hold_recovery.rst``).
+
+- The hold paths of r20's tree were studied before repair. Input port paths were 82% of what repair had to add: their
+  hold check pays the 5% derates on the whole latency, and the store ports' slot gates came 12 to 28 ps (SS) after the
+  mean. Register paths missed between gated branches of ``u_steer`` and ingress B, scan hops between leaves of
+  different branches, and two write clocks hung on an overloaded net. At global routing the tool padded ends that
+  already met the margin: 2,365 buffers for 3 ends.
+- The tree stage now holds each port group's branch heads near an aim within 20 ps of the mean, sizing the driver of
+  the ``sa_*`` slot gates (+12.0 to +2.5 ps at SS); orders each scan chain by the tree; hangs short write clocks on
+  tree cells beside their gates; removes tree cells left without loads; and repairs hold without padding, with a 3 ps
+  margin set from the measured shift to global routing and 8 ps at the ECO stage from the measured shift to the
+  sign-off's extraction.
+- Hold buffers by class, r20 to r21, final DEF: logic to register 4,179 to 2,197, input port to logic 3,183 to 2,837,
+  scan hops 2,289 to 59, register to logic 1,776 to 68, macro inputs 103 to 0, other 165 to 14; 11,695 to 5,175 in all.
+  Cells 140,188 to 133,451; standard-cell area 23,867.2 to 23,376.1 um\ :sup:`2`; power at TT on the workload
+  121.387 to 120.970 mW.
+- The tree change was read by a reviewer who had no part in it (``doc/design_review.rst``, DR-37 to DR-46); its high
+  finding, port registers leaving the window after routing in the trial r21l, changed the design before release.
+- The read clocks short of the plan's macro offset (35 in r21, timed after the tree stage's repair) are restated in the
+  plan: their inputs missed no hold before repair, so the offset of 40 ps (SS) and 20 ps (FF) is the plan for the write
+  clocks and the peer table, which all meet it.
+- The README keeps the design, the picture, the targets, a short status, the releases table and the build; each
+  release's notes are here.
+
+Its release run, ``make signoff`` in a fresh clone of ``70f8aa1`` from an empty build folder (93 minutes), gave every
+stage report and DEF of r21 and ended **SIGNOFF PASS** under ``--release`` (30 passed, goals 5 of 5, record 20 of 20):
+setup +11.7 ps at SS (r20 +8.8 ps), hold +5.7 ps at FF (r20 +7.0 ps), 120.97 mW, drop 1.17% / 1.21%
+(``runs/r21_release_run_1_2.rst``). ``make checks`` failed on layer RC and scan capture, the two listed rows, so release
+1.2 is not signed off by the requirements' test; the hold buffer check (5,175 against 6,000), the stage margins
+(placement 10.7 ps better than the sign-off against 15) and the other checks passed.
+
+Status
+~~~~~~
+
+Closed, beyond release 1.1's list below: release 1.2's aims (hold buffers 5,175 of at most 6,000; standard-cell area
+23,376.1 um\ :sup:`2` and power 120.97 mW, both below r20's); the tree-stage review's findings, each with its fix; the
+restated offset of the read clocks; ``make check-hold-buffers``, which refuses its bad case, and ``make hold-shift``.
+
+Open (details in ``signoff/pending`` and ``runs/``):
+
+- Layer RC: 82.2% to 88.4% of nets within 15% by layer on r21, against 90%; the same estimator as in release 1.1,
+  and the spread per net as wide as before (``doc/correlation.rst``).
+- Scan capture: 664 unknown bits in the unload of r21's scan test (64 on r20), from the packet builder's flops that
+  capture the peer table's read data; 2,432 flops capture macro read data and must be masked by a tester until the block
+  holds them in capture, an RTL and port change that this release does not make.
+- The placed cell count (133,451) is far over the requirements' estimate of about 82,000.
+- Weaknesses found and not removed:
+
+  - FF hold at sign-off is +5.7 ps, 1.3 ps below r20's, because narrow ends are no longer padded; the ECO stage's 8 ps
+    margin rests on one measured gap between the flow's extraction and the sign-off's (r21l, at worst 6.1 ps).
+  - 35 read clocks see the clock less early than 40/20 ps, 21 of them after the egress grant register at FF; the plan
+    relies on their inputs' hold checks instead.
+  - The register paths between ``u_steer``'s gated branches still meet hold through buffers: their clock paths share
+    only the top of the tree, and the tree stage does not balance gated branches beyond the tree builder.
+  - Port registers span 52.5 ps at SS on the sign-off's extraction, from ``sb_*`` at -23.9 ps to ``eg_*`` at +28.6 ps,
+    each within 30 ps of the mean; the egress leaves spread 37.9 ps among themselves; the 20 ps window at the tree stage
+    rests on two layouts' drift to routing (r20, r21l).
+  - The clock slew at registers rose from 22.5 to 29.9 ps (limit 60 ps), not analysed.
+  - The DRC ran on 109 of the 544 windows; 10 compare points of the rtl check rest on random cycles; the macros' timing
+    views are typical only; the SPEF of both corners comes from one set of RC rules; the scan capture check has no bad
+    case of its own, and the unknown bits of other seeds were seen once and not kept.
+  - The power fell by only 0.42 mW although 6,520 hold buffers went: where the rest went (setup repair's sizing, the
+    SLVT share from 10.5% to 12.3%) was not measured on r20 with the same method.
 
 Release 1.1
 -----------

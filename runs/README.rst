@@ -132,6 +132,7 @@ r21    clock tree                133,045  +1.2      0            +3.2      n/a  
 r21    global route, repaired    132,889  -52.8     -0.137       +3.2      9           n/a    23,332
 r21    detailed route            132,889  -41.7     -0.332       -1.0      n/a         0      23,332
 r21    ECO                       133,451  +5.5      0            +8.1      n/a         0      23,376
+rel12  ECO (release 1.2 clone)   133,451  +5.5      0            +8.1      n/a         0      23,376
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -158,9 +159,10 @@ from an empty build folder and gave every stage report of r20 line for line (``r
 row is release 1.1's release run, which did the same at commit ``3292f8d`` (``runs/r20_release_run_1_1.rst``). r21a to
 r21m are trials of the tree stage from r20's placement, in folders of their own outside the build folder, and r21 is
 the final layout of release 1.2, built by ``make finish``; r21b to r21f and r21i and r21j stopped after the tree or
-global routing (``runs/r21_hold_recovery.rst``).
+global routing (``runs/r21_hold_recovery.rst``). The rel12 row is release 1.2's release run, which rebuilt r21 at commit
+``70f8aa1`` from an empty build folder, stage report and DEF for stage report and DEF (``runs/r21_release_run_1_2.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
-figures on r20, since a release run compares with the record and may not write it. The sign-off's ``record`` check
+figures on r20 and again on r21, since a release run compares with the record and may not write it. The sign-off's ``record`` check
 compares later runs with it.

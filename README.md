@@ -9,53 +9,56 @@ sends each page as a put-with-signal packet of up to four 256-bit beats, with it
 
 ![layout](doc/layout.png)
 
-The picture is the finished layout of r20 (`make picture`); `doc/congestion.png` is its wire density map.
+The picture is the finished layout of r21 (`make picture`); `doc/congestion.png` is its wire density map.
 
 ## Targets and measured results
 
-The final layout is r20 (`runs/r20_macro_clock_gates.rst`): r19 with a clock gate on each of the 81 macro clock pins.
-Its figures below come from release 1.1's run of `make signoff` in a fresh clone of commit `3292f8d`
-(`runs/r20_release_run_1_1.rst`), which built synthesis, the flow, the GDS and the views from an empty build folder and
-ran `signoff run signoff/pag.toml --release -j 8` and `make checks`. Every stage report equalled r20's, and every
-sign-off figure equalled release 1.0's. The status lines are in `runs/r20_release_1_1_excerpt.txt`. The macros
-have typical-only timing views with a 10% derate, so every figure that rests on them is an estimate.
+The final layout is r21 (`runs/r21_hold_recovery.rst`): r20, whose 81 macro clock pins each have a clock gate, with the
+tree stage's port branches held near their aims, the scan chains ordered by the tree and hold repair without padding.
+Its figures below come from release 1.2's run of `make signoff` in a fresh clone of commit `70f8aa1`
+(`runs/r21_release_run_1_2.rst`), which built synthesis, the flow, the GDS and the views from an empty build folder and
+ran `signoff run signoff/pag.toml --release -j 8` and `make checks`. Every stage report and DEF equalled r21's. The
+status lines are in `runs/r21_release_1_2_excerpt.txt`. The macros have typical-only timing views with a 10% derate,
+so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +8.8 ps (func, SS), met | sign-off `slack` |
-| hold at every corner | >= 0 | +7.0 ps (FF), +11.4 ps (TT), +20.3 ps (SS), met | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +11.7 ps (func, SS), met (r20: +8.8 ps) | sign-off `slack` |
+| hold at every corner | >= 0 | +5.7 ps (FF), +11.2 ps (TT), +11.5 ps (SS), met | sign-off `slack` |
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals` |
 | `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals` |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off `drc`, `lvs` |
 | router violations, wiring faults | 0 | 0 and 0 after the ECO stage | flow; sign-off `routing` |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical` |
-| clocks | built tree, clock slew, port registers near the mean arrival | 16 of 16 items passed | sign-off `clocks` |
+| clocks | built tree, clock slew, port registers near the mean arrival | 16 of 16 items passed: latency 400.6 ps, skew 71.3 ps (derates included), port skew 28.5 ps, clock slew 29.9 ps | sign-off `clocks` |
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed | sign-off `sdc`, `constrained`, `exceptions` |
-| static IR drop per rail | <= 2.5% | 1.14% (VDD), 1.23% (VSS) at 121.4 mW, the specification's macro power added to the macros' own | sign-off `ir` |
-| power | | 121.4 mW at TT on the workload, 63.8 mW of it in the macros (412.5 mW on r19, before the macro clock gates) | sign-off `power` |
-| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | 17 chains shift without a mismatch; after sixteen scan patterns, 64 unknown bits unloaded from macro read data (missed) and all 155 packets correct after the resets | `make check-scan`, `make check-scan-capture`, `make check-scan-traffic` |
-| SLVT share of cells | <= 28% | 10.5% (14,742 of 140,188) | `make check-slvt` |
+| static IR drop per rail | <= 2.5% | 1.17% (VDD), 1.21% (VSS) at 121.0 mW, the specification's macro power added to the macros' own | sign-off `ir` |
+| hold buffers (release 1.2) | at most 6,000 in the routed block | 5,175 (r20: 11,695) | `make check-hold-buffers` |
+| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,376.1 um2 | sign-off `goals` |
+| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 120.97 mW at TT on the workload, 63.8 mW of it in the macros (r20: 121.39 mW) | sign-off `power`, `goals` |
+| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | 17 chains shift without a mismatch; after sixteen scan patterns, 664 unknown bits unloaded from macro read data (missed) and all 155 packets correct after the resets | `make check-scan`, `make check-scan-capture`, `make check-scan-traffic` |
+| SLVT share of cells | <= 28% | 12.3% (16,464 of 133,451) | `make check-slvt` |
 | placed WNS at SS | within 5% of the period (-36 ps) | +22.4 ps, with a 30 ps allowance for the tree's skew | flow |
-| stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree 0.0 ps and global route -12.5 ps against +8.8 ps: met, placement by 1.4 ps | `make check-margins` |
-| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 80.3% to 88.1% of nets within, by layer: missed | `make check-rc` |
-| Liberty views against the sign-off | | every data port group within 2.1 ps of the sign-off's port slack at both corners; resets and ring input hold up to 22.2 ps pessimistic in the view | `make check-liberty` |
-| cells | about 82,000 placed (estimate) | 108,656 cells and 41 macros synthesized, 140,188 placed and routed, 11,695 of them hold buffers (r19: 145,807 and 15,939) | synthesis, flow |
-| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 65.1% after placement, 68.1% finished | sign-off `goals`, flow |
+| stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree +1.2 ps and global route -52.8 ps against +11.7 ps: met, placement by 4.3 ps | `make check-margins` |
+| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 82.2% to 88.4% of nets within, by layer: missed | `make check-rc` |
+| Liberty views against the sign-off | | every data port group within 1.0 ps of the sign-off's port slack at both corners but `eg_ready` hold, 7.3 ps pessimistic in the view at SS; reset setup up to 20.2 ps pessimistic | `make check-liberty` |
+| cells | about 82,000 placed (estimate) | 108,656 cells and 41 macros synthesized, 133,451 placed and routed, 5,175 of them hold buffers (r20: 140,188 and 11,695) | synthesis, flow |
+| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 65.1% after placement, 67.1% finished | sign-off `goals`, flow |
 
 ## Status
 
-- Sign-off: release 1.1's run ended **SIGNOFF PASS** under `--release` (30 checks passed), but `make checks` fails on
-  layer RC and scan capture, so the block is not signed off by the requirements' own test.
+- Sign-off: release 1.2's run ended **SIGNOFF PASS** under `--release` (30 checks passed, goals 5 of 5, record 20 of
+  20), but `make checks` fails on layer RC and scan capture, so the block is not signed off by the requirements' own
+  test.
 - Closed: the RTL at full size and its specification, the design review, the testbench, layout to GDS, static IR drop
   and power, the project's own checks and the hand-off views ([doc/plan.rst](doc/plan.rst),
   [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst),
-  [doc/integration.rst](doc/integration.rst)).
+  [doc/integration.rst](doc/integration.rst)); release 1.2's aims: 5,175 hold buffers, area and power below r20's.
 - Open: layer RC ([doc/correlation.rst](doc/correlation.rst)) and scan capture
   ([doc/integration.rst](doc/integration.rst), Test), both listed in [signoff/pending](signoff/pending); the placed
   cell count is far over the requirements' estimate ([doc/plan.rst](doc/plan.rst), Size).
-- The full status at release 1.1, with the weaknesses found and not removed, is in
-  [doc/releases.rst](doc/releases.rst) (Release 1.1, Status).
+- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.2, Status).
 
 ## Releases
 
@@ -68,6 +71,7 @@ with `make signoff`.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | `46291f8` | `8fc5f44` | `runs/r20_release_run.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` | `layer_rc` |
 | 1.1 | `3292f8d` | `361b07f` | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
+| 1.2 | `70f8aa1` | the commit that adds `runs/r21_release_run_1_2.rst` | `runs/r21_release_run_1_2.rst` | SIGNOFF PASS under `--release` (30 passed, goals 5 of 5, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 
 Each release's notes are in [doc/releases.rst](doc/releases.rst).
 
@@ -102,8 +106,9 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make route`, `make eco`, `make finish` | the layout to detailed routing, the ECO stage, fill and GDS (`build/flow/`) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
 | `make signoff` | everything from a clean checkout, the full sign-off run and the project's own checks |
-| `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, stage margins, layer RC, scan shift, scan capture and traffic after a scan test, and the Liberty views against the sign-off's port slack with its bad case |
+| `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, hold buffer count, stage margins, layer RC, scan shift, scan capture and traffic after a scan test, and the Liberty views against the sign-off's port slack with its bad case |
 | `make rc-spread`, `make scan-capture-flops` | the layer RC check's nets binned by fanout, length and routed layer; the flops that capture macro read data, which a tester masks |
+| `make hold-shift` | hold slack per endpoint on the tree stage's database, placement against global-route estimates, by path class, from which the tree stage's hold margin is set |
 | `make model` | the Murphi ordering models |
 
 The test command, which CI runs through `.ci/run`, is:
@@ -112,9 +117,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
-early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT and scan shift checks,
+early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT, hold buffer and scan shift checks,
 traffic after a scan test, the self-test checks, and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
-not part of CI: from a clean checkout it took 95 minutes for release 1.1 and about two and a half hours for release
-1.0 on the machines of their release runs, and three hours on another, most of it in the timing audits. A release
+not part of CI: from a clean checkout it took 93 minutes for release 1.2, 95 minutes for release 1.1 and about two
+and a half hours for release 1.0 on the machines of their release runs, and three hours on another, most of it in the
+timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
 renewed first with `signoff run signoff/pag.toml --record`.
