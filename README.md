@@ -71,7 +71,7 @@ with `make signoff`.
 | --- | --- | --- | --- | --- | --- |
 | 1.0 | `46291f8` | `8fc5f44` | `runs/r20_release_run.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` | `layer_rc` |
 | 1.1 | `3292f8d` | `361b07f` | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
-| 1.2 | `70f8aa1` | the commit that adds `runs/r21_release_run_1_2.rst` | `runs/r21_release_run_1_2.rst` | SIGNOFF PASS under `--release` (30 passed, goals 5 of 5, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
+| 1.2 | `70f8aa1` | `fc6b7b5` | `runs/r21_release_run_1_2.rst` | SIGNOFF PASS under `--release` (30 passed, goals 5 of 5, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 
 Each release's notes are in [doc/releases.rst](doc/releases.rst).
 
