@@ -24,7 +24,20 @@ out, ``within`` those within 15%, and p10 and p90 are the 10th and 90th percenti
    M6        5882      0    5103   86.8%    -0.3%   -11.1%   +14.7%  FAIL
    M7        2814      0    2379   84.5%    +0.2%   -11.5%   +16.0%  FAIL
 
-Every layer misses the 90% target. No net is left out, because the reference is the first detailed route, whose cells,
+On r21, release 1.2's layout, the same check in release 1.2's run at commit ``70f8aa1`` printed
+(``runs/r21_release_run_1_2.rst``):
+
+.. code-block:: text
+
+   layer     nets   left  within   share   median      p10      p90  result
+   M2         563      0     463   82.2%    -1.7%   -14.2%   +13.4%  FAIL
+   M3        4112      0    3468   84.3%    -0.7%   -13.8%   +13.0%  FAIL
+   M4        3338      0    2952   88.4%    -0.0%    -9.9%   +14.3%  FAIL
+   M5        2849      0    2427   85.2%    +0.1%   -11.3%   +15.3%  FAIL
+   M6        5838      0    5047   86.5%    -0.1%   -10.5%   +15.1%  FAIL
+   M7        3090      0    2648   85.7%    +0.2%   -11.2%   +14.8%  FAIL
+
+Every layer misses the 90% target on both layouts. No net is left out, because the reference is the first detailed route, whose cells,
 places and nets are those of global routing. A net is left out only when its pins differ between the estimate and the
 reference, which happens only when the reference is the sign-off's SPEF of the final layout (``RC_REFERENCE=signoff``).
 
@@ -158,6 +171,15 @@ Every stage is within the bar. ``make check-margins`` printed this table on r20 
 slack,electrical,clocks,power,ir``, and the same table in the release run's ``make checks`` against its own sign-off
 report (``runs/r20_release_run.rst``).
 
+On r21 the same check in release 1.2's run (``runs/r21_release_run_1_2.rst``) printed:
+
+.. code-block:: text
+
+   stage          flow WNS  sign-off WNS  difference  result
+   8_place            22.4          11.7        10.7  pass
+   9_cts               1.2          11.7       -10.5  pass
+   10_groute         -52.8          11.7       -64.5  pass
+
 How it is measured:
 
 - Placement is timed on placement estimates with a 30 ps allowance for the tree's skew, the tree stage on placement
@@ -168,7 +190,9 @@ How it is measured:
 What limits it:
 
 - Placement reads best, because its allowance for the skew of a tree not yet built is an average. It stays within the
-  bar by 1.4 ps, as it did on r19 by 1.7 ps.
+  bar by 4.3 ps on r21, by 1.4 ps on r20 and by 1.7 ps on r19.
+- On r21 global routing reads 64.5 ps worse than the sign-off. Its repair starts from -222.8 ps (r20: -185.8 ps), a
+  difference whose cause was not traced, and the ECO stage's routed repair closes what it leaves.
 - Global routing reads worse than the sign-off. Its estimates foretell the sign-off's extraction, but the repair after it
   and the ECO stage's routed repair still change the worst paths before sign-off.
 

@@ -325,19 +325,20 @@ simulation or equivalence. Each finding below names its fix and the run that cov
      - Every port head stays within 20 ps of the mean at the tree stage on either side, egress leaves included; the
        ``sa_*`` slot gates keep their branch and its driver is sized (BUFx12 to BUFx6f, +2.5 ps at SS).
      - the tree report's port window (r21: -18.6 to +19.7 ps at SS); the sign-off's ``clocks`` check in release 1.2's
-       run
+       run (passed, port skew 28.5 ps; on its extraction ``sa_*`` -11.5 to -4.4 ps and ``eg_*`` up to +28.6 ps)
    * - DR-38
      - medium
      - Without padding the routed block's hold margins are thin: r21l's sign-off read +0.8 ps at FF where the flow's
        ECO stage read +6.1 ps, and the flow's extraction read FF hold up to 6.1 ps better than the sign-off's.
      - The ECO stage's hold margin rises from 6 to 8 ps.
-     - the flow's ECO stage (r21: +8.1 ps); the sign-off's ``slack`` check in release 1.2's run
+     - the flow's ECO stage (r21: +8.1 ps); the sign-off's ``slack`` check in release 1.2's run (FF hold +5.7 ps)
    * - DR-39
      - medium
      - Moving the ``sa_*`` slot gates one level up moved their clock 36 ps earlier and left the enable from ``sa_valid``
        13.9 ps of setup at SS on r21l (79.5 ps on r20); the branch choice never looked at the gate's enable.
      - In r21 the slot gates stay on their branch; the sized driver moves them about 10 ps.
-     - the sign-off's ``slack`` check (clock gating setup) in release 1.2's run
+     - the sign-off's ``slack`` check (clock gating setup) in release 1.2's run, passed; on its extraction the
+       ``sa_*`` slot gates' enables keep +50.6 ps at SS
    * - DR-40
      - medium
      - The move left ``clkbuf_leaf_33_clk`` driving nothing, a cell switching at the clock's rate for no function.
