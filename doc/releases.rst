@@ -36,7 +36,9 @@ stage report and DEF of r21 and ended **SIGNOFF PASS** under ``--release`` (30 p
 setup +11.7 ps at SS (r20 +8.8 ps), hold +5.7 ps at FF (r20 +7.0 ps), 120.97 mW, drop 1.17% / 1.21%
 (``runs/r21_release_run_1_2.rst``). ``make checks`` failed on layer RC and scan capture, the two listed rows, so release
 1.2 is not signed off by the requirements' test; the hold buffer check (5,175 against 6,000), the stage margins
-(placement 10.7 ps better than the sign-off against 15) and the other checks passed.
+(placement 10.7 ps better than the sign-off against 15) and the other checks passed. ``.ci/run`` in a fresh clone of
+``ca8ebae`` (the records and the README's releases row on top of ``70f8aa1``), with an empty ``HOME``, passed in 24
+minutes.
 
 Status
 ~~~~~~
