@@ -12,6 +12,7 @@ include tools/sim.mk
 include mk/synth.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/eco.mk
 include mk/views.mk
 include mk/liberty.mk
 include mk/checks.mk
