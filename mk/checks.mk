@@ -21,13 +21,17 @@ RC_SAME_LAYOUT_PCT = 95
 RC_PIN_NODE_FF = 0.13
 
 # INPUTS
-FINAL_DEF ?= $(FLOW_DIR)/13_finish.def
+# The final layout is release 1.3's, the scan-mode ECO on the flow's routed database, signed off by its own
+# configuration; R21_DEF is the flow's own final layout, release 1.2's.
+R21_DEF ?= $(FLOW_DIR)/13_finish.def
+FINAL_DEF ?= $(ECO_DEF)
 GROUTE_DEF ?= $(FLOW_DIR)/10_groute.def
 GROUTE_GUIDES ?= $(FLOW_DIR)/10_groute.guide
 GROUTE_DB ?= $(FLOW_DIR)/10_groute.odb
 STITCH_LOG ?= $(FLOW_DIR)/7_scan_stitch.log
-SIGNOFF_REPORT ?= $(BUILD)/signoff/pag/report.json
-SIGNOFF_SPEF ?= $(BUILD)/signoff/pag/parasitics/SS.spef
+SIGNOFF_RUN ?= $(BUILD)/signoff/pag_eco
+SIGNOFF_REPORT ?= $(SIGNOFF_RUN)/report.json
+SIGNOFF_SPEF ?= $(SIGNOFF_RUN)/parasitics/SS.spef
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 RC_DIR = $(CHECKS_DIR)/rc
@@ -40,8 +44,8 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 # Every check runs, and the target fails if any of them did.
 checks:
 	@failed=""; \
-	for check in check-slvt check-hold-buffers check-margins check-rc check-scan check-scan-capture check-scan-traffic check-liberty \
-	  check-liberty-selftest; do \
+	for check in check-slvt check-hold-buffers check-margins check-rc check-scan check-scan-capture check-scan-traffic \
+	  check-scan-traffic-late scan-capture-flops check-liberty check-liberty-selftest; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
@@ -134,13 +138,45 @@ hold-shift: $(FLOW_DIR)/9_cts.odb
 	$(PYTHON) scripts/hold_shift.py $(HOLD_SHIFT_DIR)/slack --margin $$(tclsh flow/lib/print_setting.tcl hold_margin | cut -f2) \
 		--out $(HOLD_SHIFT_DIR)/shift.txt
 
+# SCAN LAYOUT
+# The scan checks run on release 1.3's layout, whose scan_mode input is held at 1 for the whole test, with the bench
+# patched to drive it. SCAN_LAYOUT=r21 gives release 1.2's final layout and the locked bench, with nothing held. The
+# ECO leaves the chains as they were stitched.
+SCAN_LAYOUT ?= eco
+ECO_BENCH ?= $(ECO_DIR)/tb/pag_tb.sv
+ifeq ($(SCAN_LAYOUT),r21)
+SCAN_DEF ?= $(R21_DEF)
+SCAN_BENCH ?= tb/pag_tb.sv
+SCAN_SHIFT_HOLD ?=
+SCAN_CAPTURE_HOLD ?=
+SCAN_ORDER ?=
+else
+SCAN_DEF ?= $(ECO_DEF)
+SCAN_BENCH ?= $(ECO_BENCH)
+SCAN_SHIFT_HOLD ?= scan_mode=1
+SCAN_CAPTURE_HOLD ?= scan_mode=1 scan_en=0
+SCAN_ORDER ?= before
+endif
+
+ifneq ($(ECO_DIR),)
+$(ECO_BENCH): tb/pag_tb.sv eco/pag_tb.patch
+	mkdir -p $(dir $@)
+	patch --quiet --fuzz=0 --reject-file=- -o $@ tb/pag_tb.sv eco/pag_tb.patch || { rm -f $@; exit 1; }
+endif
+
+# $(call scan_netlist,WORK_DIR)
+define scan_netlist
+@test -f "$(SCAN_DEF)" || { echo "FAIL no layout '$(SCAN_DEF)'"; exit 1; }
+CHECK_NETLIST_DEF=$(SCAN_DEF) CHECK_NETLIST_OUT=$(1)/netlist.v $(OPENROAD) -exit -no_init scripts/write_netlist.tcl \
+	> $(1)/netlist.log 2>&1 || { tail -n 20 $(1)/netlist.log; exit 1; }
+endef
+
 # SCAN SHIFT
 check-scan:
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_NETLIST_OUT=$(SCAN_DIR)/netlist.v $(OPENROAD) -exit -no_init \
-		scripts/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(call scan_netlist,$(SCAN_DIR))
 	$(PYTHON) scripts/check_scan.py prepare --netlist $(SCAN_DIR)/netlist.v --chains $(STITCH_LOG) \
-		--kit-models $(KIT_MODELS) --out $(SCAN_DIR)
+		--kit-models $(KIT_MODELS) --out $(SCAN_DIR) $(addprefix --hold ,$(SCAN_SHIFT_HOLD))
 	$(call scan_simulation,$(SCAN_DIR))
 	$(PYTHON) scripts/check_scan.py judge --chains $(STITCH_LOG) --log $(SCAN_DIR)/simulation.log
 
@@ -149,7 +185,8 @@ check-scan:
 # inputs and unloaded, then both resets, the set-up over the ring and a short workload checked against the reference
 # model. One simulation gives two verdicts. check-scan-capture fails on any mismatch or unknown bit at the scan outputs,
 # and check-scan-traffic on any packet or output after the resets that the reference model does not expect. The
-# traffic's bad case starts without writing the peer table again.
+# traffic's bad case starts without writing the peer table again. With the patched bench, scan_mode falls while both
+# resets are asserted, or with SCAN_ORDER=after once they have been released.
 SCAN_TRAFFIC_SEED ?= 1
 SCAN_TRAFFIC_STORES ?= 1000
 SCAN_TRAFFIC_PLUSARG_FILES ?=
@@ -157,20 +194,19 @@ SCAN_TRAFFIC_TIME_LIMIT ?= 900
 
 # The watchdog is raised, because sixteen patterns shifted at 10 ns take 395 us of simulated time and the bench's
 # default is 400 us.
-SCAN_TRAFFIC_PLUSARGS = +stores=$(SCAN_TRAFFIC_STORES) +watchdog_us=1000
+SCAN_TRAFFIC_PLUSARGS = +stores=$(SCAN_TRAFFIC_STORES) +watchdog_us=1000 \
+	$(if $(filter after,$(SCAN_ORDER)),+scan_mode_late)
 
 SCAN_TRAFFIC_JUDGE = $(PYTHON) scripts/check_scan.py judge-traffic --chains $(STITCH_LOG) \
 	--log $(SCAN_TRAFFIC_DIR)/simulation.log --status $(SCAN_TRAFFIC_DIR)/simulation.status \
-	--netlist $(SCAN_TRAFFIC_DIR)/netlist.v
+	--netlist $(SCAN_TRAFFIC_DIR)/netlist.v $(addprefix --order ,$(SCAN_ORDER))
 
-.PHONY: scan-traffic-simulation check-scan-capture
-scan-traffic-simulation:
+.PHONY: scan-traffic-simulation check-scan-capture check-scan-capture-seeds check-scan-traffic-late
+scan-traffic-simulation: $(SCAN_BENCH)
 	rm -rf $(SCAN_TRAFFIC_DIR) && mkdir -p $(SCAN_TRAFFIC_DIR)
-	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_NETLIST_OUT=$(SCAN_TRAFFIC_DIR)/netlist.v $(OPENROAD) -exit -no_init \
-		scripts/write_netlist.tcl > $(SCAN_TRAFFIC_DIR)/netlist.log 2>&1 \
-		|| { tail -n 20 $(SCAN_TRAFFIC_DIR)/netlist.log; exit 1; }
+	$(call scan_netlist,$(SCAN_TRAFFIC_DIR))
 	$(PYTHON) scripts/check_scan.py prepare-traffic --netlist $(SCAN_TRAFFIC_DIR)/netlist.v --chains $(STITCH_LOG) \
-		--kit-models $(KIT_MODELS) --out $(SCAN_TRAFFIC_DIR)
+		--kit-models $(KIT_MODELS) --bench $(SCAN_BENCH) --out $(SCAN_TRAFFIC_DIR)
 	$(call scan_traffic_simulation,$(SCAN_TRAFFIC_DIR),$(SCAN_TRAFFIC_SEED),$(SCAN_TRAFFIC_PLUSARGS),\
 		$(SCAN_TRAFFIC_PLUSARG_FILES))
 
@@ -180,17 +216,51 @@ check-scan-capture: scan-traffic-simulation
 check-scan-traffic: scan-traffic-simulation
 	$(SCAN_TRAFFIC_JUDGE) --part traffic
 
+# The traffic after a scan test whose scan_mode falls only after the resets' release. The locked bench has no such
+# order, so the judge fails this on r21.
+SCAN_LATE_DIR = $(CHECKS_DIR)/scan_traffic_late
+check-scan-traffic-late:
+	$(MAKE) --no-print-directory check-scan-traffic SCAN_ORDER=after SCAN_TRAFFIC_DIR=$(SCAN_LATE_DIR)
+
+# The scan unload for seed 1 and ten more seeds, one after another, each with its own folder and log. The unload's
+# verdict fails on any mismatch or unknown bit, so one failing seed fails the target.
+SCAN_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11
+SCAN_SEEDS_DIR = $(CHECKS_DIR)/scan_seeds
+check-scan-capture-seeds:
+	@mkdir -p $(SCAN_SEEDS_DIR); failed=""; \
+	for seed in $(SCAN_SEEDS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory check-scan-capture SCAN_TRAFFIC_SEED=$$seed \
+	    SCAN_TRAFFIC_DIR=$(SCAN_SEEDS_DIR)/seed_$$seed > $(SCAN_SEEDS_DIR)/seed_$$seed.log 2>&1 \
+	    || failed="$$failed $$seed"; \
+	  summary=$$(grep -h "captured bits unloaded" $(SCAN_SEEDS_DIR)/seed_$$seed.log | sed 's/.*unloaded, //'); \
+	  verdict=$$(grep -h "^scan unload" $(SCAN_SEEDS_DIR)/seed_$$seed.log); \
+	  printf 'seed %2d  %-28s %-20s %4d s\n' $$seed "$${summary:-no count}" "$${verdict:-no verdict}" \
+	    $$(( $$(date +%s) - start )); \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL seeds$$failed"; echo "scan unload over seeds failed"; exit 1; fi; \
+	echo "scan unload over seeds passed"
+
 # The flops that load a macro's read data through logic alone capture an unknown value from any row not written
-# since power-up, so a tester masks them. This lists them from the routed layout.
+# since power-up, so a tester masks them. This lists them from the routed layout. With inputs held as in capture
+# (SCAN_CAPTURE_HOLD), the logic is followed only where a change can pass the held values, and any flop left fails.
 SCAN_CAPTURE_FLOPS ?= $(SCAN_DIR)/capture_flops.txt
 
 .PHONY: scan-capture-flops
 scan-capture-flops:
-	mkdir -p $(dir $(SCAN_CAPTURE_FLOPS))
-	CHECK_NETLIST_DEF=$(FINAL_DEF) CHECK_CAPTURE_OUT=$(SCAN_CAPTURE_FLOPS) $(OPENROAD) -exit -no_init \
-		scripts/macro_capture_flops.tcl > $(basename $(SCAN_CAPTURE_FLOPS)).log 2>&1 \
+	@test -f "$(SCAN_DEF)" || { echo "FAIL no layout '$(SCAN_DEF)'"; exit 1; }
+	rm -f $(SCAN_CAPTURE_FLOPS) && mkdir -p $(dir $(SCAN_CAPTURE_FLOPS))
+	CHECK_NETLIST_DEF=$(SCAN_DEF) CHECK_CAPTURE_OUT=$(SCAN_CAPTURE_FLOPS) CHECK_CAPTURE_HOLD="$(SCAN_CAPTURE_HOLD)" \
+		$(OPENROAD) -exit -no_init scripts/macro_capture_flops.tcl > $(basename $(SCAN_CAPTURE_FLOPS)).log 2>&1 \
 		|| { tail -n 20 $(basename $(SCAN_CAPTURE_FLOPS)).log; exit 1; }
 	cat $(SCAN_CAPTURE_FLOPS)
+ifneq ($(strip $(SCAN_CAPTURE_HOLD)),)
+	@if grep -q "^ *0  flops in all$$" $(SCAN_CAPTURE_FLOPS); then \
+	  echo "no flop loads macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops passed"; \
+	else \
+	  echo "FAIL flops load macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops failed"; exit 1; \
+	fi
+endif
 
 # SELF-TEST
 # Each check must refuse its bad case in tests/cases, by its verdict line rather than for want of an input.
@@ -221,10 +291,25 @@ checks-selftest: xprop-selftest
 	@$(call expect_failure,rc_other_layout,layer RC correlation,$(SELFTEST_MAKE) check-rc \
 		RC_DIR=$(SELFTEST_DIR)/rc_other_layout GROUTE_DEF=tests/cases/rc_bad/groute.def \
 		GROUTE_GUIDES=tests/cases/rc_bad/groute.guide SIGNOFF_SPEF=tests/cases/rc_other_layout/extracted.spef RC_ESTIMATOR=)
-	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan \
-		FINAL_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
+	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan SCAN_LAYOUT=r21 \
+		SCAN_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
 	@$(call expect_failure,scan_traffic,traffic after the scan test,$(SELFTEST_MAKE) check-scan-traffic \
 		SCAN_TRAFFIC_DIR=$(SELFTEST_DIR)/scan_traffic SCAN_TRAFFIC_PLUSARG_FILES=tests/cases/scan_traffic_bad/plusargs.f)
+	@$(call expect_failure,scan_capture_flops,scan capture flops,$(SELFTEST_MAKE) scan-capture-flops-bad)
+
+# The capture list's bad case: one bank's scan_mode mask is bypassed in a copy of the ECO's layout, so that bank's read
+# data reaches its flops again with scan_mode held.
+SCAN_CAPTURE_BAD_DIR = $(SELFTEST_DIR)/scan_capture_flops
+SCAN_CAPTURE_BAD_BANK ?= 0
+.PHONY: scan-capture-flops-bad
+scan-capture-flops-bad:
+	rm -rf $(SCAN_CAPTURE_BAD_DIR) && mkdir -p $(SCAN_CAPTURE_BAD_DIR)
+	CHECK_BAD_DEF_IN=$(SCAN_DEF) CHECK_BAD_DEF_OUT=$(SCAN_CAPTURE_BAD_DIR)/layout.def \
+		CHECK_BAD_BANK=$(SCAN_CAPTURE_BAD_BANK) $(OPENROAD) -exit -no_init \
+		tests/cases/scan_capture_flops_bad/bypass_bank_mask.tcl \
+		> $(SCAN_CAPTURE_BAD_DIR)/recipe.log 2>&1 || { tail -n 20 $(SCAN_CAPTURE_BAD_DIR)/recipe.log; exit 1; }
+	$(MAKE) --no-print-directory scan-capture-flops SCAN_DEF=$(SCAN_CAPTURE_BAD_DIR)/layout.def \
+		SCAN_CAPTURE_FLOPS=$(SCAN_CAPTURE_BAD_DIR)/capture_flops.txt
 
 # The four-state run's bad case: an ingress skid register loses its reset, so the port's ready keeps the unknown
 # power-up value.

@@ -14,8 +14,9 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
 THRESHOLD_SUFFIXES = ["L", "SL"]
 MACRO_MODELS = [ROOT / "rtl/models/fakeregfile_64x64.sv", ROOT / "rtl/models/fakeram7_128x64.sv"]
-BENCH_SOURCES = [ROOT / "rtl/pag_pkg.sv", ROOT / "model/pag_model.sv", ROOT / "tb/pag_tb.sv"]
+BENCH_SOURCES = [ROOT / "rtl/pag_pkg.sv", ROOT / "model/pag_model.sv"]
 EXTRA_CYCLES = 64
+QUIET = "'0"
 HALF_PERIOD_NS = 5
 
 
@@ -80,7 +81,7 @@ def write_kit_models(kit_dir, out_dir):
     return paths, defined
 
 
-def write_bench(path, settings, ports, lengths):
+def write_bench(path, settings, ports, lengths, holds):
     top = settings["design_name"]
     chains = len(lengths)
     ring = int(settings["ring_chain"])
@@ -97,7 +98,7 @@ def write_bench(path, settings, ports, lengths):
         connections.append(f"    .{name}({name})")
     others = [name for name, (direction, _) in sorted(ports.items())
               if direction == "input" and name not in (core_clock, ring_clock, enable, scan_in)]
-    quiet = "\n".join(f"    {name} = '0;" for name in others)
+    quiet = "\n".join(f"    {name} = {holds[name] if name in holds else QUIET};" for name in others)
     length_list = ", ".join(str(lengths[index]) for index in range(chains))
     path.write_text(f"""`timescale 1ns/1ps
 module scan_shift_tb;
@@ -174,6 +175,19 @@ endmodule
 """)
 
 
+# Input ports held through the shift, as {name: "1'b0" or "1'b1"}
+def read_holds(holds, ports):
+    values = {}
+    for hold in holds:
+        name, _, value = hold.partition("=")
+        if value not in ("0", "1"):
+            raise ValueError(f"hold {hold} is not PORT=0 or PORT=1")
+        if ports.get(name) != ("input", 1):
+            raise ValueError(f"the netlist has no one-bit input {name} to hold")
+        values[name] = f"1'b{value}"
+    return values
+
+
 # The chains, the scan ports and a model for every cell of the netlist, or a ValueError naming what is wrong.
 def write_models(args):
     settings = read_settings()
@@ -198,13 +212,14 @@ def write_models(args):
 
 def prepare(args):
     settings, lengths, ports, model_paths = write_models(args)
+    holds = read_holds(args.hold, ports)
     out_dir = args.out
     bench = out_dir / "scan_shift_tb.sv"
-    write_bench(bench, settings, ports, lengths)
+    write_bench(bench, settings, ports, lengths, holds)
     sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, bench)]
     (out_dir / "sources.f").write_text("".join(f"{path}\n" for path in sources))
     print(f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
-          f"bench {bench}")
+          f"bench {bench}{''.join(f', {hold} held' for hold in args.hold)}")
     return 0
 
 
@@ -301,12 +316,15 @@ def name_unknown(args, settings, lengths, unknown_bits):
 # The bench's after_scan test reads the chain lengths as plusargs.
 def prepare_traffic(args):
     _, lengths, _, model_paths = write_models(args)
-    sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, *BENCH_SOURCES)]
+    if not args.bench.is_file():
+        raise ValueError(f"no bench {args.bench}")
+    sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, *BENCH_SOURCES,
+                                                   args.bench)]
     (args.out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
     (args.out / "chains.f").write_text("".join(f"+scan_length_{chain}={length}\n"
                                                for chain, length in sorted(lengths.items())))
     print(f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
-          f"bench {ROOT / 'tb/pag_tb.sv'} on {args.netlist}")
+          f"bench {args.bench} on {args.netlist}")
     return 0
 
 
@@ -315,7 +333,7 @@ def judge_traffic(args):
     lengths = read_chains(args.chains)
     status = args.status.read_text().strip()
     results = {}
-    patterns = edges = macro_edges = packets = None
+    patterns = edges = macro_edges = packets = order = None
     verdicts = []
     traffic_errors = []
     unknown_bits = []
@@ -334,6 +352,9 @@ def judge_traffic(args):
                          line)
         if match:
             macro_edges = match.groups()
+        match = re.match(r"NOTE scan_mode falls (\w+) the resets' release", line)
+        if match:
+            order = match.group(1)
         match = re.match(r"NOTE (\d+) packets", line)
         if match:
             packets = int(match.group(1))
@@ -349,6 +370,12 @@ def judge_traffic(args):
         run_failed = True
     if not verdicts:
         print(f"FAIL {args.log} holds no verdict of the bench")
+        run_failed = True
+    if args.order and order is None:
+        print(f"FAIL {args.log} does not show when scan_mode fell, expected {args.order} the resets' release")
+        run_failed = True
+    elif args.order and order != args.order:
+        print(f"FAIL scan_mode fell {order} the resets' release, expected {args.order}")
         run_failed = True
 
     # UNLOAD
@@ -375,7 +402,8 @@ def judge_traffic(args):
             print(f"{len(results)} chains, {patterns} patterns of {edges} shift edges: "
                   f"{edges * (patterns + 1) * len(results)} bits shifted in, "
                   f"{sum(result[3] for result in results.values())} captured bits unloaded, "
-                  f"{sum(result[5] for result in results.values())} unknown")
+                  f"{sum(result[5] for result in results.values())} unknown, "
+                  f"{sum(result[4] for result in results.values())} mismatches")
         if unknown_bits:
             name_unknown(args, settings, lengths, unknown_bits)
         if macro_edges:
@@ -410,6 +438,8 @@ def main():
     setup.add_argument("--chains", type=Path, required=True, help="log of the stitch stage")
     setup.add_argument("--kit-models", type=Path, required=True)
     setup.add_argument("--out", type=Path, required=True)
+    setup.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
+                       help="an input held at 0 or 1 through the shift instead of 0")
     result = commands.add_parser("judge", help="read the simulation log")
     result.add_argument("--chains", type=Path, required=True)
     result.add_argument("--log", type=Path, required=True)
@@ -418,6 +448,7 @@ def main():
     traffic.add_argument("--chains", type=Path, required=True, help="log of the stitch stage")
     traffic.add_argument("--kit-models", type=Path, required=True)
     traffic.add_argument("--out", type=Path, required=True)
+    traffic.add_argument("--bench", type=Path, default=ROOT / "tb/pag_tb.sv")
     verdict = commands.add_parser("judge-traffic", help="read the log of the bench's after_scan test")
     verdict.add_argument("--chains", type=Path, required=True)
     verdict.add_argument("--log", type=Path, required=True)
@@ -425,6 +456,8 @@ def main():
     verdict.add_argument("--status", type=Path, required=True, help="file holding the simulator's exit code")
     verdict.add_argument("--part", choices=("unload", "traffic"), required=True,
                          help="the scan unload after each capture, or the traffic after the scan test")
+    verdict.add_argument("--order", choices=("before", "after"),
+                         help="when the bench must report scan_mode falling, against the resets' release")
     args = parser.parse_args()
     steps = {"prepare": prepare, "judge": judge, "prepare-traffic": prepare_traffic, "judge-traffic": judge_traffic}
     try:
