@@ -12,8 +12,27 @@ foreach corner $corners {
 read_db $::env(VIEWS_DB)
 
 # ABSTRACT AND NETLIST
-write_abstract_lef -bloat_occupied_layers [file join $views_dir pag.lef]
+set lef_file [file join $views_dir pag.lef]
+write_abstract_lef -bloat_occupied_layers $lef_file
 write_verilog -remove_cells [concat $fill_cells $tap_cell] [file join $views_dir pag.v]
+
+# PINS OF THE ABSTRACT
+# Every port of the layout must be a pin of the abstract, so that a port added by an ECO reaches the top.
+set channel [open $lef_file]
+set lef_pins {}
+foreach {line name} [regexp -all -inline -line {^[ \t]*PIN[ \t]+(\S+)} [read $channel]] {
+  dict set lef_pins $name 1
+}
+close $channel
+set missing {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![dict exists $lef_pins [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  }
+}
+if {[llength $missing]} {
+  error "$lef_file lacks [llength $missing] ports of the layout: [lrange [lsort $missing] 0 9]"
+}
 
 # CONSTRAINTS BY MODE
 # Each mode is read behind the tree with every corner's parasitics, so that its port budgets name the
@@ -23,7 +42,7 @@ foreach corner $corners {
 }
 set clock_tree_built 1
 foreach mode $::env(VIEWS_MODES) {
-  read_sdc -mode $mode [file join constraints pag_$mode.sdc]
+  read_sdc -mode $mode [file join $::env(VIEWS_CONSTRAINTS) pag_$mode.sdc]
 }
 foreach mode $::env(VIEWS_MODES) {
   set_mode $mode

@@ -8,7 +8,8 @@ STA ?= sta
 OPENROAD ?= openroad
 LIBCMP_DIR ?= $(BUILD)/libcmp
 LIBCMP_VIEWS ?= $(VIEWS_DIR)
-LIBCMP_SIGNOFF ?= $(BUILD)/signoff/pag
+LIBCMP_SIGNOFF ?= $(BUILD)/signoff/pag_eco
+LIBCMP_CONSTRAINTS ?= $(VIEWS_CONSTRAINTS)
 LIBCMP_NETLIST ?= $(LIBCMP_SIGNOFF)/layout/final.v
 LIBCMP_THREADS ?= 1
 LIBCMP_CORNERS ?= slow fast
@@ -24,18 +25,22 @@ LIBCMP_LAYOUTS = $(addprefix liberty-layout-,$(LIBCMP_CORNERS))
 .PHONY: check-liberty check-liberty-selftest liberty-constraints $(LIBCMP_LAYOUTS)
 
 # CONSTRAINTS
-# The copy that the views' models read, made again here and held to theirs.
-LIBCMP_SDC = $(LIBCMP_DIR)/sdc/pag_func.sdc
+# The copy that the views' models read, made again here in the same tree and held to theirs. The release's
+# constraints (the ECO's by default) source the frozen ones beside them.
+LIBCMP_SDC_DIR = $(LIBCMP_DIR)/sdc
+LIBCMP_SDC = $(LIBCMP_SDC_DIR)/$(LIBCMP_CONSTRAINTS)/pag_func.sdc
+LIBCMP_SDC_FILES = $(sort constraints/pag_common.sdc constraints/pag_func.sdc $(LIBCMP_CONSTRAINTS)/pag_func.sdc)
 
-$(LIBCMP_SDC): constraints/pag_func.sdc constraints/pag_common.sdc
-	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/pag_common.sdc > $(@D)/pag_common.sdc
-	cp constraints/pag_func.sdc $@
+$(LIBCMP_SDC): $(LIBCMP_SDC_FILES)
+	rm -rf $(LIBCMP_SDC_DIR) && mkdir -p $(sort $(LIBCMP_SDC_DIR)/constraints $(@D))
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/pag_common.sdc > $(LIBCMP_SDC_DIR)/constraints/pag_common.sdc
+	cp constraints/pag_func.sdc $(LIBCMP_SDC_DIR)/constraints/pag_func.sdc
+	cp $(LIBCMP_CONSTRAINTS)/pag_func.sdc $@
 
 liberty-constraints: $(LIBCMP_SDC)
-	@for file in pag_func.sdc pag_common.sdc; do \
-	  cmp -s $(LIBCMP_DIR)/sdc/$$file $(LIBCMP_VIEWS)/model/$$file \
-	    || { echo "FAIL the views' models were not written with $(LIBCMP_DIR)/sdc/$$file"; exit 1; }; \
+	@for file in $(LIBCMP_SDC_FILES); do \
+	  cmp -s $(LIBCMP_SDC_DIR)/$$file $(LIBCMP_VIEWS)/model/$$file \
+	    || { echo "FAIL the views' models were not written with $(LIBCMP_SDC_DIR)/$$file"; exit 1; }; \
 	done
 
 # LAYOUT SESSIONS

@@ -1,20 +1,27 @@
 # HAND-OFF VIEWS
-# Every view is written from the flow's final routed database and its DEF. VIEWS_SOURCE and VIEWS_GDS may
-# name another stage for a trial run, but only the final stage is handed off.
+# Release 1.3 hands off the scan-mode ECO's layout: every view is written from the ECO's final routed database and
+# its DEF, and the constraints are the ECO's, which read the frozen ones and hold scan_mode (low in func, high in
+# shift). Release 1.2's views come from VIEWS_SOURCE=$(FLOW_DIR)/13_finish VIEWS_GDS=$(FLOW_GDS)
+# VIEWS_CONSTRAINTS=constraints. Another stage may be named for a trial run, but only the final one is handed off.
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_SOURCE ?= $(FLOW_DIR)/13_finish
-VIEWS_GDS ?= $(FLOW_GDS)
+VIEWS_SOURCE ?= $(ECO_DIR)/scan_mode
+VIEWS_GDS ?= $(ECO_GDS)
+VIEWS_CONSTRAINTS ?= eco
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
 VIEWS_COMMON_SDC ?= constraints/pag_common.sdc
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_CORNERS="$(VIEWS_CORNERS)"
+
+# Each mode's constraints and the frozen files that they source.
+VIEWS_MODE_SDC = $(sort $(VIEWS_COMMON_SDC) $(foreach mode,$(VIEWS_MODES),constraints/pag_$(mode).sdc \
+	$(VIEWS_CONSTRAINTS)/pag_$(mode).sdc))
 
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pag_$(corner).spef)
 VIEWS_LIB = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pag_$(corner).lib)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pag_$(mode).sdc)
 VIEWS = $(addprefix $(VIEWS_DIR)/,pag.odb pag.def pag.gds pag.lef pag.v) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
 
-.PHONY: views picture
+.PHONY: views picture eco-picture
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
@@ -38,14 +45,17 @@ $(VIEWS_SPEF) &: $(VIEWS_SOURCE).odb mk/extract.tcl flow/settings.tcl | $(VIEWS_
 
 # TIMING MODELS
 # The models read the functional constraints without the inputs' driving cell, whose delay would otherwise be
-# counted into every arc of the clock port.
-VIEWS_MODEL_SDC = $(VIEWS_DIR)/model/pag_func.sdc
+# counted into every arc of the clock port. The copy keeps the tree of the sources, so that the relative source
+# lines of the ECO's constraints find the frozen ones beside them.
+VIEWS_MODEL_DIR = $(VIEWS_DIR)/model
+VIEWS_MODEL_SDC = $(VIEWS_MODEL_DIR)/$(VIEWS_CONSTRAINTS)/pag_func.sdc
 
-$(VIEWS_MODEL_SDC): constraints/pag_func.sdc $(VIEWS_COMMON_SDC)
-	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_COMMON_SDC) > $(@D)/pag_common.sdc
-	! grep -n set_driving_cell $(@D)/pag_common.sdc || { echo "$(@D)/pag_common.sdc still sets a driving cell"; exit 1; }
-	cp constraints/pag_func.sdc $@
+$(VIEWS_MODEL_SDC): $(sort constraints/pag_func.sdc $(VIEWS_CONSTRAINTS)/pag_func.sdc $(VIEWS_COMMON_SDC))
+	rm -rf $(VIEWS_MODEL_DIR) && mkdir -p $(sort $(VIEWS_MODEL_DIR)/constraints $(@D))
+	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_COMMON_SDC) > $(VIEWS_MODEL_DIR)/constraints/pag_common.sdc
+	cp constraints/pag_func.sdc $(VIEWS_MODEL_DIR)/constraints/pag_func.sdc
+	cp $(VIEWS_CONSTRAINTS)/pag_func.sdc $@
+	! grep -rn set_driving_cell $(VIEWS_MODEL_DIR) || { echo "$(VIEWS_MODEL_DIR) still sets a driving cell"; exit 1; }
 
 $(VIEWS_LIB): $(VIEWS_DIR)/pag_%.lib: $(VIEWS_DIR)/pag_%.spef $(VIEWS_MODEL_SDC) $(VIEWS_SOURCE).odb mk/timing_model.tcl flow/settings.tcl
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_MODEL_SDC) $(PNR) -exit mk/timing_model.tcl > $(VIEWS_DIR)/model_$*.log 2>&1 \
@@ -53,34 +63,54 @@ $(VIEWS_LIB): $(VIEWS_DIR)/pag_%.lib: $(VIEWS_DIR)/pag_%.spef $(VIEWS_MODEL_SDC)
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 $(VIEWS_DIR)/pag.lef $(VIEWS_DIR)/pag.v $(VIEWS_SDC) &: $(VIEWS_SPEF) $(VIEWS_SOURCE).odb mk/abstract.tcl flow/settings.tcl \
-		constraints/pag_common.sdc $(foreach mode,$(VIEWS_MODES),constraints/pag_$(mode).sdc)
-	$(VIEWS_ENV) VIEWS_MODES="$(VIEWS_MODES)" $(PNR) -exit mk/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
-		|| { tail -n 20 $(VIEWS_DIR)/abstract.log; exit 1; }
+		$(VIEWS_MODE_SDC)
+	$(VIEWS_ENV) VIEWS_MODES="$(VIEWS_MODES)" VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) $(PNR) -exit mk/abstract.tcl \
+		> $(VIEWS_DIR)/abstract.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/abstract.log; exit 1; }
 
 # PICTURE
 # doc/layout.png is committed for the README. Only make picture draws it again, from the final DEF.
 PICTURE_WIDTH = 720
 PICTURE_MAX_BYTES = 300000
 
+# $(call draw_picture,OUT,LOG,OPTIONS)
+define draw_picture
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(VIEWS_SOURCE).def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$(1) $(3) \
+	$(OPENROAD) -exit -no_init mk/picture.tcl > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+@size=$$(stat -c %s $(1)) && [ $$size -le $(PICTURE_MAX_BYTES) ] \
+	|| { echo "$(1) has $$size bytes, over $(PICTURE_MAX_BYTES): lower PICTURE_WIDTH"; rm -f $(1); exit 1; }
+endef
+
 $(VIEWS_DIR)/layout.png: $(VIEWS_SOURCE).odb mk/picture.tcl flow/settings.tcl | $(VIEWS_DIR)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(VIEWS_SOURCE).def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_FILE=$@ \
-		$(OPENROAD) -exit -no_init mk/picture.tcl > $(VIEWS_DIR)/picture.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/picture.log; exit 1; }
-	@size=$$(stat -c %s $@) && [ $$size -le $(PICTURE_MAX_BYTES) ] \
-		|| { echo "$@ has $$size bytes, over $(PICTURE_MAX_BYTES): lower PICTURE_WIDTH"; rm -f $@; exit 1; }
+	$(call draw_picture,$@,$(VIEWS_DIR)/picture.log)
 
 doc/layout.png: $(VIEWS_DIR)/layout.png
 	cp $< $@
 
 picture: doc/layout.png doc/congestion.png
 
+# SCAN-MODE ROUTE
+# The whole die with the ECO's scan_mode nets highlighted: the port's net and its buffered branches, the inverted
+# copies and the masked outputs of the test points.
+ECO_PICTURE_NETS = scan_mode scan_mode_[0-9]+ scan_mode_inverse_.* scan_mode_masked_.*
+
+$(VIEWS_DIR)/eco_scan_mode.png: $(VIEWS_SOURCE).odb mk/picture.tcl flow/settings.tcl | $(VIEWS_DIR)
+	$(call draw_picture,$@,$(VIEWS_DIR)/eco_picture.log,PICTURE_NETS="$(ECO_PICTURE_NETS)")
+
+doc/eco_scan_mode.png: $(VIEWS_DIR)/eco_scan_mode.png
+	cp $< $@
+
+eco-picture: doc/eco_scan_mode.png
+
 # CONGESTION MAP
 # doc/congestion.png is the wire density estimate (RUDY) over the finished layout, as flow/images.tcl draws it.
+# The map is cut from the images that the flow draws of its own stages, so it stays on release 1.2's final stage;
+# the ECO locks every placed cell and adds only the test points with their inverters and buffers.
 doc/congestion.png: $(FLOW_DIR)/13_finish.odb flow/images.tcl
 	$(call flow_images,13_finish)
 	convert $(FLOW_DIR)/images/13_finish_congestion.png -resize $(PICTURE_WIDTH)x -colors 64 $@
 
 # SUPPLY FEED POINTS
-# The sign-off's feed points follow the M9 straps of the final layout and the bump pad model.
+# The sign-off's feed points follow the M9 straps of the handed-off layout and the bump pad model.
 .PHONY: power-sources
-power-sources: $(FLOW_DIR)/13_finish.def scripts/bump_sources.py
-	$(PYTHON) scripts/bump_sources.py $(FLOW_DIR)/13_finish.def signoff/pag_power.toml
+power-sources: $(VIEWS_SOURCE).def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(VIEWS_SOURCE).def signoff/pag_power.toml

@@ -8,7 +8,7 @@ sta::set_thread_count [setting_from_env LIBCMP_THREADS 1]
 file mkdir $out_dir
 
 # PORT GROUPS
-# scan_en is held by set_case_analysis in functional mode, so it has no timing in either session.
+# scan_en and scan_mode are held by set_case_analysis in functional mode, so they have no timing in either session.
 set port_groups {
   sa_in    {input  {sa_*}}
   sa_out   {output {sa_*}}
