@@ -20,21 +20,25 @@ $(GATESYN) --run-record $(1)/run.json tools/synth.tcl out $(1) tech $(2) rtl $(R
 endef
 
 # EQUIVALENCE
-# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder
-# with its inputs one level down. The job proves functional mode (scan_en low) with the scan outputs dropped.
-# $(call run_equivalence,NETLIST,WORK_DIR,HINTS_DIR)
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder above the work
+# folder, with its inputs one level down. The job proves functional mode (scan_en low) with the scan outputs dropped.
+# Test inputs that a netlist has and the RTL lacks (NAME=VALUE) are tied to their functional value in the copy,
+# because eqcheck compares only designs with the same ports. Those that the RTL has too are held by the job.
+# $(call run_equivalence,NETLIST,WORK_DIR,HINTS_DIR,TEST_INPUTS)
 define run_equivalence
 rm -rf $(2) && mkdir -p $(2)
 $(GATESYN) ref --top pag $(addprefix --lib ,$(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS)) -G NUM_BANKS=$(NUM_BANKS) \
 	--remove-port scan_out --findings $(2)/ref.found -o $(2)/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1 \
 	|| { tail -n 30 $(2)/ref.log; exit 1; }
 $(PYTHON) tools/eqcheck/drop_outputs.py --top pag --port scan_out $(1) $(2)/net.v
+$(PYTHON) tools/eqcheck/hold_inputs.py --top pag $(addprefix --input ,$(4)) $(2)/net.v $(2)/ref.v > $(2)/held.txt
 golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/ref.found; then golden_x=dont_care; fi; \
-	root=$$(realpath $(BUILD)); work=$$(realpath --relative-to=$$root $(2)); hints=$$(realpath --relative-to=$$root $(3)); \
-	libs=$$(printf "'%s', " $(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS)); \
+	work=$$(realpath $(2)); root=$$(dirname $$work); work=$$(basename $$work); hints=$$(realpath $(3)); \
+	case $$hints in $$root/*) hints=$${hints#$$root/};; esac; \
+	held=$$(cat $(2)/held.txt); libs=$$(printf "'%s', " $(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS)); \
 	sed -e "s|@WORK@|$$work|g" -e "s|@HINTS@|$$hints|g" -e "s|@GOLDEN_X@|$$golden_x|g" -e "s|@LIBERTY@|$${libs%, }|g" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|g" tools/eqcheck/job.yaml > $(2)/job.yaml; \
-	echo "equivalence: golden_x $$golden_x, job $(2)/job.yaml"; \
+	    -e "s|@HELD@|$$held|g" -e "s|@THREADS@|$(TOOL_THREADS)|g" tools/eqcheck/job.yaml > $(2)/job.yaml; \
+	echo "equivalence: golden_x $$golden_x, held scan_en: 0$$held, job $(2)/job.yaml"; \
 	cd $$root && $(EQCHECK) --config $$work/job.yaml > $$work/run.log 2>&1; status=$$?; \
 	grep -h "Verdict" $$work/run.log; exit $$status
 endef
