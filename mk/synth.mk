@@ -33,8 +33,12 @@ $(SYNTH_DIR)/pag.sdc: constraints/pag_common.sdc
 
 # EQUIVALENCE
 EQUIV_NETLIST ?= $(SYNTH_DIR)/pag.v
-EQUIV_DIR = $(BUILD)/equiv
+EQUIV_DIR ?= $(BUILD)/equiv
+
+# Release 1.3's scan-mode ECO adds scan_mode, which the RTL lacks. A netlist that has it is compared with it held at
+# its functional value, and one that lacks it is compared as before.
+EQUIV_TEST_INPUTS ?= scan_mode=0
 
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pag.v
-	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/stages)
+	$(call run_equivalence,$(EQUIV_NETLIST),$(EQUIV_DIR),$(SYNTH_DIR)/stages,$(EQUIV_TEST_INPUTS))
