@@ -22,7 +22,8 @@ include mk/checks.mk
 all: views
 
 # CI: front-end sign-off, the flow through detailed routing, fill and GDS, early checks on the placed design, the
-# floorplan check, equivalence of the routed netlist, and the project's own checks that need no full sign-off run.
+# floorplan check, the scan-mode ECO on the routed database, equivalence of the ECO's routed netlist to the RTL,
+# and the project's own checks that need no full sign-off run, the scan checks on the ECO's netlist among them.
 ci:
 	signoff lock
 	signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j 4
@@ -30,17 +31,21 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/flow/12_eco.v
-	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-traffic checks-selftest
+	$(MAKE) eco-layout
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST)
+	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-capture check-scan-traffic check-scan-traffic-late \
+		scan-capture-flops checks-selftest
 	$(MAKE) xprop
 
-# Full sign-off: every level from a clean checkout to GDS, the command, then the project's own checks, which read the
-# command's report and parasitics. The release bars apply, so an item left open fails the run, and the run's figures
-# are compared with runs/signoff.csv, which a release may not write: renew it first with a run of --record.
+# Full sign-off: every level from a clean checkout to GDS, the scan-mode ECO included, the command on the ECO's
+# configuration, then the project's own checks on the ECO's layout, which read the command's report and parasitics.
+# The release bars apply, so an item left open fails the run, and the run's figures are compared with
+# runs/signoff.csv, which a release may not write: renew it first with a run of --record.
+SIGNOFF_CONFIG ?= signoff/pag_eco.toml
 SIGNOFF_FLAGS ?= --release -j 8
 
 signoff: views
-	signoff run signoff/pag.toml $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) checks
 
 clean:
