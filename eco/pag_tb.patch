@@ -16,19 +16,34 @@
      .scan_in        (scan_in),
      .scan_out       (scan_out)
    );
-@@ -2487,7 +2489,8 @@
+@@ -2412,6 +2414,7 @@
+   int scan_unknown [SCAN_CHAINS];
+   int scan_unknown_listed = 0;
+   bit unknown_watch = 0;
++  bit scan_reads_unknown = 0;
+ 
+   // UNKNOWN OUTPUTS
+   // The monitors keep what they see in two-state variables, where an unknown reads as 0, so a four-state run looks at
+@@ -2487,7 +2490,10 @@
  
    // CAPTURE
    // Every functional input takes a random value. The core domain captures first and the ring domain one period later,
 -  // so that no path between the two races in the zero-delay netlist.
 +  // so that no path between the two races in the zero-delay netlist. Both resets are asserted again for the shift,
 +  // as scan_mode may only fall while they are.
++  // A tester knows no macro's contents, so scan_reads_unknown asks the scan checks to force every macro's read data
++  // unknown over both capture edges.
    task automatic scan_capture();
      bit [3:0] node;
      node = ring_id;
-@@ -2513,20 +2516,23 @@
+@@ -2510,23 +2516,28 @@
+     ring_id = 4'($urandom);
+     $display("SCAN capture: rst_n %b ring_rst_n %b sa_valid %b sb_valid %b eg_ready %b ring_in_valid %b ring_id %0d",
+              rst_n, ring_rst_n, sa_valid, sb_valid, eg_ready, ring_in_valid, ring_id);
++    scan_reads_unknown = 1'b1;
      scan_pulse(1'b1, 1'b0);
      scan_pulse(1'b0, 1'b1);
++    scan_reads_unknown = 1'b0;
      scan_en = 1'b1;
 -    rst_n = 1'b1;
 -    ring_rst_n = 1'b1;
@@ -53,7 +68,7 @@
      longint unsigned register_file_edges;
      longint unsigned peer_table_edges;
      edges = 0;
-@@ -2540,6 +2546,7 @@
+@@ -2540,6 +2551,7 @@
      edges += SCAN_EXTRA_CYCLES;
      if (!$value$plusargs("scan_patterns=%d", patterns)) patterns = 16;
      if (!$value$plusargs("stores=%d", stores)) stores = 1000;
@@ -61,7 +76,7 @@
      unknown_watch = 1;
  
      // The model keeps these rows through the resets, as the block keeps its table through a core reset, while the scan
-@@ -2549,14 +2556,21 @@
+@@ -2549,14 +2561,21 @@
      ring_sync();
  
      // SCAN TEST
@@ -85,7 +100,7 @@
      scan_en = 1'b1;
      scan_shift(-1, edges);
      for (int pattern = 0; pattern < patterns; pattern++) begin
-@@ -2566,6 +2580,13 @@
+@@ -2566,6 +2585,13 @@
      scan_en = 1'b0;
      rst_n = 1'b0;
      ring_rst_n = 1'b0;
@@ -99,7 +114,7 @@
      release clk;
      release ring_clk;
  
-@@ -2587,7 +2608,16 @@
+@@ -2587,7 +2613,16 @@
      if (failing > 0) fail($sformatf("scan test: %0d chains with mismatches or unknown bits", failing));
  
      // RECOVERY

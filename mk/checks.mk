@@ -141,7 +141,8 @@ hold-shift: $(FLOW_DIR)/9_cts.odb
 # SCAN LAYOUT
 # The scan checks run on release 1.3's layout, whose scan_mode input is held at 1 for the whole test, with the bench
 # patched to drive it. SCAN_LAYOUT=r21 gives release 1.2's final layout and the locked bench, with nothing held. The
-# ECO leaves the chains as they were stitched.
+# ECO leaves the chains as they were stitched. SCAN_UNKNOWN_READS forces every macro's read outputs unknown over each
+# capture in the after_scan test, which needs the patched bench's flag, so r21 runs without it.
 SCAN_LAYOUT ?= eco
 ECO_BENCH ?= $(ECO_DIR)/tb/pag_tb.sv
 ifeq ($(SCAN_LAYOUT),r21)
@@ -150,12 +151,14 @@ SCAN_BENCH ?= tb/pag_tb.sv
 SCAN_SHIFT_HOLD ?=
 SCAN_CAPTURE_HOLD ?=
 SCAN_ORDER ?=
+SCAN_UNKNOWN_READS ?=
 else
 SCAN_DEF ?= $(ECO_DEF)
 SCAN_BENCH ?= $(ECO_BENCH)
 SCAN_SHIFT_HOLD ?= scan_mode=1
 SCAN_CAPTURE_HOLD ?= scan_mode=1 scan_en=0
 SCAN_ORDER ?= before
+SCAN_UNKNOWN_READS ?= 1
 endif
 
 ifneq ($(ECO_DIR),)
@@ -199,14 +202,14 @@ SCAN_TRAFFIC_PLUSARGS = +stores=$(SCAN_TRAFFIC_STORES) +watchdog_us=1000 \
 
 SCAN_TRAFFIC_JUDGE = $(PYTHON) scripts/check_scan.py judge-traffic --chains $(STITCH_LOG) \
 	--log $(SCAN_TRAFFIC_DIR)/simulation.log --status $(SCAN_TRAFFIC_DIR)/simulation.status \
-	--netlist $(SCAN_TRAFFIC_DIR)/netlist.v $(addprefix --order ,$(SCAN_ORDER))
+	--netlist $(SCAN_TRAFFIC_DIR)/netlist.v $(addprefix --order ,$(SCAN_ORDER)) $(if $(SCAN_UNKNOWN_READS),--unknown-reads)
 
 .PHONY: scan-traffic-simulation check-scan-capture check-scan-capture-seeds check-scan-traffic-late
 scan-traffic-simulation: $(SCAN_BENCH)
 	rm -rf $(SCAN_TRAFFIC_DIR) && mkdir -p $(SCAN_TRAFFIC_DIR)
 	$(call scan_netlist,$(SCAN_TRAFFIC_DIR))
 	$(PYTHON) scripts/check_scan.py prepare-traffic --netlist $(SCAN_TRAFFIC_DIR)/netlist.v --chains $(STITCH_LOG) \
-		--kit-models $(KIT_MODELS) --bench $(SCAN_BENCH) --out $(SCAN_TRAFFIC_DIR)
+		--kit-models $(KIT_MODELS) --bench $(SCAN_BENCH) --out $(SCAN_TRAFFIC_DIR) $(if $(SCAN_UNKNOWN_READS),--unknown-reads)
 	$(call scan_traffic_simulation,$(SCAN_TRAFFIC_DIR),$(SCAN_TRAFFIC_SEED),$(SCAN_TRAFFIC_PLUSARGS),\
 		$(SCAN_TRAFFIC_PLUSARG_FILES))
 
@@ -296,20 +299,41 @@ checks-selftest: xprop-selftest
 	@$(call expect_failure,scan_traffic,traffic after the scan test,$(SELFTEST_MAKE) check-scan-traffic \
 		SCAN_TRAFFIC_DIR=$(SELFTEST_DIR)/scan_traffic SCAN_TRAFFIC_PLUSARG_FILES=tests/cases/scan_traffic_bad/plusargs.f)
 	@$(call expect_failure,scan_capture_flops,scan capture flops,$(SELFTEST_MAKE) scan-capture-flops-bad)
+	@$(call expect_failure,scan_capture,scan unload,$(SELFTEST_MAKE) scan-capture-bad)
 
-# The capture list's bad case: one bank's scan_mode mask is bypassed in a copy of the ECO's layout, so that bank's read
-# data reaches its flops again with scan_mode held.
+# The capture checks' bad case: one bank's scan_mode mask is bypassed in a copy of the ECO's layout, so that bank's
+# read data reaches its flops again with scan_mode held. Both the capture list and the after_scan test's unload must
+# refuse it.
 SCAN_CAPTURE_BAD_DIR = $(SELFTEST_DIR)/scan_capture_flops
+SCAN_UNLOAD_BAD_DIR = $(SELFTEST_DIR)/scan_capture
 SCAN_CAPTURE_BAD_BANK ?= 0
-.PHONY: scan-capture-flops-bad
+
+# $(call bypass_bank_mask,WORK_DIR)
+define bypass_bank_mask
+rm -rf $(1) && mkdir -p $(1)
+CHECK_BAD_DEF_IN=$(SCAN_DEF) CHECK_BAD_DEF_OUT=$(1)/layout.def CHECK_BAD_BANK=$(SCAN_CAPTURE_BAD_BANK) \
+	$(OPENROAD) -exit -no_init tests/cases/scan_capture_flops_bad/bypass_bank_mask.tcl \
+	> $(1)/recipe.log 2>&1 || { tail -n 20 $(1)/recipe.log; exit 1; }
+endef
+
+.PHONY: scan-capture-flops-bad scan-capture-bad
 scan-capture-flops-bad:
-	rm -rf $(SCAN_CAPTURE_BAD_DIR) && mkdir -p $(SCAN_CAPTURE_BAD_DIR)
-	CHECK_BAD_DEF_IN=$(SCAN_DEF) CHECK_BAD_DEF_OUT=$(SCAN_CAPTURE_BAD_DIR)/layout.def \
-		CHECK_BAD_BANK=$(SCAN_CAPTURE_BAD_BANK) $(OPENROAD) -exit -no_init \
-		tests/cases/scan_capture_flops_bad/bypass_bank_mask.tcl \
-		> $(SCAN_CAPTURE_BAD_DIR)/recipe.log 2>&1 || { tail -n 20 $(SCAN_CAPTURE_BAD_DIR)/recipe.log; exit 1; }
+	$(call bypass_bank_mask,$(SCAN_CAPTURE_BAD_DIR))
 	$(MAKE) --no-print-directory scan-capture-flops SCAN_DEF=$(SCAN_CAPTURE_BAD_DIR)/layout.def \
 		SCAN_CAPTURE_FLOPS=$(SCAN_CAPTURE_BAD_DIR)/capture_flops.txt
+
+# The unload's verdict is passed on only where unknown bits of the bypassed bank's read data gave it.
+SCAN_UNLOAD_BAD_REGISTERS = g_bank\[$(SCAN_CAPTURE_BAD_BANK)\]\.u_bank\.read_(data|be)
+scan-capture-bad:
+	$(call bypass_bank_mask,$(SCAN_UNLOAD_BAD_DIR))
+	@$(MAKE) --no-print-directory check-scan-capture SCAN_DEF=$(SCAN_UNLOAD_BAD_DIR)/layout.def \
+	    SCAN_TRAFFIC_DIR=$(SCAN_UNLOAD_BAD_DIR)/run > $(SCAN_UNLOAD_BAD_DIR)/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || grep -qE "^FAIL unknown after capture: $(SCAN_UNLOAD_BAD_REGISTERS)," \
+	    $(SCAN_UNLOAD_BAD_DIR)/check.log; then \
+	  cat $(SCAN_UNLOAD_BAD_DIR)/check.log; exit $$status; \
+	fi; \
+	grep -v "^scan unload failed$$" $(SCAN_UNLOAD_BAD_DIR)/check.log; \
+	echo "FAIL the unload failed without unknown bits in $(SCAN_UNLOAD_BAD_REGISTERS)"; exit 1
 
 # The four-state run's bad case: an ingress skid register loses its reset, so the port's ready keeps the unknown
 # power-up value.

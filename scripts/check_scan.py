@@ -15,6 +15,10 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
 THRESHOLD_SUFFIXES = ["L", "SL"]
 MACRO_MODELS = [ROOT / "rtl/models/fakeregfile_64x64.sv", ROOT / "rtl/models/fakeram7_128x64.sv"]
 BENCH_SOURCES = [ROOT / "rtl/pag_pkg.sv", ROOT / "model/pag_model.sv"]
+READ_OUTPUTS = {"fakeregfile_64x64": "rdata_out", "fakeram7_128x64": "rd_out"}
+BENCH_TOP = "pag_tb"
+BENCH_DUT = "dut"
+BENCH_READS_FLAG = "scan_reads_unknown"
 EXTRA_CYCLES = 64
 QUIET = "'0"
 HALF_PERIOD_NS = 5
@@ -313,18 +317,64 @@ def name_unknown(args, settings, lengths, unknown_bits):
         print(f"FAIL and unknown bits in {len(ranked) - UNKNOWN_REGISTERS_SHOWN} more registers")
 
 
+# Macro instances of the netlist as [(master, name)], escaped names with their backslash.
+def macro_instances(netlist):
+    instance = re.compile(rf"^\s*({'|'.join(READ_OUTPUTS)})\s+(\\\S+|\w+)\s*\(", re.M)
+    return instance.findall(netlist.read_text())
+
+
+# UNKNOWN READS
+# Bound into the bench, this forces every macro's read outputs unknown while the bench's flag is set. A released
+# output keeps the unknown value until the macro's next read.
+def write_unknown_reads(path, instances):
+    flag = f"{BENCH_TOP}.{BENCH_READS_FLAG}"
+    outputs = []
+    for master, name in instances:
+        # An escaped name ends at white space.
+        end = " " if name.startswith("\\") else ""
+        outputs.append(f"{BENCH_TOP}.{BENCH_DUT}.{name}{end}.{READ_OUTPUTS[master]}")
+    path.write_text(f"""module scan_unknown_reads;
+  int captures = 0;
+
+  always @({flag}) begin
+    if ({flag}) begin
+      captures++;
+      $display("SCAN macro read outputs unknown in capture %0d: %0d instances from %0.1f ns", captures,
+               {len(outputs)}, $realtime);
+{chr(10).join(f"      force {output} = 'x;" for output in outputs)}
+    end else begin
+      $display("SCAN macro read outputs released at %0.1f ns", $realtime);
+{chr(10).join(f"      release {output};" for output in outputs)}
+    end
+  end
+endmodule
+
+bind {BENCH_TOP} scan_unknown_reads unknown_reads ();
+""")
+
+
 # The bench's after_scan test reads the chain lengths as plusargs.
 def prepare_traffic(args):
     _, lengths, _, model_paths = write_models(args)
     if not args.bench.is_file():
         raise ValueError(f"no bench {args.bench}")
+    extra = []
+    if args.unknown_reads:
+        instances = macro_instances(args.netlist)
+        if not instances:
+            raise ValueError(f"no macro instance of {', '.join(READ_OUTPUTS)} in {args.netlist}")
+        if BENCH_READS_FLAG not in args.bench.read_text():
+            raise ValueError(f"the bench {args.bench} has no flag {BENCH_READS_FLAG}")
+        extra.append(args.out / "unknown_reads.sv")
+        write_unknown_reads(extra[0], instances)
     sources = [os.path.abspath(path) for path in (*model_paths, *MACRO_MODELS, args.netlist, *BENCH_SOURCES,
-                                                   args.bench)]
+                                                   args.bench, *extra)]
     (args.out / "sources.f").write_text("".join(f"{path}\n" for path in sources))
     (args.out / "chains.f").write_text("".join(f"+scan_length_{chain}={length}\n"
                                                for chain, length in sorted(lengths.items())))
     print(f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
-          f"bench {args.bench} on {args.netlist}")
+          f"bench {args.bench} on {args.netlist}"
+          f"{f', read outputs of {len(instances)} macros unknown in capture' if args.unknown_reads else ''}")
     return 0
 
 
@@ -337,6 +387,8 @@ def judge_traffic(args):
     verdicts = []
     traffic_errors = []
     unknown_bits = []
+    unknown_reads = []
+    released = 0
     for line in open(args.log, errors="replace"):
         match = re.match(r"SCAN chain (\d+) clock (\S+) length (\d+) compared (\d+) captured (\d+) mismatches (\d+) "
                          r"unknown (\d+)", line)
@@ -345,6 +397,10 @@ def judge_traffic(args):
         match = re.match(r"SCAN unknown pattern (\d+) chain (\d+) flop (\d+)", line)
         if match:
             unknown_bits.append(tuple(map(int, match.groups())))
+        match = re.match(r"SCAN macro read outputs unknown in capture (\d+): (\d+) instances", line)
+        if match:
+            unknown_reads.append(tuple(map(int, match.groups())))
+        released += line.startswith("SCAN macro read outputs released")
         match = re.match(r"SCAN (\d+) patterns of (\d+) shift edges", line)
         if match:
             patterns, edges = map(int, match.groups())
@@ -404,6 +460,16 @@ def judge_traffic(args):
                   f"{sum(result[3] for result in results.values())} captured bits unloaded, "
                   f"{sum(result[5] for result in results.values())} unknown, "
                   f"{sum(result[4] for result in results.values())} mismatches")
+        if args.unknown_reads:
+            instances = len(macro_instances(args.netlist))
+            expected = [(capture, instances) for capture in range(1, (patterns or 0) + 1)]
+            if instances and unknown_reads == expected and released == len(expected):
+                print(f"read outputs of {instances} macros unknown in each of {len(unknown_reads)} captures")
+            else:
+                counts = ", ".join(sorted({str(count) for _, count in unknown_reads})) or "no"
+                print(f"FAIL read outputs of {instances} macros expected unknown in {patterns} captures, the log shows "
+                      f"{len(unknown_reads)} forced captures of {counts} instances and {released} releases")
+                failed = True
         if unknown_bits:
             name_unknown(args, settings, lengths, unknown_bits)
         if macro_edges:
@@ -449,6 +515,8 @@ def main():
     traffic.add_argument("--kit-models", type=Path, required=True)
     traffic.add_argument("--out", type=Path, required=True)
     traffic.add_argument("--bench", type=Path, default=ROOT / "tb/pag_tb.sv")
+    traffic.add_argument("--unknown-reads", action="store_true",
+                         help=f"force each macro's read outputs unknown while the bench sets {BENCH_READS_FLAG}")
     verdict = commands.add_parser("judge-traffic", help="read the log of the bench's after_scan test")
     verdict.add_argument("--chains", type=Path, required=True)
     verdict.add_argument("--log", type=Path, required=True)
@@ -458,6 +526,8 @@ def main():
                          help="the scan unload after each capture, or the traffic after the scan test")
     verdict.add_argument("--order", choices=("before", "after"),
                          help="when the bench must report scan_mode falling, against the resets' release")
+    verdict.add_argument("--unknown-reads", action="store_true",
+                         help="every capture must show each macro's read outputs forced unknown")
     args = parser.parse_args()
     steps = {"prepare": prepare, "judge": judge, "prepare-traffic": prepare_traffic, "judge-traffic": judge_traffic}
     try:
