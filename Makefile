@@ -31,7 +31,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
-	$(MAKE) eco-layout
+	$(MAKE) scan-mode-eco-layout
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST)
 	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-capture check-scan-traffic check-scan-traffic-late \
 		scan-capture-flops checks-selftest

@@ -41,11 +41,11 @@ $(ECO_GDS): $(ECO_DB) flow/gds.py
 		-rd gds_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)" \
 		-rd allow_empty='fake.*' -r flow/gds.py > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
 
-.PHONY: eco
-eco: $(ECO_GDS)
+.PHONY: scan-mode-eco
+scan-mode-eco: $(ECO_GDS)
 	@cat $(ECO_DIR)/reports/1_scan_mode.txt $(ECO_DIR)/reports/2_finish.txt $(ECO_DIR)/reports/2_moved_wire_hold.txt
 
 # The layout without its stream, for CI
-.PHONY: eco-layout
-eco-layout: $(ECO_DB)
+.PHONY: scan-mode-eco-layout
+scan-mode-eco-layout: $(ECO_DB)
 	@cat $(ECO_DIR)/reports/1_scan_mode.txt $(ECO_DIR)/reports/2_finish.txt $(ECO_DIR)/reports/2_moved_wire_hold.txt
