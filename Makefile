@@ -22,8 +22,9 @@ include mk/checks.mk
 all: views
 
 # CI: front-end sign-off, the flow through detailed routing, fill and GDS, early checks on the placed design, the
-# floorplan check, the scan-mode ECO on the routed database, equivalence of the ECO's routed netlist to the RTL,
-# and the project's own checks that need no full sign-off run, the scan checks on the ECO's netlist among them.
+# floorplan check, the scan-mode ECO on the routed database with the routed bars and its timing in both modes,
+# equivalence of the ECO's routed netlist to the RTL, and the project's own checks that need no full sign-off run,
+# the scan checks on the ECO's netlist among them.
 ci:
 	signoff lock
 	signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j 4
@@ -32,6 +33,7 @@ ci:
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
 	$(MAKE) scan-mode-eco-layout
+	$(MAKE) check-eco-route eco-timing
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST)
 	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-capture check-scan-traffic check-scan-traffic-late \
 		scan-capture-flops checks-selftest

@@ -41,7 +41,10 @@ set antenna_violations [check_antennas -report_file $antenna_file]
 # TIMING
 # Functional mode as the flow times it (scan_en free, so that shift paths count for hold), with scan_mode held at 0,
 # on the flow's own extraction.
-report_stage 2_finish [dict create antenna_violations $antenna_violations]
+set router_violation_count [router_violations [file join $report_dir 1_route_drc.rpt]]
+set wiring_faults [check_wiring]
+report_stage 2_finish [dict create router_violations $router_violation_count wiring_faults $wiring_faults \
+  antenna_violations $antenna_violations]
 foreach corner [dict keys $corner_libs] {
   report_checks -path_delay max -corner $corner -digits 1 > [file join $report_dir 2_setup_$corner.txt]
   report_checks -path_delay min -corner $corner -digits 1 > [file join $report_dir 2_hold_$corner.txt]
@@ -72,8 +75,49 @@ close $channel
 
 # HOLD ON MOVED WIRES
 # Every net that the ECO added, rewired or whose wires the router moved, by its driver's worst hold slack, which
-# bounds every endpoint behind it. The flow keeps its ECO margin there, because its extraction read hold up to
-# 6.1 ps better than the sign-off's.
+# bounds every endpoint behind it. A clock net moves the capture edge too, so it is judged as well at the data inputs
+# of every register that it clocks through the tree below it. The flow keeps its ECO margin there, because its
+# extraction read hold up to 6.1 ps better than the sign-off's.
+proc clocked_registers {net} {
+  global registers_below
+  set id [$net getId]
+  if {[info exists registers_below($id)]} {
+    return $registers_below($id)
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set output NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      lappend found {*}[clocked_registers $output]
+    }
+  }
+  set registers_below($id) $found
+  return $found
+}
+
+proc capture_slack {net} {
+  set worst ""
+  foreach inst [clocked_registers $net] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} continue
+      set slack [pin_slack [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 set channel [open $nets_file]
 set checked 0
 set untimed 0
@@ -100,6 +144,12 @@ while {[gets $channel line] >= 0} {
     continue
   }
   set slack [pin_slack [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_min]
+  if {[$net getSigType] eq "CLOCK"} {
+    set capture [capture_slack $net]
+    if {$capture ne "" && ($slack eq "" || $capture < $slack)} {
+      set slack $capture
+    }
+  }
   if {$slack eq ""} {
     incr untimed
     continue
