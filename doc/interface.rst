@@ -117,6 +117,12 @@ Ports
      - see plan
      - scan chains 0 to 15 on ``clk``, 16 on ``ring_clk``; ``scan_out`` is 0 in the RTL and shows each chain's last
        flop once the chains are stitched, so it has no meaning in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional operation, 1 for a whole scan test; from release 1.3, added to the routed layout with its test
+       points, so the RTL has no such port (see Scan mode below)
 
 Every handshake is valid/ready. A transfer happens on a rising edge at which both are high. ``ready`` never depends on
 ``valid`` in the same cycle. A source must hold ``valid`` and its data until the transfer. The aggregator holds ``eg_valid``
@@ -382,3 +388,25 @@ lost, and ``eg_valid`` is low from the second such edge until the core reset end
 
 A ring reset alone (``rst_n`` high) clears the ring node and aborts any ring access in flight. Such an access may or may not
 have been performed, and its reply is lost. Stores and packets go on unchanged, and the registers keep their values.
+
+Scan mode
+---------
+
+``scan_mode`` is a static input, held at 0 in functional operation and at 1 for a whole scan test. While it is 1, no
+flop of either domain loads a value that depends on a macro's contents: the banks' ``read_data`` and ``read_be`` load
+zero whenever they are clocked, the packet builder's write-back registers take the bypass from their own flops, and
+``pt_read_data`` keeps its value. Its only other effect is that function, so a scan test with ``scan_mode`` at 1
+unloads no unknown bit from a macro. With ``scan_mode`` at 0 the block behaves exactly as release 1.2.
+
+A scan test must follow this order:
+
+1. Assert ``rst_n`` and ``ring_rst_n``.
+2. Raise ``scan_mode``, then shift, capture and unload the patterns.
+3. After the last unload, with both resets still asserted, lower ``scan_mode``.
+4. Hold both resets low for their power-up length with ``scan_mode`` at 0, then release them.
+5. Write the peer table again over the ring before traffic, since the scan test has written its rows.
+
+``scan_mode`` must not change during functional operation. A scan test that releases the resets while ``scan_mode`` is
+still 1 leaves the core running with the masks on, so ``pt_read_data`` captures nothing on a ring read and a packet
+takes its remote base and signal counter from the write-back register instead of the table. Lowering ``scan_mode``
+before the peer table is written again and before traffic makes such a test end like step 4.

@@ -729,3 +729,87 @@ deck's 2.0 um limit, on a 6.0 um pitch for the pair, with the 1.0 um spacing tha
 judged by the sign-off with 1.0 mW per 64x64 macro and 1.5 mW for the peer table added to the macros' own power, fed
 at points on the M9 straps under bump pads (16 um pads on a 50 um pitch, alternating supplies), against 2.5% per rail. The pad array is taken as centred on the block
 (seven by three pads), and each pad feeds every strap of its supply that lies under it over the pad's 16 um height.
+
+Scan mode (release 1.3)
+-----------------------
+
+Up to release 1.2 the capture of a scan test loads macro read data into 2,432 flops: the banks' ``read_data`` (2,048)
+and ``read_be`` (256), and the packet builder's ``pt_read_data`` (64), ``writeback_base`` (48) and ``writeback_signal``
+(16). A macro's contents are unknown to a tester after power-up and after every shift, so those flops had to be masked.
+Release 1.3 adds the static input ``scan_mode`` (interface, Scan mode), held at 1 for a whole scan test. While it is 1 no
+flop of either domain loads a value that depends on a macro's contents, and while it is 0 the function is release
+1.2's.
+
+The masks sit on the select terms that already exist, not on the clock gates' enables. ``pag_clock_gate`` ORs the
+domain's synchronized reset into the enable, and the reset synchronizers are scanned, so about half of all captures open
+every such gate whatever its enable says. A mask after the reset OR would also keep ``read_data`` from being cleared by
+the reset that ends a scan test, and the gather ORs every bank, so packets would carry shifted bits until each bank had
+been read once.
+
+- In each bank, ``read_data`` and ``read_be`` load the macro outputs through AND gates whose other input is the
+  ``reading`` term (with ``beat_written`` for ``read_be``). The mask clears that term, so the registers load zero
+  whenever they are clocked and a reset still clears them.
+- In the packet builder, the mask forces the write-back bypass select to 1, so ``writeback_base`` and
+  ``writeback_signal`` load from their own flops (plus one for the counter), never from the table.
+- ``pt_read_data`` is loaded by its own clock gate (``u_capture_gate``). The mask clears the gate's enable after the
+  reset OR, so in capture ``pt_read_data`` keeps its shifted value. It has no reset, so nothing else changes.
+
+The change is a functional ECO on release 1.2's routed database before fill (``build/flow/12_eco.odb``). The RTL,
+constraints and flow of release 1.2 stay as they are, so ``make`` still rebuilds that database, and ``eco/scan_mode.tcl``
+then changes it. The script locks every start cell, finds the select nets by query from the register names, adds the
+port and the test points, buffers ``scan_mode`` for slew, legalizes the new cells alone, routes the new and changed
+nets, and checks that no start cell moved or changed. ``eco/finish.tcl`` refills, writes the database, DEF, netlist and
+the flow's own extraction, and times the result.
+
+Test points
+~~~~~~~~~~~
+
+The netlist has no net that keeps an RTL name, so the script walks back from the registers. For the banks it takes the
+AND gate in front of each ``read_data`` and ``read_be`` flop (through any buffers), checks that one input comes straight
+from a macro, and walks up from the other input through buffers and inverters while the net above feeds only those
+gates. The mask goes where the walk stops. Where a net of the tree also feeds other logic (in bank 0 the ``reading``
+buffers also drive ``read_loaded``), the mask takes only that net's clean loads. An even number of inversions below the
+mask gives an AND with the local inverse of ``scan_mode``, an odd number an OR with ``scan_mode``. For the bypass the
+script holds ``bypass_valid`` at 0 in the timer and takes the net in the write-back registers' input cone that is then
+0, reaches a table output at one of its loads and is not derived from another such net: the AND4 output ``_068398_``
+(bypass valid and the row compare). The mask drive follows its load count (x2 up to 16 loads, x4 up to 40, x6 beyond).
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mask points (select nets)
+     - cells added
+   * - each bank
+     - three in banks 0 to 4 and 6, five in bank 5 and four in bank 7: where the ``reading`` term's buffer tree splits
+       into branches that feed other logic too, each clean branch gets its own mask; one more on the ``read_be``
+       select
+     - the masks (``AND2`` or ``OR2``) and 1 inverter
+   * - write-back bypass
+     - ``_068398_`` (19 loads)
+     - ``OR2x4``
+   * - ``pt_read_data`` capture gate
+     - its ``ENA`` net ``_068036_``
+     - ``AND2x2`` and 1 inverter
+   * - ``scan_mode``
+     - port on M6 at y = 72.272 um on the west edge, the next track above ``scan_en``
+     - 5 ``BUFx4`` about 75 um apart from the pin eastward, each feeding the test points of its stretch (23 loads)
+
+That is 43 cells (29 masks, 9 inverters, 5 buffers), 4.0 um\ :sup:`2`. ``eco/scan_mode.tcl`` writes the list with each
+cell's select net and place to ``reports/1_test_points.txt``. None of them is clocked, so the clock tree's cells,
+places and sinks, the scan chains and the port budgets stay as they were. The router moved the wires of eight clock
+nets to make room, which moved the clock arrival at their 45 sinks by at most 0.9 ps (``runs/r22_scan_mode_eco.rst``).
+
+Timing
+~~~~~~
+
+``scan_mode`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so it starts no timed path. A mask
+adds one gate on its select path. On the flow's own extraction, the worst setup slack through each select net at SS
+went from r21 to the ECO's layout (r22) as follows: the bank selects keep 39 to 406 ps, the write-back bypass
+29.6 to 13.0 ps (the ``OR2x4`` and its wire on a path that ends in the counter's increment), and the capture gate's
+enable 303.8 to 283.3 ps. Hold through every test point keeps at least 67.8 ps at FF. ``reports/2_test_point_slack.txt``
+lists each cell.
+
+The router moves neighbouring wires to make room, which an incremental route cannot avoid. The ECO keeps the flow's ECO
+hold margin of 8 ps on every net that it added, rewired or whose wires moved (``reports/2_moved_wire_hold.txt``), judged
+at the net's driver, which bounds every endpoint behind it.
