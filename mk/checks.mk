@@ -45,7 +45,7 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 checks:
 	@failed=""; \
 	for check in check-slvt check-hold-buffers check-margins check-rc check-scan check-scan-capture check-scan-traffic \
-	  check-scan-traffic-late scan-capture-flops check-liberty check-liberty-selftest; do \
+	  check-scan-traffic-late check-scan-capture-seeds scan-capture-flops check-liberty check-liberty-selftest; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
@@ -245,8 +245,9 @@ check-scan-capture-seeds:
 	echo "scan unload over seeds passed"
 
 # The flops that load a macro's read data through logic alone capture an unknown value from any row not written
-# since power-up, so a tester masks them. This lists them from the routed layout. With inputs held as in capture
-# (SCAN_CAPTURE_HOLD), the logic is followed only where a change can pass the held values, and any flop left fails.
+# since power-up, so a tester masks them. This lists them from the routed layout, and with them the flops below a clock
+# gate whose enable sees the data, which load or keep as it says. With inputs held as in capture (SCAN_CAPTURE_HOLD),
+# the logic is followed only where a change can pass the held values, and any flop or such gate left fails.
 SCAN_CAPTURE_FLOPS ?= $(SCAN_DIR)/capture_flops.txt
 
 .PHONY: scan-capture-flops
@@ -258,10 +259,12 @@ scan-capture-flops:
 		|| { tail -n 20 $(basename $(SCAN_CAPTURE_FLOPS)).log; exit 1; }
 	cat $(SCAN_CAPTURE_FLOPS)
 ifneq ($(strip $(SCAN_CAPTURE_HOLD)),)
-	@if grep -q "^ *0  flops in all$$" $(SCAN_CAPTURE_FLOPS); then \
-	  echo "no flop loads macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops passed"; \
+	@if grep -q "^ *0  flops in all$$" $(SCAN_CAPTURE_FLOPS) \
+	    && grep -q "^ *0  clock gates enabled by macro read data$$" $(SCAN_CAPTURE_FLOPS); then \
+	  echo "no flop or clock gate sees macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops passed"; \
 	else \
-	  echo "FAIL flops load macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops failed"; exit 1; \
+	  echo "FAIL flops or clock gates see macro read data with $(SCAN_CAPTURE_HOLD)"; echo "scan capture flops failed"; \
+	  exit 1; \
 	fi
 endif
 
@@ -300,6 +303,8 @@ checks-selftest: xprop-selftest
 		SCAN_TRAFFIC_DIR=$(SELFTEST_DIR)/scan_traffic SCAN_TRAFFIC_PLUSARG_FILES=tests/cases/scan_traffic_bad/plusargs.f)
 	@$(call expect_failure,scan_capture_flops,scan capture flops,$(SELFTEST_MAKE) scan-capture-flops-bad)
 	@$(call expect_failure,scan_capture,scan unload,$(SELFTEST_MAKE) scan-capture-bad)
+	@$(call expect_failure,scan_capture_gate,scan capture flops,$(SELFTEST_MAKE) scan-capture-gate-bad)
+	@$(call expect_failure,scan_traffic_late,traffic after the scan test,$(SELFTEST_MAKE) scan-traffic-late-bad)
 
 # The capture checks' bad case: one bank's scan_mode mask is bypassed in a copy of the ECO's layout, so that bank's
 # read data reaches its flops again with scan_mode held. Both the capture list and the after_scan test's unload must
@@ -334,6 +339,49 @@ scan-capture-bad:
 	fi; \
 	grep -v "^scan unload failed$$" $(SCAN_UNLOAD_BAD_DIR)/check.log; \
 	echo "FAIL the unload failed without unknown bits in $(SCAN_UNLOAD_BAD_REGISTERS)"; exit 1
+
+# The capture list's bad case of a clock gate: in a copy of the ECO's layout the packet builder's gate takes its enable
+# from a net of the peer table's read data, so the flops below it load or keep as that data says. The list's verdict
+# is passed on only where it names flops below that gate.
+SCAN_GATE_BAD_DIR = $(SELFTEST_DIR)/scan_capture_gate
+SCAN_GATE_BAD_GATE ?= u_egress.u_builder.u_build_gate.u_icg
+SCAN_GATE_BAD_MACRO ?= u_egress.u_peer_table.u_macro
+SCAN_GATE_BAD_PIN ?= rd_out[0]
+
+.PHONY: scan-capture-gate-bad
+scan-capture-gate-bad:
+	rm -rf $(SCAN_GATE_BAD_DIR) && mkdir -p $(SCAN_GATE_BAD_DIR)
+	CHECK_BAD_DEF_IN=$(SCAN_DEF) CHECK_BAD_DEF_OUT=$(SCAN_GATE_BAD_DIR)/layout.def CHECK_BAD_GATE=$(SCAN_GATE_BAD_GATE) \
+		CHECK_BAD_MACRO=$(SCAN_GATE_BAD_MACRO) CHECK_BAD_MACRO_PIN='$(SCAN_GATE_BAD_PIN)' \
+		$(OPENROAD) -exit -no_init tests/cases/scan_capture_gate_bad/gate_enable_from_macro.tcl \
+		> $(SCAN_GATE_BAD_DIR)/recipe.log 2>&1 || { tail -n 20 $(SCAN_GATE_BAD_DIR)/recipe.log; exit 1; }
+	@$(MAKE) --no-print-directory scan-capture-flops SCAN_DEF=$(SCAN_GATE_BAD_DIR)/layout.def \
+	    SCAN_CAPTURE_FLOPS=$(SCAN_GATE_BAD_DIR)/capture_flops.txt > $(SCAN_GATE_BAD_DIR)/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || grep -qF "below clock gate $(SCAN_GATE_BAD_GATE)" $(SCAN_GATE_BAD_DIR)/check.log; then \
+	  cat $(SCAN_GATE_BAD_DIR)/check.log; exit $$status; \
+	fi; \
+	grep -v "^scan capture flops failed$$" $(SCAN_GATE_BAD_DIR)/check.log; \
+	echo "FAIL the list failed without flops below $(SCAN_GATE_BAD_GATE)"; exit 1
+
+# ECO-2's bad case: the rejected design, each bank's read gate enable ANDed with the inverse of scan_mode after the
+# reset OR, in a copy of the ECO's layout. With scan_mode falling after the resets' release, read_data keeps shifted
+# bits and the packets carry them, so the late traffic must fail, and on the traffic's bench errors.
+SCAN_LATE_BAD_DIR = $(SELFTEST_DIR)/scan_traffic_late
+
+.PHONY: scan-traffic-late-bad
+scan-traffic-late-bad:
+	rm -rf $(SCAN_LATE_BAD_DIR) && mkdir -p $(SCAN_LATE_BAD_DIR)
+	CHECK_BAD_DEF_IN=$(SCAN_DEF) CHECK_BAD_DEF_OUT=$(SCAN_LATE_BAD_DIR)/layout.def \
+		$(OPENROAD) -exit -no_init tests/cases/scan_traffic_late_bad/mask_read_gates_after_reset.tcl \
+		> $(SCAN_LATE_BAD_DIR)/recipe.log 2>&1 || { tail -n 20 $(SCAN_LATE_BAD_DIR)/recipe.log; exit 1; }
+	@$(MAKE) --no-print-directory check-scan-traffic-late SCAN_DEF=$(SCAN_LATE_BAD_DIR)/layout.def \
+	    SCAN_LATE_DIR=$(SCAN_LATE_BAD_DIR)/run > $(SCAN_LATE_BAD_DIR)/check.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || { grep -q "^FAIL BENCH ERROR" $(SCAN_LATE_BAD_DIR)/check.log \
+	    && ! grep -q "^FAIL .*scan_mode fell" $(SCAN_LATE_BAD_DIR)/check.log; }; then \
+	  cat $(SCAN_LATE_BAD_DIR)/check.log; exit $$status; \
+	fi; \
+	grep -v "^traffic after the scan test failed$$" $(SCAN_LATE_BAD_DIR)/check.log; \
+	echo "FAIL the late traffic failed without the traffic's bench errors"; exit 1
 
 # The four-state run's bad case: an ingress skid register loses its reset, so the port's ready keeps the unknown
 # power-up value.

@@ -295,69 +295,117 @@ if {[llength $queue] == 0} {
 
 # FIRST FLOPS BEHIND THEM
 # The walk goes through a combinational cell wherever the input can change the output, and stops at a clocked cell,
-# which loads unless its clock is held. A clock gate's enables carry no data.
-array set seen {}
-array set flops {}
-array set gates {}
-while {[llength $queue] > 0} {
-  set net [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  if {[info exists seen([$net getId])]} {
-    continue
+# which loads unless its clock is held. A clock gate passes a change at its clock pin to its gated clock. A change at
+# an enable carries no data, but it opens or closes the gate unless another enable is held at 1, so the gate is kept.
+# From a gated clock (mode clock) the walk goes through every gate below it, and notes the macros that it reaches.
+proc gate_open {view inst input} {
+  foreach enable [dict get $view enables] {
+    if {$enable ne $input && [net_value [[$inst findITerm $enable] getNet]] eq "1"} {
+      return 1
+    }
   }
-  set seen([$net getId]) 1
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
+  return 0
+}
+
+proc reach {nets mode} {
+  set queue $nets
+  array set seen {}
+  set flops {}
+  set gates {}
+  set macros {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[info exists seen([$net getId])]} {
       continue
     }
-    set inst [$pin getInst]
-    set input [[$pin getMTerm] getName]
-    set view [view [$inst getMaster]]
-    switch [dict get $view kind] {
-      clocked {
-        set held 0
-        foreach clock [dict get $view clocks] {
-          if {[net_value [[$inst findITerm $clock] getNet]] ne ""} {
-            set held 1
+    set seen([$net getId]) 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set input [[$pin getMTerm] getName]
+      set view [view [$inst getMaster]]
+      switch [dict get $view kind] {
+        clocked {
+          set held 0
+          foreach clock [dict get $view clocks] {
+            if {[net_value [[$inst findITerm $clock] getNet]] ne ""} {
+              set held 1
+            }
+          }
+          if {!$held} {
+            dict set flops [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]
           }
         }
-        if {!$held} {
-          set flops([string map {\\ {}} [$inst getName]]) [[$inst getMaster] getName]
-        }
-      }
-      gate {
-        if {$input eq [lindex [dict get $view clocks] 0]} {
-          set output [$inst findITerm [dict get $view output]]
-          if {[$output getNet] ne "NULL" && [net_value [$output getNet]] eq ""} {
-            lappend queue [$output getNet]
+        gate {
+          set output [[$inst findITerm [dict get $view output]] getNet]
+          if {$output eq "NULL" || [net_value $output] ne ""} {
+            continue
           }
-        } else {
-          set gates([string map {\\ {}} [$inst getName]]) $input
+          if {$mode eq "clock" || $input eq [lindex [dict get $view clocks] 0]} {
+            lappend queue $output
+          } elseif {![gate_open $view $inst $input]} {
+            dict set gates [string map {\\ {}} [$inst getName]] [list $inst $input $output]
+          }
         }
-      }
-      logic {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_value [$output getNet]] eq ""
-              && [passes $view $inst $input [[$output getMTerm] getName]]} {
-            lappend queue [$output getNet]
+        logic {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [net_value [$output getNet]] eq ""
+                && [passes $view $inst $input [[$output getMTerm] getName]]} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+        macro {
+          if {$mode eq "clock"} {
+            dict lappend macros [string map {\\ {}} [$inst getName]] $input
           }
         }
       }
     }
   }
+  return [list $flops $gates $macros]
 }
-foreach gate [lsort [array names gates]] {
-  puts "clock gate $gate: macro read data reaches $gates($gate)"
+
+lassign [reach $queue data] loading gates
+array set flops $loading
+
+# FLOPS BELOW THOSE GATES
+# A gate whose enable sees macro read data decides whether each flop on its gated clock loads or keeps, so those flops
+# depend on the macro too. Each is counted once, under the loading flops where it is one of them.
+array set gated {}
+foreach gate [lsort [dict keys $gates]] {
+  lassign [dict get $gates $gate] inst input output
+  lassign [reach [list $output] clock] below - macros
+  puts "clock gate $gate: macro read data reaches $input, [dict size $below] flops below it"
+  dict for {macro pins} $macros {
+    puts "clock gate $gate: its gated clock reaches macro $macro at [join [lsort -unique $pins] {, }]"
+  }
+  dict for {flop master} $below {
+    if {![info exists flops($flop)] && ![info exists gated($flop)]} {
+      set gated($flop) $gate
+    }
+  }
 }
 
 # REPORT
-# One line a register, with its bits counted and the bank index taken out.
+# One line a register, with its bits counted and the bank index taken out, and the gate named for flops below one.
+proc register {name} {
+  regsub {\$_[A-Za-z0-9_]+$} $name {} name
+  regsub {\[[0-9]+\]$} $name {} name
+  regsub -all {g_bank\[[0-9]+\]} $name {g_bank[*]} name
+  return $name
+}
+
 array set registers {}
 foreach name [array names flops] {
-  regsub {\$_[A-Za-z0-9_]+$} $name {} register
-  regsub {\[[0-9]+\]$} $register {} register
-  regsub -all {g_bank\[[0-9]+\]} $register {g_bank[*]} register
-  incr registers($register)
+  incr registers([register $name])
+}
+foreach name [array names gated] {
+  set key "[register $name]  below clock gate [register $gated($name)]"
+  incr registers($key)
 }
 set total 0
 set channel [open $::env(CHECK_CAPTURE_OUT) w]
@@ -366,5 +414,7 @@ foreach register [lsort [array names registers]] {
   incr total $registers($register)
 }
 puts $channel [format "%6d  flops in all" $total]
+puts $channel [format "%6d  clock gates enabled by macro read data" [dict size $gates]]
 close $channel
-puts "$total flops capture macro read data, written to $::env(CHECK_CAPTURE_OUT)"
+puts "$total flops capture macro read data, [array size gated] of them below [dict size $gates] clock gates enabled\
+  by it, written to $::env(CHECK_CAPTURE_OUT)"
