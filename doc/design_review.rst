@@ -382,3 +382,122 @@ simulation or equivalence. Each finding below names its fix and the run that cov
      - A missing arrival stops the stage; the wires are estimated again before the mean is taken; the run record
        explains the count (placement's 132 and setup repair's buffers are in the final DEF only).
      - the code; ``runs/r21_hold_recovery.rst``
+
+Later review: scan-mode ECO (release 1.3)
+-----------------------------------------
+
+Before the ECO was written, the plan's section Scan mode was read against the requirements and release 1.2's block
+(RTL, bench, constraints, flow and run records) by a reviewer with no part in it, without running anything. Its five
+findings are ECO-1 to ECO-5, and the plan carries each fix. Once the ECO was built, a second reviewer with no part in it
+read the script, the test points, the constraints, the bench patch, the checks and the sign-off configuration against
+the requirements and the plan, re-ran the capture-flop walk, planted three faults in copies of the layout and simulated
+them, and timed a moved clock net. That reviewer did not see the sign-off's whole run. Its findings are DR-47 to DR-54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - high
+     - Masks at the clock gates' enables do not close them. ``pag_clock_gate`` ORs the domain's reset into ``ENA``, and
+       the resets come from scanned synchronizer stages, so in about half of the captures (the bench's capture drives
+       ``rst_n`` and ``ring_rst_n`` at random) the banks' ``u_read_gate`` and the builder's ``u_capture_gate`` open, and
+       ``read_data``, ``read_be`` and ``pt_read_data`` load macro outputs.
+     - Masks on the existing select terms: the banks' ``reading`` selects (27 masks), the write-back bypass select
+       forced to 1, and the ``pt_read_data`` gate's enable cleared after the reset OR (plan, Scan mode (release 1.3)).
+     - ``make scan-capture-flops`` with ``scan_mode`` at 1 and ``scan_en`` at 0: no flop on r22 (2,432 with nothing
+       held); ``make check-scan-capture-seeds`` with every macro read output unknown at capture: 0 unknown bits on
+       seeds 1 to 11, captures in and out of reset (``runs/r22_scan_mode_eco.rst``)
+   * - ECO-2
+     - high
+     - With the mask after the reset OR and ``scan_mode`` still 1 through the reset after a test, ``read_data`` keeps
+       its shifted bits, the gather ORs every bank, and every packet is corrupted until each bank has been read once.
+     - Select-side masks, so the reset still clears ``read_data``. ``scan_mode`` falls while both resets are asserted,
+       and the resets are then held their usual length (interface, Scan mode).
+     - ``make check-scan-traffic`` and ``check-scan-traffic-late`` (both orders, a store through the resets): 152
+       packets correct each on r22; the rejected design planted in all eight banks fails the late order (DR-52)
+   * - ECO-3
+     - high
+     - With ``scan_mode`` patched into the RTL, equivalence compares the ECO's netlist only with the patched RTL, and
+       mutants on the new terms survive the bench's twelve runs with ``scan_mode`` at 0.
+     - The masks are test points that the RTL lacks, declared as ``[[inserted]]`` with ``scan_mode`` held at 0 in
+       ``signoff/pag_eco.toml``; ``make equiv`` ties it to 0 in the netlist's copy; ``scan_mode`` at 1 is tested by the
+       gate-level ``after_scan`` run, which is in CI.
+     - the sign-off's ``equiv`` and ``rtl`` on the ECO's configuration (passed, "compared only with scan_en = 0,
+       scan_mode = 0"); ``make equiv`` on r22 in CI; ``make check-scan-capture`` in CI
+   * - ECO-4
+     - high
+     - Release 1.2's final database is filled, ``[frozen]`` placement counts removed cells, the flow's ECO repair moves
+       resized cells, and a new port cannot keep ``ports``, ``netlist`` or ``logic``.
+     - Start before fill (``12_eco``) and refill; lock every start cell and legalize only the new ones; keep placement,
+       clock tree, pins and outline, with ``scan_mode`` excepted from pins.
+     - the sign-off's ``frozen`` on r22: 9 of 9, cells added 43, moved 0, removed 0, resized 0, nets rerouted 625
+   * - ECO-5
+     - high
+     - The new net runs about 330 um to eight bank channels and the builder, the incremental route moves neighbouring
+       wires, and release 1.2 signs off with +5.7 ps of hold at FF and +11.7 ps of setup at SS, with no repair that
+       moves a cell.
+     - ``scan_mode`` buffered for slew only (five ``BUFx4``) and held by case analysis in both modes; the select paths
+       timed through each mask; the flow's ECO hold margin required on every net that the ECO added, rewired or moved.
+     - ``reports/2_test_point_slack.txt`` and ``2_moved_wire_hold.txt`` (608 nets, worst 8.1 ps against 8);
+       ``make eco-timing`` by mode and path class; the sign-off's ``slack`` in both modes (+12.2 ps setup at SS,
+       +5.7 ps hold at FF)
+   * - DR-47
+     - medium
+     - CI never failed the ECO's layout on router violations, opens or negative slack: the ECO's stages wrote the counts
+       and the slack to their reports, and ``check-route`` read only the flow's ``12_eco`` report.
+     - The ECO's finish report carries both counts, and ``make check-eco-route`` holds it to the flow's routed bars.
+     - ``make ci`` (``check-eco-route``: 0 violations, 0 faults, +4.8 ps, +8.1 ps on r22)
+   * - DR-48
+     - medium
+     - ``make scan-capture-flops`` passed when macro read data reached a clock gate's enable: the walk named the gate
+       but counted no flop. Planted: ``u_build_gate``'s enable moved to the peer table's ``rd_out[0]`` net, and the
+       count stayed 0.
+     - A gate whose enable sees macro data counts the flops that it clocks, and the check fails on them.
+     - the planted case as a bad case of ``make checks-selftest``
+   * - DR-49
+     - medium
+     - The capture simulation passed with bank 0's masks undone (0 unknown bits), because the register files are
+       written through the shifts and their read data is known at capture.
+     - Every macro's read outputs are forced unknown over each capture, and the judge fails an unload whose captures
+       were not all forced.
+     - ``make check-scan-capture`` on the same copy: 1,888 unknown bits from bank 0, a bad case of
+       ``checks-selftest``
+   * - DR-50
+     - low
+     - The moved-wire hold check judged a clock net only at its driver, so a moved wire that delays a capture clock
+       would not be seen, and the plan said that the clock tree was unchanged while eight clock nets' wires moved.
+     - A moved clock net is also judged at the data inputs of every register below it; the clock arrival at every sink
+       of each moved clock net is listed against r21; the plan says which clock wires moved.
+     - ``2_moved_wire_hold.txt`` (worst 8.1 ps); ``make eco-timing-r21 eco-timing``: arrivals within 0.9 ps (SS) and
+       0.7 ps (FF) at all 45 sinks
+   * - DR-51
+     - low
+     - The comparison by endpoint class asked for by ECO-5 had no target, and its script was called by nothing.
+     - ``make eco-timing``, ``eco-timing-r21`` and ``eco-timing-signoff`` (``eco/timing.tcl``).
+     - ``runs/r22_scan_mode_eco.rst``
+   * - DR-52
+     - low
+     - ECO-2's check had no bad case: the rejected design (each bank's read gate enable ANDed with the inverse of
+       ``scan_mode``, after the reset OR) fails only the late order, and nothing held the check to failing it.
+     - The planted design as a bad case that ``check-scan-traffic-late`` must refuse.
+     - ``make checks-selftest``
+   * - DR-53
+     - low
+     - The ECO's constraint files were read only by the sign-off and the views, so a case analysis that matched nothing
+       would pass CI, and the many-seed capture run was in neither CI nor ``make checks``.
+     - ``make eco-timing`` reads them in both modes and fails unless ``scan_mode`` and ``scan_en`` carry the held
+       values; ``check-scan-capture-seeds`` is in ``make checks``.
+     - ``make ci``; ``make checks`` in release 1.3's run
+   * - DR-54
+     - low
+     - The documents, the record of the sign-off's figures and the pending list lagged the ECO; the plan gave 3.5 um2
+       for cells of 4.0 um2; ``make eco`` was given to the ECO while the README called it the flow's ECO stage.
+     - The rows above, ``runs/r22_scan_mode_eco.rst``, ``runs/signoff.csv`` renewed for ``pag_eco``, the README, the
+       plan's area, and the target renamed ``scan-mode-eco``.
+     - release 1.3's documents and run

@@ -5,8 +5,11 @@ The put aggregator (``pag``) is a flat ASAP7 block, and the NIC places eight of 
 notes give what the chip needs to place, time, test and feed it. What is seen at the ports is in the Interface of the
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
-Figures marked r21 were measured on the final layout, r21 (``runs/r21_hold_recovery.rst``), which release 1.2 hands
-off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
+Release 1.3 hands off r22, which is r21 with the scan-mode ECO (``runs/r22_scan_mode_eco.rst``): the ``scan_mode`` pin
+and 43 cells added on r21's routed database, with no start cell moved, and the new and changed nets routed again.
+Figures of r21 that concern the outline, the placement, the clock tree and the chains therefore hold for r22, and
+figures marked r22 were measured on it. Figures marked r21 were measured on r21 (``runs/r21_hold_recovery.rst``), which
+release 1.2 hands off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
 the clock tree stage on: port branches held near their aims, scan chains ordered by the tree, hold repair without
 padding. Figures marked r20 that concern the outline, the pins, the placement, the chains' flops and the scan-enable
 tree therefore hold for r21 too. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same stage
@@ -27,7 +30,7 @@ the die's south-west corner:
 Pins
 ----
 
-Every signal pin is on the south or west edge, 1,271 in all. Each is a rectangle one wire wide (0.024 um on M4 and M5,
+Every signal pin is on the south or west edge, 1,272 in all from release 1.3 (1,271 before it, and ``scan_mode``). Each is a rectangle one wire wide (0.024 um on M4 and M5,
 0.032 um on M6 and M7) and 0.4 um deep at the die edge. Positions are pin centres, measured from the south-west corner
 in the pins section of r20's final DEF, along x on the south edge and along y on the west edge. Every pin has the same
 position and layer as in r19.
@@ -65,11 +68,11 @@ position and layer as in r19.
      - 0.291
    * - west
      - scan
-     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, ``scan_en``
+     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, ``scan_en``, ``scan_mode``
      - M4, M6
-     - 35
-     - 2.844 to 70.716
-     - 1.996
+     - 36
+     - 2.844 to 72.272
+     - 1.984
    * - west
      - clocks and resets
      - ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``
@@ -93,6 +96,8 @@ position and layer as in r19.
   of its layer. On the south edge neighbours are 0.220 um apart (median), 0.124 um at the least, and up to 1.044 um
   where a strap crosses. Pins on one layer are 0.384 um apart at the least and 0.58 um on average.
 - The north and east edges have no pins.
+- ``scan_mode`` was added by the release 1.3 ECO on the next M6 track above ``scan_en``. Every other pin keeps its
+  shape, place and order (the sign-off's ``frozen`` check, pins, on the ECO's layout).
 - VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
   (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
 
@@ -139,6 +144,9 @@ The buses and the west single pins lie as follows (r20).
      - 69.072
    * - ``scan_en`` (M4)
      - 70.716
+     -
+   * - ``scan_mode`` (M6, from release 1.3)
+     - 72.272
      -
    * - ``rst_n`` (M4), ``clk`` (M6)
      - 74.268, 75.088
@@ -372,8 +380,9 @@ once, and no chain ends on a synchronizer's first stage. The scan flops drive th
      - 130
      - no
 
-``make check-scan`` on r20, and on r21 in release 1.2's run, shifted the core chains and then the ring chain through
-the routed netlist and found no mismatch on any chain. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
+``make check-scan`` on r20, on r21 in release 1.2's run and on r22 with ``scan_mode`` held at 1 shifted the core
+chains and then the ring chain through the routed netlist and found no mismatch on any chain. The ECO of release 1.3
+left the chains as they were. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
 its changes are not timed, the tester should change it only with the clocks stopped.
 
 Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
@@ -383,11 +392,24 @@ lost during shift. After a scan test both resets must be applied together, as at
 written again through the register ring before traffic starts. The constraints have no capture mode. A capture edge is
 timed only as functional mode, with ``scan_en`` at 0.
 
-The chains do not test the macros, but they do observe their read data. In capture, 2,432 flops load a macro's output
-through logic alone, and from a row that no write has set since power-up that value is unknown to the tester, which
-must mask these flops. ``make scan-capture-flops`` lists them from the routed layout.
+Scan mode
+~~~~~~~~~
 
-.. list-table:: Flops that capture macro read data (``make scan-capture-flops`` on r20)
+From release 1.3 the block has the static input ``scan_mode`` (Interface of the put aggregator, Scan mode). The tester
+holds it at 1 for the whole test and at 0 otherwise:
+
+1. Assert ``rst_n`` and ``ring_rst_n``, then raise ``scan_mode``.
+2. Shift, capture and unload the patterns with both resets asserted outside the capture cycles.
+3. After the last unload, with both resets still asserted, lower ``scan_mode``.
+4. Hold both resets for their power-up length, release them, and write the peer table again over the ring before
+   traffic.
+
+No pattern needs a mask. While ``scan_mode`` is 1, test points that the ECO added to the routed layout clear the banks'
+``reading`` selects into ``read_data`` and ``read_be``, force the packet builder's write-back bypass, and close the
+capture gate of ``pt_read_data``, so no flop of either domain loads a macro's read data. Up to release 1.2 these 2,432
+flops loaded it through logic alone and had to be masked:
+
+.. list-table:: Flops that capture macro read data with ``scan_mode`` at 0 (``make scan-capture-flops SCAN_CAPTURE_HOLD=``)
    :header-rows: 1
 
    * - register
@@ -403,27 +425,72 @@ must mask these flops. ``make scan-capture-flops`` lists them from the routed la
    * - ``u_egress.u_builder.writeback_signal``
      - 16
 
-``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
-bench's ``after_scan`` test. After two peer table rows are written, sixteen scan patterns are applied to all 17 chains at
-10 ns. Each shifts in random state and captures once with ``scan_en`` low and random values on every functional input,
-``clk`` first and ``ring_clk`` one period later. Its unload shifts in the next pattern, and every unloaded bit must be
-known. The bench then applies both resets as at power-up, writes the two rows and two apertures again over the ring,
-and sends 1,000 random stores, whose packets are checked against the reference model. On r20 (seed 1) every chain
-shifted without a mismatch, the macros took 3,157,355 clock edges at register file pins and 39,473 at the peer table
-during the test, and all 155 packets after the resets were correct, so ``check-scan-traffic`` passes. The unload was
-not clean, so ``check-scan-capture`` fails. In pattern 10 the 64 ``pt_read_data`` flops captured the peer table's output
-from a row that no write had set. With nine of ten other seeds, run once and not kept, unknown bits also came from
-``writeback_base``, ``writeback_signal`` and a bank's ``read_data``, all in the table above. One pattern wrote only 42 to
-73 of the table's 128 rows (three seeds), so after a scan test the table holds a mix of old and unknown rows rather than
-rows all rewritten. Traffic started without writing the table again sent packets with the wrong signal counter and
-remote base, which is the traffic check's bad case.
+``make scan-capture-flops`` walks the routed layout from every macro output to the first clocked cells, with the held
+inputs propagated through each cell's Liberty function (``scan_mode`` at 1 and ``scan_en`` at 0, as in capture), and
+passes an input only where it can change the cell's output. On the ECO's layout (r22) it lists no flop. Its bad case
+undoes bank 0's masks on a copy of the layout and lists 288 flops.
 
-On r21 (release 1.2's run, seed 1) every chain shifted without a mismatch, the macros took 3,157,382 clock edges at
-register file pins and 39,473 at the peer table, and all 155 packets were correct. The unload held 664 unknown bits of
-579,088: the 64 ``pt_read_data`` flops (chains 2 and 4, in patterns 0, 1, 7, 8 and 11) and ``writeback_base`` (48) and
-``writeback_signal`` (16) on chain 4 in patterns 0, 4, 5, 7, 8 and 9. r21's chains hold the same flops in another order
-(ordered by the clock tree), so the same patterns load and capture other values; the flops are those of the table
-above.
+``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
+``after_scan`` test of the bench with the ECO's patch. After two peer table rows are written, both resets are asserted
+and ``scan_mode`` rises. Sixteen scan patterns are then applied to all 17 chains at 10 ns. Each shifts in random state
+and captures once with ``scan_en`` low and random values on every functional input, the resets included, ``clk`` first
+and ``ring_clk`` one period later. Over each capture every macro's read outputs are forced unknown, because a tester
+knows nothing of a macro's contents after a shift. The unload shifts in the next pattern, and every unloaded bit must be
+known. ``scan_mode`` then falls with both resets asserted, a store is presented at port A through the resets, and the
+bench applies the resets as at power-up, writes the two rows and two apertures again over the ring, and sends 1,000
+random stores, whose packets are checked against the reference model. ``make check-scan-traffic-late`` runs the other
+order, with ``scan_mode`` falling after the resets' release and before the set-up.
+
+On r22 (seed 1) every chain shifted without a mismatch, the 579,088 captured bits unloaded held no unknown bit, and
+all 152 packets after the resets were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to 11 once
+each: no seed unloaded an unknown bit. With bank 0's masks undone the same simulation unloads 1,888 unknown bits from
+bank 0's ``read_data`` and ``read_be``, which is the capture check's bad case. Without the forcing it unloaded none,
+because the register files are written through the shifts and their read data is seldom unknown at a capture.
+
+.. list-table:: Unknown bits unloaded after sixteen patterns, by seed (``make check-scan-capture-seeds``)
+   :header-rows: 1
+
+   * - layout
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - r21, release 1.2 (no forcing)
+     - 664
+     - 128
+     - 832
+     - 512
+     - 509
+     - 338
+     - 448
+     - 521
+     - 529
+     - 64
+     - 128
+   * - r22, release 1.3 (read outputs forced unknown at capture)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+On r21 all unknown bits came from the packet builder (``pt_read_data`` in all eleven seeds, the write-back registers in
+nine). A random pattern seldom writes the peer table in full (one pattern wrote only 42 to 73 of its 128 rows on r20),
+so after a scan test the table holds a mix of old and unknown rows, and traffic started without writing it again sends
+packets with the wrong signal counter and remote base, which is the traffic check's bad case.
 
 Power
 -----
@@ -493,7 +560,10 @@ empty cells in the GDS.
 Hand-off views
 --------------
 
-``make views`` writes these into ``build/views``, all from the final stage of the flow (``13_finish``).
+``make views`` writes these into ``build/views``, all from the final layout, which from release 1.3 is the scan-mode
+ECO's (``build/eco/scan_mode``), with the ECO's constraints (``eco/pag_func.sdc`` and ``eco/pag_shift.sdc``, which
+read the frozen ones and hold ``scan_mode`` at 0 and 1). The LEF and netlist carry ``scan_mode``, and the Liberty views
+give it no timing arc.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +595,9 @@ Hand-off views
      - the reference register chosen on that layout, in r21 ``g_bank[6].u_bank.u_queue.g_entry[3].entry[148]`` for
        ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views handed off from release 1.2 are made from r21 (``make views``); those of releases 1.0 and 1.1 were made from
-r20.
+The views handed off from release 1.3 are made from r22 (``make views``), those of release 1.2 from r21
+(``make views VIEWS_SOURCE=build/flow/13_finish VIEWS_GDS=build/flow/pag.gds VIEWS_CONSTRAINTS=constraints``), and
+those of releases 1.0 and 1.1 from r20.
 
 Liberty view against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

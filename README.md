@@ -83,10 +83,11 @@ Each release's notes are in [doc/releases.rst](doc/releases.rst).
 | `tb/`, `model/` | the self-checking testbench (12 runs, and the gate-level `after_scan` test) and its transaction-level reference model |
 | `murphi/` | the two ordering models (`make model`, outside CI) |
 | `constraints/` | `func` and `shift` constraints, by clock and interface |
+| `eco/` | release 1.3's scan-mode ECO on the routed database: its layout scripts, constraints and bench patch |
 | `flow/` | the layout flow: a small library (`flow/lib/`), this block's stage scripts and settings, and `flow/tech/`, which generates the ASAP7 set-up at build time (`flow/README.rst`) |
 | `mk/`, `Makefile` | make includes for synthesis, layout, views, checks and models |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | sign-off configuration, the locked limits, supply feed points and the pending list |
+| `signoff/` | sign-off configurations (`pag.toml` for the flow's layout, `pag_eco.toml` for the ECO's), the locked limits, supply feed points and the pending list |
 | `doc/` | the plan, the interface, the integration notes, the correlation tables, the design review and the release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -103,11 +104,13 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | --- | --- |
 | `make synth` | flat netlist in `build/synth/` |
 | `make sim`, `make xprop` | the testbench runs, and the four-state power-up run |
-| `make route`, `make eco`, `make finish` | the layout to detailed routing, the ECO stage, fill and GDS (`build/flow/`) |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
+| `make route`, `make eco`, `make finish` | the layout to detailed routing, the flow's ECO stage, fill and GDS (`build/flow/`) |
+| `make scan-mode-eco` | release 1.3's ECO on the flow's routed database: `scan_mode`, its test points, routing, fill, GDS and timing reports (`build/eco/`) |
+| `make eco-timing`, `make eco-timing-r21` | the ECO's layout in both modes, and release 1.2's, by path class and at the sinks of the clock nets that the ECO moved |
+| `make views` | hand-off views of the ECO's layout in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
 | `make signoff` | everything from a clean checkout, the full sign-off run and the project's own checks |
-| `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, hold buffer count, stage margins, layer RC, scan shift, scan capture and traffic after a scan test, and the Liberty views against the sign-off's port slack with its bad case |
-| `make rc-spread`, `make scan-capture-flops` | the layer RC check's nets binned by fanout, length and routed layer; the flops that capture macro read data, which a tester masks |
+| `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, hold buffer count, stage margins, layer RC, scan shift, scan capture over eleven seeds, the flops that capture macro data with `scan_mode` at 1, traffic after a scan test in both orders of `scan_mode` and the resets, and the Liberty views against the sign-off's port slack with its bad case |
+| `make rc-spread` | the layer RC check's nets binned by fanout, length and routed layer |
 | `make hold-shift` | hold slack per endpoint on the tree stage's database, placement against global-route estimates, by path class, from which the tree stage's hold margin is set |
 | `make model` | the Murphi ordering models |
 
@@ -117,10 +120,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
-early sign-off on the placed design, equivalence of the routed netlist to the RTL, the SLVT, hold buffer and scan shift checks,
-traffic after a scan test, the self-test checks, and the four-state run. The full sign-off (`make signoff`, which runs `signoff run signoff/pag.toml --release -j 8`) is
-not part of CI: from a clean checkout it took 93 minutes for release 1.2, 95 minutes for release 1.1 and about two
-and a half hours for release 1.0 on the machines of their release runs, and three hours on another, most of it in the
-timing audits. A release
+early sign-off on the placed design, the scan-mode ECO with the same bars (`make check-eco-route`) and its timing in
+both modes (`make eco-timing`), equivalence of the ECO's routed netlist to the RTL with `scan_mode` at 0, the SLVT, hold
+buffer and scan checks on the ECO's netlist (shift, capture, traffic in both orders of `scan_mode` and the resets, and
+the flops that capture macro data), the self-test checks, and the four-state run. The full sign-off (`make signoff`,
+which runs `signoff run signoff/pag_eco.toml --release -j 8` on the ECO's layout) is not part of CI: from a clean
+checkout it took 93 minutes for release 1.2, 95 minutes for release 1.1 and about two and a half hours for release 1.0
+on the machines of their release runs, and three hours on another, most of it in the timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
-renewed first with `signoff run signoff/pag.toml --record`.
+renewed first with a run of `--record` on the configuration that the release signs off.
