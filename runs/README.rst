@@ -169,5 +169,8 @@ its load count (``runs/r22_scan_mode_eco.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
-figures on r20 and again on r21, since a release run compares with the record and may not write it. The sign-off's ``record`` check
-compares later runs with it.
+figures on r20 and again on r21, since a release run compares with the record and may not write it. The ``pag_eco``
+rows, the ECO's configuration, were written on r22 by ``signoff run signoff/pag_eco.toml --only
+bench,size,placement,slack,power,routing,sdc,constrained,exceptions --record -j 8`` (every figure that a whole run of
+that configuration records, the audits' counts among them): setup +12.15 ps, hold +5.66 ps, 23,380 um\ :sup:`2`,
+120.98 mW. The sign-off's ``record`` check compares later runs with it.

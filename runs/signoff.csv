@@ -17,3 +17,21 @@ pag,setup_slack_ns,0.011706
 pag,synth_cells,108656
 pag,timed_endpoints,157186
 pag,wire_length_um,1.61722e+06
+pag_eco,bench_cycles,3899
+pag_eco,bench_full_flush_latency,10
+pag_eco,bench_store_rate,2
+pag_eco,bench_workload_end_ns,2334.4
+pag_eco,bench_workload_start_ns,906.4
+pag_eco,cell_area_um2,23380.1
+pag_eco,core_area_um2,49336.3
+pag_eco,die_area_um2,50376.5
+pag_eco,excepted_endpoints,320
+pag_eco,exceptions,16
+pag_eco,hold_slack_ns,0.00566
+pag_eco,max_delays_ns,0.7
+pag_eco,period_ns,0.714
+pag_eco,power_mw,120.978
+pag_eco,setup_slack_ns,0.012151
+pag_eco,synth_cells,108656
+pag_eco,timed_endpoints,154913
+pag_eco,wire_length_um,1.6186e+06
