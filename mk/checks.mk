@@ -162,9 +162,12 @@ SCAN_UNKNOWN_READS ?= 1
 endif
 
 ifneq ($(ECO_DIR),)
+# The patched bench goes to standard output: patch refuses to write a file whose path crosses a symbolic link, as the
+# build folder may be.
 $(ECO_BENCH): tb/pag_tb.sv eco/pag_tb.patch
 	mkdir -p $(dir $@)
-	patch --quiet --fuzz=0 --reject-file=- -o $@ tb/pag_tb.sv eco/pag_tb.patch || { rm -f $@; exit 1; }
+	patch --quiet --fuzz=0 --reject-file=- -o - tb/pag_tb.sv eco/pag_tb.patch > $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 endif
 
 # $(call scan_netlist,WORK_DIR)

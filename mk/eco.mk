@@ -87,5 +87,4 @@ eco-timing-r21: $(ECO_DIR)/reports/nets.txt
 
 eco-timing-signoff: $(ECO_DIR)/reports/nets.txt
 	$(call eco_timing,signoff_func,$(ECO_DB),$(ECO_SIGNOFF_RUN)/parasitics/CORNER.spef,eco/pag_func.sdc,scan_mode=0 scan_en=0)
-	$(call eco_timing,r21_signoff_func,$(FLOW_DIR)/13_finish.odb,$(R21_SIGNOFF_RUN)/parasitics/CORNER.spef,\
-		constraints/pag_func.sdc,scan_en=0)
+	$(call eco_timing,r21_signoff_func,$(FLOW_DIR)/13_finish.odb,$(R21_SIGNOFF_RUN)/parasitics/CORNER.spef,constraints/pag_func.sdc,scan_en=0)
