@@ -1,6 +1,91 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the static input ``scan_mode`` so that no scan capture depends on a macro's contents. Up to release
+1.2 the capture of a scan test loaded macro read data into 2,432 flops, and the unload of r21's scan test held 664
+unknown bits (seed 1), so a tester had to mask those flops. The change is a functional ECO on release 1.2's routed
+database before fill: the RTL, constraints, testbench, reference model and flow of release 1.2 are unchanged and
+rebuild r21, and ``make scan-mode-eco`` changes its database into r22 (plan, Scan mode (release 1.3);
+``runs/r22_scan_mode_eco.rst``).
+
+- Test points on the select terms that already exist, not on the clock gates' enables, which OR in the scanned resets:
+  27 masks on the banks' ``reading`` selects of ``read_data`` and ``read_be`` (three to five a bank), one ``OR2x4``
+  forcing the write-back bypass select ``_068398_``, and one ``AND2x2`` on the ``pt_read_data`` capture gate's enable
+  after its reset OR; nine inverters of ``scan_mode`` and five ``BUFx4`` from the pin eastward: 43 cells,
+  4.0 um\ :sup:`2`. The pin is on M6 at y = 72.272 um on the west edge, the next track above ``scan_en``; every other pin
+  keeps its shape, place and order.
+- The script (``eco/scan_mode.tcl``, ``eco/finish.tcl``) finds every net by query from the register names, locks every
+  start cell, legalizes only the new cells, routes the new and changed nets incrementally, refills and writes the
+  database, DEF, GDS, netlist and timing reports of each step. No start cell moved, went or changed size. The router
+  moved the wires of 553 neighbouring nets, eight of them clock nets; every moved net keeps the flow's ECO hold margin of
+  8 ps on the flow's extraction (worst 8.1 ps), and clock arrivals at their 45 sinks moved by at most 0.9 ps.
+- ``scan_mode`` rises with both resets asserted before the first shift and falls after the last unload while both are
+  still asserted, which are then held their usual length (integration notes, Test). Constraints ``eco/pag_func.sdc``
+  and ``eco/pag_shift.sdc`` source the frozen ones and hold ``scan_mode`` at 0 and 1 by case analysis.
+- The ECO's own sign-off configuration, ``signoff/pag_eco.toml``, keeps the locked limits, freezes r21's database
+  before fill (placement, clock tree, pins and outline; ``scan_mode`` excepted from pins), declares the masks as
+  ``[[inserted]]`` with ``scan_mode`` held at 0, so that ``equiv`` and ``rtl`` prove the ECO's netlist equal to release
+  1.2's netlist and RTL in functional mode, and adds goals of no moved, removed or resized start cell.
+- The gate-level ``after_scan`` test runs on a patched copy of the locked bench (``eco/pag_tb.patch``) that drives
+  ``scan_mode`` through the whole scan test, forces every macro's read data unknown over each capture, and lowers
+  ``scan_mode`` before or after the resets' release (``make check-scan-traffic``, ``check-scan-traffic-late``).
+- The ECO was read by a reviewer with no part in it (``doc/design_review.rst``, DR-47 to DR-54) beside the five
+  findings of the plan's review (ECO-1 to ECO-5); each has its fix and covering run.
+
+Its release run, ``make signoff`` in a fresh clone of ``2c3a325`` from an empty build folder (104 minutes), rebuilt r21
+stage report for stage report, applied the ECO with the same reports as the working copy's r22, and ended **SIGNOFF
+PASS** under ``--release`` on ``signoff/pag_eco.toml`` (31 passed, goals 8 of 8, record 20 of 20;
+``runs/r22_release_run_1_3.rst``). ``frozen`` passed 9 of 9 with 43 cells added, none moved, removed or resized, and
+625 nets rerouted; ``equiv`` and ``rtl`` proved the ECO's netlist equal to release 1.2's netlist and RTL with
+``scan_en`` and ``scan_mode`` at 0. Beside release 1.2: setup +12.2 ps at SS (+11.7), hold +5.7 / +11.2 / +11.5 ps at
+FF / TT / SS in both modes (the same), standard-cell area 23,380.1 um\ :sup:`2` (23,376.1), 120.98 mW (120.97), drop
+1.17% / 1.21% (the same), clock skew 71.8 ps (71.3), port skew 28.5 ps (the same). No sign-off slack item lost more than
+1.0 ps; the write-back bypass select, which the ECO lengthened, keeps 13.0 ps of 29.6 ps on the flow's extraction.
+``make checks`` failed on layer RC alone, the one listed row, so release 1.3 is not signed off by the requirements'
+test. The capture check unloaded no unknown bit on seed 1 nor on any of seeds 2 to 11 (r21: 64 to 832), no flop loads
+a macro's output in capture with ``scan_mode`` at 1, and traffic was correct in both orders, so ``scan_capture`` is
+closed.
+A first attempt at ``be6fcdb`` passed the sign-off but failed the four scan checks that simulate the patched bench,
+before any simulation: the rule that patches the bench could not write through the build link (mended in
+``2c3a325``). ``.ci/run`` in a fresh
+clone of ``479d083`` (the ECO's targets in ``make ci``, before the record) with an empty ``HOME`` passed in 1,402 s
+(release 1.2: 1,414 s).
+
+Status
+~~~~~~
+
+Closed, beyond release 1.2's list below: scan capture (with ``scan_mode`` at 1 no flop loads a macro's output, and the
+unload holds no unknown bit on eleven seeds); the ECO's review findings ECO-1 to ECO-5 and DR-47 to DR-54, each with
+its fix and covering run; the ECO's own sign-off configuration, constraints per mode, bench patch, checks with bad
+cases, and views with the new pin.
+
+Open (details in ``signoff/pending`` and ``runs/``):
+
+- Layer RC: 82.2% to 88.4% of nets within 15% by layer on r21's first detailed route, against 90%; unchanged by the
+  ECO, which does not touch global routing (``doc/correlation.rst``).
+- The placed cell count (133,494) is far over the requirements' estimate of about 82,000.
+- Weaknesses found and not removed:
+
+  - The incremental route moved the wires of 553 neighbouring nets, eight of them clock nets, which nothing held in
+    place; each keeps the 8 ps hold margin on the flow's extraction, and clock arrivals moved by at most 0.9 ps, but
+    coupling to moved wires changed nets that the ECO did not touch (``net24698``: +0.6 fF, 1.5 ps of a register path
+    that keeps 15.2 ps), and which neighbour caused it was not traced.
+  - A mask wired to the wrong net fails equivalence only as INCONCLUSIVE with ``scan_mode`` at 1; the masks' function is
+    held by the structural capture-flop walk and the gate-level scan simulation, not by a proof.
+  - The capture check's bad case (bank 0's masks bypassed) rests on seed 1's sixteen patterns; the macro read data is
+    forced unknown by hierarchical names of the bench (``pag_tb.dut``).
+  - The tester's procedure (``scan_mode`` rising and falling inside both resets) is a rule of the integration notes;
+    the block does not check it.
+  - The release's first attempt failed on a build rule that only a build link exposes; CI builds in a plain folder and
+    would not have seen it.
+  - From release 1.2, unchanged: FF hold at sign-off +5.7 ps, with the ECO stage's 8 ps margin resting on one measured
+    gap; 35 read clocks short of the macro offset; hold buffers between ``u_steer``'s gated branches; port registers
+    spanning 52.5 ps at SS; DRC on 109 of the 544 windows; 10 compare points of the rtl check on random cycles;
+    typical-only macro timing views; one RC rule set for both corners.
+
 Release 1.2
 -----------
 

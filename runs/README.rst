@@ -135,6 +135,7 @@ r21    ECO                       133,451  +5.5      0            +8.1      n/a  
 rel12  ECO (release 1.2 clone)   133,451  +5.5      0            +8.1      n/a         0      23,376
 r22a   scan-mode ECO, x2 masks   133,494  +3.7      0            +8.1      n/a         0      23,380
 r22    scan-mode ECO             133,494  +4.8      0            +8.1      n/a         0      23,380
+rel13  scan-mode ECO (rel. 1.3)  133,494  +4.8      0            +8.1      n/a         0      23,380
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -165,7 +166,9 @@ global routing (``runs/r21_hold_recovery.rst``). The rel12 row is release 1.2's 
 ``70f8aa1`` from an empty build folder, stage report and DEF for stage report and DEF (``runs/r21_release_run_1_2.rst``).
 r22a and r22 are the scan-mode ECO on r21's routed database before fill (``make scan-mode-eco``), with the fill, extraction and
 timing of ``eco/finish.tcl``; r22a gave every mask an x2 gate, and r22, the layout of release 1.3, sizes each mask by
-its load count (``runs/r22_scan_mode_eco.rst``).
+its load count (``runs/r22_scan_mode_eco.rst``). The rel13 row is release 1.3's release run, which rebuilt r21 and
+then r22 at commit ``2c3a325`` from an empty build folder, with the same stage and ECO reports as the working copy's
+build (``runs/r22_release_run_1_3.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'

@@ -88,6 +88,62 @@ The bypass select loses 16.6 ps to the ``OR2x4`` and its wire, on the path from 
 increment into ``writeback_signal``, and keeps 13.0 ps. The bank selects lose 1 to 80 ps of slacks of 39 to 400 ps.
 The block's worst setup path is still r21's gather path from bank 1, 0.5 ps worse for moved neighbouring wires.
 
+Timing on the sign-off's extraction
+-----------------------------------
+
+The sign-off's ``slack`` check on r22 (the record run of ``pag_eco``, below) against release 1.2's on r21 (``signoff
+run signoff/pag.toml --only slack`` on a rebuild of r21), worst path of each item: no item loses more than 1.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (func)
+     - r21
+     - r22
+     - worst path (the same on both layouts)
+   * - setup SS / TT / FF
+     - +11.71 / +111.98 / +164.93 ps
+     - +12.15 / +110.98 / +165.15 ps
+     - ``eg_ready`` to ``u_egress.u_buffer.eg_data[30]`` (``eg_be[9]`` at FF)
+   * - hold FF / TT / SS
+     - +5.66 / +11.22 / +11.50 ps
+     - +5.66 / +11.22 / +11.52 ps
+     - ``u_steer.c2_b[312]`` to ``lane_b_store[312]``; ``c2_a[186]`` to ``lane_a_store[186]``; bank 4's
+       ``head_page[0]`` to a context tag
+   * - output setup SS, output hold FF
+     - +125.09, +46.07 ps
+     - +124.16, +45.82 ps
+     - ``u_core_reset_sync`` to ``sb_ready``; ``eg_data[52]``
+
+The largest loss, 1.00 ps of TT setup on ``eg_ready`` to ``eg_data[30]``, is on a path whose cells and wires the ECO
+did not touch: the input's budget counts from the clock arrival of the register nearest the mean, and the capture clock
+crosses ``clknet_0_clk``, whose wire the router moved. ``make eco-timing-signoff`` times both layouts with the flow's
+timer on these parasitics (``build/eco/timing/``):
+
+::
+
+   check corner class                 r21 worst ps   r22 worst ps
+   setup slow   input->clock_gate         28.2           26.7
+   setup slow   input->register           12.7           11.2
+   setup slow   register->clock_gate      24.8           24.8
+   setup slow   register->register        16.7           15.2
+   hold  fast   input->register            6.7            6.0
+   hold  fast   register->output          25.4           22.0
+   hold  fast   register->register         5.6            5.6
+   hold  fast   register->scan_in          7.6            7.6
+
+Here every input and output class moves together because the port reference register changed: on r21 the register
+nearest the mean arrival was bank 6's queue entry 3 (427.0 ps at SS), on r22 ``u_ring.u_responder.reply_status[0]``
+(428.5 ps), so every input budget starts 1.5 ps later; the data path of ``eg_ready`` to ``eg_data[30]`` is the same to
+the tenth of a picosecond, cell for cell (a probe of the two worst paths, ``report_checks -format
+full_clock_expanded``, not kept). The sign-off picks its own reference and reads +12.15 ps on r22 against +11.71 ps;
+the flow's timer reads 11.2 against 12.7. The register-to-register loss of 1.5 ps at SS is on bank 5's
+``u_flush_fifo.head_valid`` to ``u_egress.request[27]``: the load of ``rebuffer24715`` (net ``net24698``) rose from 14.6
+to 15.2 fF, which costs 1.4 ps on that buffer and 0.6 ps on the ``NOR2`` after it, while the capture clock's
+``clknet_0__039013_`` rose from 20.4 to 20.8 fF and gives back 0.5 ps. Neither net is among those that the ECO added,
+rewired or moved (``reports/nets.txt``), so the change is coupling to a neighbouring wire that the router moved; which
+neighbour was not traced.
+
 Scan
 ----
 

@@ -9,63 +9,66 @@ sends each page as a put-with-signal packet of up to four 256-bit beats, with it
 
 ![layout](doc/layout.png)
 
-The picture is the finished layout of r21 (`make picture`); `doc/congestion.png` is its wire density map.
+The picture is the finished layout of r22, release 1.3's (`make picture`); `doc/eco_scan_mode.png` (`make eco-picture`) shows
+the ECO's `scan_mode` net and test points, and `doc/congestion.png` is r21's wire density map.
 
 ## Targets and measured results
 
-The final layout is r21 (`runs/r21_hold_recovery.rst`): r20, whose 81 macro clock pins each have a clock gate, with the
-tree stage's port branches held near their aims, the scan chains ordered by the tree and hold repair without padding.
-Its figures below come from release 1.2's run of `make signoff` in a fresh clone of commit `70f8aa1`
-(`runs/r21_release_run_1_2.rst`), which built synthesis, the flow, the GDS and the views from an empty build folder and
-ran `signoff run signoff/pag.toml --release -j 8` and `make checks`. Every stage report and DEF equalled r21's. The
-status lines are in `runs/r21_release_1_2_excerpt.txt`. The macros have typical-only timing views with a 10% derate,
+The final layout is r22 (`runs/r22_scan_mode_eco.rst`): release 1.2's routed block r21 (`runs/r21_hold_recovery.rst`)
+with the input `scan_mode` and 43 cells of test points added by a functional ECO on its routed database, no start cell
+moved. Its figures below come from release 1.3's run of `make signoff` in a fresh clone of commit `2c3a325`
+(`runs/r22_release_run_1_3.rst`), which built synthesis, the flow, the ECO, the GDS and the views from an empty build
+folder and ran `signoff run signoff/pag_eco.toml --release -j 8` and `make checks`. Every stage report of the flow and
+the ECO equalled those of the working copy's build of r21 and r22. The status lines are in
+`runs/r22_release_1_3_excerpt.txt`. Rows marked release 1.2 are that release's aims, measured again on r22. The macros have typical-only timing views with a 10% derate,
 so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +11.7 ps (func, SS), met (r20: +8.8 ps) | sign-off `slack` |
-| hold at every corner | >= 0 | +5.7 ps (FF), +11.2 ps (TT), +11.5 ps (SS), met | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +12.2 ps (func, SS), met (r21: +11.7 ps) | sign-off `slack` |
+| hold at every corner | >= 0 | +5.7 ps (FF), +11.2 ps (TT), +11.5 ps (SS) in both modes, met (r21 the same to 0.1 ps) | sign-off `slack` |
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals` |
 | `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals` |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off `drc`, `lvs` |
-| router violations, wiring faults | 0 | 0 and 0 after the ECO stage | flow; sign-off `routing` |
+| router violations, wiring faults | 0 | 0 and 0 after the flow's ECO stage and after the scan-mode ECO | flow, `make check-eco-route`; sign-off `routing` |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical` |
-| clocks | built tree, clock slew, port registers near the mean arrival | 16 of 16 items passed: latency 400.6 ps, skew 71.3 ps (derates included), port skew 28.5 ps, clock slew 29.9 ps | sign-off `clocks` |
+| clocks | built tree, clock slew, port registers near the mean arrival | 16 of 16 items passed: latency 400.6 ps, skew 71.8 ps (derates included; r21 71.3 ps), port skew 28.5 ps, clock slew 28.2 ps | sign-off `clocks` |
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed | sign-off `sdc`, `constrained`, `exceptions` |
-| static IR drop per rail | <= 2.5% | 1.17% (VDD), 1.21% (VSS) at 121.0 mW, the specification's macro power added to the macros' own | sign-off `ir` |
-| hold buffers (release 1.2) | at most 6,000 in the routed block | 5,175 (r20: 11,695) | `make check-hold-buffers` |
-| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,376.1 um2 | sign-off `goals` |
-| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 120.97 mW at TT on the workload, 63.8 mW of it in the macros (r20: 121.39 mW) | sign-off `power`, `goals` |
-| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | 17 chains shift without a mismatch; after sixteen scan patterns, 664 unknown bits unloaded from macro read data (missed) and all 155 packets correct after the resets | `make check-scan`, `make check-scan-capture`, `make check-scan-traffic` |
-| SLVT share of cells | <= 28% | 12.3% (16,464 of 133,451) | `make check-slvt` |
+| static IR drop per rail | <= 2.5% | 1.17% (VDD), 1.21% (VSS) at 121.0 mW (r21 the same), the specification's macro power added to the macros' own | sign-off `ir` |
+| hold buffers (release 1.2) | at most 6,000 in the routed block | 5,175 (r20: 11,695); the ECO added none | `make check-hold-buffers` |
+| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,380.1 um2 (r21: 23,376.1; the ECO's 43 cells 4.0 um2) | sign-off `goals` |
+| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 120.98 mW at TT on the workload, 63.8 mW of it in the macros (r21: 120.97 mW, r20: 121.39 mW) | sign-off `power`, `goals` |
+| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | with `scan_mode` at 1: 17 chains shift without a mismatch; after sixteen scan patterns with every macro's read data unknown at capture, 0 unknown bits of 579,088 unloaded on seed 1 and on each of seeds 2 to 11 (r21: 664 on seed 1); no flop loads a macro's output in capture (2,432 with `scan_mode` at 0); all 152 packets correct after the resets in both orders of `scan_mode`'s fall and the resets' release | `make check-scan`, `check-scan-capture`, `check-scan-capture-seeds`, `scan-capture-flops`, `check-scan-traffic`, `check-scan-traffic-late` |
+| SLVT share of cells | <= 28% | 12.3% (16,464 of 133,494) | `make check-slvt` |
 | placed WNS at SS | within 5% of the period (-36 ps) | +22.4 ps, with a 30 ps allowance for the tree's skew | flow |
-| stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree +1.2 ps and global route -52.8 ps against +11.7 ps: met, placement by 4.3 ps | `make check-margins` |
+| stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree +1.2 ps and global route -52.8 ps against +12.2 ps: met, placement by 4.8 ps | `make check-margins` |
 | layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 82.2% to 88.4% of nets within, by layer: missed | `make check-rc` |
 | Liberty views against the sign-off | | every data port group within 1.0 ps of the sign-off's port slack at both corners but `eg_ready` hold, 7.3 ps pessimistic in the view at SS; reset setup up to 20.2 ps pessimistic | `make check-liberty` |
-| cells | about 82,000 placed (estimate) | 108,656 cells and 41 macros synthesized, 133,451 placed and routed, 5,175 of them hold buffers (r20: 140,188 and 11,695) | synthesis, flow |
+| cells | about 82,000 placed (estimate) | 108,656 cells and 41 macros synthesized, 133,494 placed and routed (133,451 in r21 and 43 added by the scan-mode ECO), 5,175 of them hold buffers (r20: 140,188 and 11,695) | synthesis, flow |
 | outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 65.1% after placement, 67.1% finished | sign-off `goals`, flow |
 
 ## Status
 
-- Sign-off: release 1.2's run ended **SIGNOFF PASS** under `--release` (30 checks passed, goals 5 of 5, record 20 of
-  20), but `make checks` fails on layer RC and scan capture, so the block is not signed off by the requirements' own
-  test.
+- Sign-off: release 1.3's run ended **SIGNOFF PASS** under `--release` on the ECO's configuration
+  `signoff/pag_eco.toml` (31 checks passed, `frozen` 9 of 9, `equiv` and `rtl` with `scan_mode` held at 0, goals 8 of 8,
+  record 20 of 20), but `make checks` fails on layer RC, so the block is not signed off by the requirements' own test.
 - Closed: the RTL at full size and its specification, the design review, the testbench, layout to GDS, static IR drop
   and power, the project's own checks and the hand-off views ([doc/plan.rst](doc/plan.rst),
   [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst),
-  [doc/integration.rst](doc/integration.rst)); release 1.2's aims: 5,175 hold buffers, area and power below r20's.
-- Open: layer RC ([doc/correlation.rst](doc/correlation.rst)) and scan capture
-  ([doc/integration.rst](doc/integration.rst), Test), both listed in [signoff/pending](signoff/pending); the placed
+  [doc/integration.rst](doc/integration.rst)); release 1.2's aims: 5,175 hold buffers, area and power below r20's;
+  release 1.3's scan mode: with `scan_mode` at 1 no scan capture depends on a macro's contents, so a tester masks no
+  flop (`scan_capture` is off [signoff/pending](signoff/pending)).
+- Open: layer RC ([doc/correlation.rst](doc/correlation.rst)), listed in [signoff/pending](signoff/pending); the placed
   cell count is far over the requirements' estimate ([doc/plan.rst](doc/plan.rst), Size).
-- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.2, Status).
+- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.3, Status).
 
 ## Releases
 
 Each release is named by two commits: the one whose files its release run built and signed off, and the one that adds
-that run's records. Between the two, only documents, run records and make targets that `make signoff` does not run
-change, so every file that the build and the sign-off read is as the run read it. A release builds from either commit
-with `make signoff`.
+that run's records. Between the two, only documents, run records, make targets that `make signoff` does not run and
+the pending list change (the list loses the rows that the run closed), so every file that the build and the sign-off's
+checks of the design read is as the run read it. A release builds from either commit with `make signoff`.
 
 | version | commit of the run's inputs | commit of its records | run record | verdict | rows still open |
 | --- | --- | --- | --- | --- | --- |
