@@ -52,7 +52,7 @@ A first attempt at ``be6fcdb`` passed the sign-off but failed the four scan chec
 before any simulation: the rule that patches the bench could not write through the build link (mended in
 ``2c3a325``). ``.ci/run`` in a fresh
 clone of ``479d083`` (the ECO's targets in ``make ci``, before the record) with an empty ``HOME`` passed in 1,402 s
-(release 1.2: 1,414 s).
+(release 1.2: 1,414 s), and in a fresh clone of ``8acad5a`` (the records) in 1,488 s.
 
 Status
 ~~~~~~

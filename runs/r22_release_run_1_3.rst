@@ -184,7 +184,8 @@ CI
 ``.ci/run`` in a fresh clone of ``479d083`` (the ECO's targets already in ``make ci``: the ECO with its routed bars and
 timing by mode, equivalence of its netlist with ``scan_mode`` at 0, and the shift, capture, capture-flop and traffic
 checks on its netlist), with an empty ``HOME`` and ``build/`` a plain folder, passed in 1,402 s (release 1.2: 1,414 s).
-Later commits change only the pattern rule of the patched bench, a target outside CI and documents.
+Again in a fresh clone of ``8acad5a``, with the mended rule and these records, it passed in 1,488 s. Both are near the
+requirements' aim of 30 minutes; the bad cases' expected failures print FAIL lines in its log.
 
 Not checked
 -----------
