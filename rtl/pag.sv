@@ -43,6 +43,7 @@ module pag
 
   // SCAN
   input  logic                  scan_en,
+  input  logic                  scan_mode,
   input  logic [SCAN_CHAINS-1:0] scan_in,
   output logic [SCAN_CHAINS-1:0] scan_out
 );
@@ -90,7 +91,9 @@ module pag
 
   assign pair_push = fire_a | fire_b;
 
-  pag_ingress u_ingress_a (
+  pag_ingress #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_ingress_a (
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
@@ -109,7 +112,9 @@ module pag
     .c1_store   (c1_store_a)
   );
 
-  pag_ingress u_ingress_b (
+  pag_ingress #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_ingress_b (
     .clk        (clk),
     .core_reset (core_reset),
     .scan_en    (scan_en),
@@ -220,6 +225,7 @@ module pag
       .clk           (clk),
       .core_reset    (core_reset),
       .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
       .write_a       (bank_write_a[bank]),
       .store_a       (bank_store_a),
       .write_b       (bank_write_b[bank]),
@@ -254,6 +260,7 @@ module pag
     .core_reset      (core_reset),
     .ring_reset_core (ring_reset_core),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .flush_valid     (flush_valid),
     .flush_req       (flush_req),
     .grant           (grant),

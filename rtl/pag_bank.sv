@@ -5,6 +5,7 @@ module pag_bank
   input  logic              clk,
   input  logic              core_reset,
   input  logic              scan_en,
+  input  logic              scan_mode,
 
   // CROSSBAR
   input  logic              write_a,
@@ -295,9 +296,13 @@ module pag_bank
 
   // READ DATA
   // Registered at the bank's foot, because a gather straight from the macros of the end banks does not fit one
-  // cycle. An idle bank drives zero, so the gather is an OR.
+  // cycle. An idle bank drives zero, so the gather is an OR. In scan mode the registers load zero whenever they are
+  // clocked, so no scan capture depends on the macros' contents (plan, Scan mode).
   logic read_loaded;
   logic read_clk;
+  logic read_select;
+
+  assign read_select = reading & ~scan_mode;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -316,8 +321,8 @@ module pag_bank
   );
 
   always_ff @(posedge read_clk) begin
-    read_data <= {payload_read_3, payload_read_2, payload_read_1, payload_read_0} & {DATA_W{reading}};
-    read_be <= bitmap_read[31:0] & {BE_W{beat_written & reading}};
+    read_data <= {payload_read_3, payload_read_2, payload_read_1, payload_read_0} & {DATA_W{read_select}};
+    read_be <= bitmap_read[31:0] & {BE_W{beat_written & read_select}};
   end
 
 endmodule

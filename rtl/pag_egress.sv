@@ -8,6 +8,7 @@ module pag_egress
   input  logic                             core_reset,
   input  logic                             ring_reset_core,
   input  logic                             scan_en,
+  input  logic                             scan_mode,
 
   // BANKS
   input  logic [NUM_BANKS-1:0]             flush_valid,
@@ -237,6 +238,7 @@ module pag_egress
     .power_reset      (power_reset),
     .ring_reset_core  (ring_reset_core),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .read_start       (|grant),
     .request          (request),
     .header_peer      (header_peer),

@@ -1,7 +1,9 @@
 // Store port ingress: skid buffer at the port, then aperture match into the C1 store register.
 module pag_ingress
   import pag_pkg::*;
-(
+#(
+  parameter int NUM_BANKS = 8
+) (
   input  logic                          clk,
   input  logic                          core_reset,
   input  logic                          scan_en,

@@ -7,6 +7,7 @@ module pag_packet_builder
   input  logic                  power_reset,
   input  logic                  ring_reset_core,
   input  logic                  scan_en,
+  input  logic                  scan_mode,
 
   // PACKETS
   input  logic                  read_start,        // grant cycle of a packet
@@ -71,7 +72,8 @@ module pag_packet_builder
   logic                writeback_clk;
 
   assign bypass_hit = bypass_valid && (writeback_row == request.peer);
-  assign current_row = bypass_hit ? {writeback_signal, writeback_base} : table_read_data;
+  // In scan mode the write-back registers load from themselves, never from the table (plan, Scan mode).
+  assign current_row = (bypass_hit | scan_mode) ? {writeback_signal, writeback_base} : table_read_data;
   assign update = lookup_valid;
   assign ring_bypass = ring_access && pt_write && bypass_valid && (writeback_row == pt_row);
 
@@ -178,10 +180,11 @@ module pag_packet_builder
     end
   end
 
+  // In scan mode the gate stays shut, its reset term included, so pt_read_data keeps its shifted value in capture.
   pag_clock_gate u_capture_gate (
     .clk       (clk),
-    .enable    (ring_state == RING_CAPTURE),
-    .reset     (ring_reset_core),
+    .enable    ((ring_state == RING_CAPTURE) & ~scan_mode),
+    .reset     (ring_reset_core & ~scan_mode),
     .scan_en   (scan_en),
     .gated_clk (capture_clk)
   );
