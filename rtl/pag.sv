@@ -79,15 +79,16 @@ module pag
   logic [15:0]                   prescale;
 
   // INGRESS
-  logic        fire_a;
-  logic        fire_b;
-  logic        pair_push;
-  logic        advance;
-  logic        hold_b;
-  logic        c1_valid_a;
-  logic        c1_valid_b;
-  store_t      c1_store_a;
-  store_t      c1_store_b;
+  logic         fire_a;
+  logic         fire_b;
+  logic         pair_push;
+  logic         advance;
+  logic         leave_a;
+  logic         hold_b;
+  logic         c1_valid_a;
+  logic         c1_valid_b;
+  steer_store_t c1_store_a;
+  steer_store_t c1_store_b;
 
   assign pair_push = fire_a | fire_b;
 
@@ -107,6 +108,7 @@ module pag
     .fire       (fire_a),
     .pair_push  (pair_push),
     .advance    (advance),
+    .leave      (leave_a),
     .apertures  (apertures),
     .c1_valid   (c1_valid_a),
     .c1_store   (c1_store_a)
@@ -128,6 +130,7 @@ module pag
     .fire       (fire_b),
     .pair_push  (pair_push),
     .advance    (advance),
+    .leave      (1'b0),
     .apertures  (apertures),
     .c1_valid   (c1_valid_b),
     .c1_store   (c1_store_b)
@@ -157,6 +160,7 @@ module pag
     .b_valid       (c1_valid_b),
     .b_store       (c1_store_b),
     .advance       (advance),
+    .a_leave       (leave_a),
     .hold_b        (hold_b),
     .lane_a_valid  (lane_a_valid),
     .lane_a_bank   (lane_a_bank),

@@ -18,6 +18,7 @@ module pag_bank_arbiter
   logic [NUM_BANKS-1:0] candidates;
 
   // LOWEST CANDIDATE
+  // Egress forms allow from the size of the selected packet, so select depends only on the requests and the pointer.
   assign masked = request & priority_mask;
   assign candidates = (|masked) ? masked : request;
   assign select = candidates & (~candidates + ONE);

@@ -40,8 +40,10 @@ module pag_egress
   output cause_t                           packet_cause
 );
 
-  // A grant needs room for a whole packet among the queue and port register beats not yet taken by the port.
-  localparam logic [3:0] GRANT_ROOM = 4'd4;
+  // A packet is granted only when all its beats fit in the beat queue and the port register, together with the beats
+  // granted before it and not yet taken by the port. A beat that the port takes in the grant cycle frees its place, and
+  // the queue still cannot overflow if eg_ready falls right after.
+  localparam logic [3:0] GRANT_ROOM = 4'd8;
   localparam logic [2:0] PACKET_LIMIT = 3'd4;
 
   // RESETS
@@ -56,7 +58,11 @@ module pag_egress
   logic [2:0]           read_left;              // beats of the granted packet still to be read
   logic [3:0]           outstanding;            // beats granted and not yet taken by the port
   logic [2:0]           packets_pending;        // packets granted whose first beat is not yet in the port register
-  logic                 allow;
+  logic                 clear;                  // every grant condition but room
+  logic [NUM_BANKS-1:0] fits_held;              // the bank's packet fits if the port takes no beat this cycle
+  logic [NUM_BANKS-1:0] fits_taken;             // the bank's packet fits if the port takes a beat this cycle
+  logic                 start_held;
+  logic                 start_taken;
   logic                 start;
   logic [NUM_BANKS-1:0] select;
   flush_req_t           winner;
@@ -67,9 +73,8 @@ module pag_egress
   logic [2:0]           remaining;
 
   // Grants are at least two cycles apart, so each packet's read and write-back both find the single table port.
-  assign allow = !stop && !(|grant) && (read_left <= 3'd1) && (outstanding <= GRANT_ROOM) &&
+  assign clear = !stop && !(|grant) && (read_left <= 3'd1) &&
                  (packets_pending < PACKET_LIMIT) && !ring_waiting;
-  assign start = allow && (|flush_valid);
   assign accepted = eg_valid && eg_ready;
 
   pag_bank_arbiter #(
@@ -78,9 +83,22 @@ module pag_egress
     .clk        (clk),
     .core_reset (core_reset),
     .request    (flush_valid),
-    .allow      (allow),
+    .allow      (start),
     .select     (select)
   );
+
+  // ROOM
+  // Both outcomes of the grant are formed from registers, and eg_ready, which arrives late, only picks one.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      fits_held[bank] = outstanding + {1'b0, flush_req[bank].beats} <= GRANT_ROOM;
+      fits_taken[bank] = outstanding + {1'b0, flush_req[bank].beats} <= GRANT_ROOM + 4'd1;
+    end
+  end
+
+  assign start_held = clear && (|(select & fits_held));
+  assign start_taken = clear && (|(select & fits_taken));
+  assign start = accepted ? start_taken : start_held;
 
   always_comb begin
     winner = '0;
@@ -95,13 +113,15 @@ module pag_egress
     if (core_reset) begin
       grant <= '0;
     end else begin
-      grant <= select & {NUM_BANKS{allow}};
+      grant <= select & {NUM_BANKS{start}};
     end
   end
 
+  // The request register loads on start_taken, which covers every grant and keeps eg_ready out of the gate enable.
+  // A load without a grant comes no earlier than the end of the cycle after a grant cycle, the builder's last use.
   pag_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start_taken),
     .reset     (core_reset),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
@@ -112,15 +132,21 @@ module pag_egress
   end
 
   // BEAT ACCOUNTING
+  logic [3:0] outstanding_held;
+  logic [3:0] outstanding_taken;
+
+  assign outstanding_held = outstanding + (start_held ? {1'b0, winner.beats} : 4'd0);
+  assign outstanding_taken = outstanding + (start_taken ? {1'b0, winner.beats} : 4'd0) - 4'd1;
+
   always_ff @(posedge clk) begin
     if (power_reset) begin
       outstanding <= '0;
     end else if (stop) begin
       outstanding <= {1'b0, remaining} - {3'b0, accepted};
-    end else if (start) begin
-      outstanding <= outstanding + {1'b0, winner.beats} - {3'b0, accepted};
+    end else if (accepted) begin
+      outstanding <= outstanding_taken;
     end else begin
-      outstanding <= outstanding - {3'b0, accepted};
+      outstanding <= outstanding_held;
     end
   end
 

@@ -1,4 +1,4 @@
-// Store port ingress: skid buffer at the port, then aperture match into the C1 store register.
+// Store port ingress: skid buffer at the port, then aperture match and bank hash into the C1 store register.
 module pag_ingress
   import pag_pkg::*;
 #(
@@ -21,12 +21,15 @@ module pag_ingress
   output logic                          fire,
   input  logic                          pair_push,
   input  logic                          advance,
+  input  logic                          leave,       // the C1 store leaves without its partner
 
   // C1
   input  aperture_t [NUM_APERTURES-1:0] apertures,
   output logic                          c1_valid,
-  output store_t                        c1_store
+  output steer_store_t                  c1_store
 );
+
+  localparam int BANK_BITS = $clog2(NUM_BANKS);
 
   typedef struct packed {
     logic              fence;
@@ -142,7 +145,7 @@ module pag_ingress
     end
   end
 
-  // C1 REGISTER
+  // MATCHED STORE
   store_t head_store;
 
   always_comb begin
@@ -156,11 +159,35 @@ module pag_ingress
     head_store.data = head.data;
   end
 
+  // BANK HASH
+  // Bank, set and drop go into the C1 register, so steer's issue decision starts from flops. The drop term tests
+  // the byte enables, which settle long before the byte count.
+  steer_store_t head_steer;
+
+  always_comb begin
+    head_steer.fence = head_store.fence;
+    head_steer.unmatched = ~head_store.matched;
+    head_steer.drop = ~head_store.matched | (head.be == '0);
+    head_steer.bank = bank_of(head_store.peer, head_store.page, BANK_BITS);
+    head_steer.bank_select = '0;
+    head_steer.bank_select[head_steer.bank] = 1'b1;
+    head_steer.store.set = set_of(head_store.peer, head_store.page, BANK_BITS);
+    head_steer.store.peer = head_store.peer;
+    head_steer.store.page = head_store.page;
+    head_steer.store.beat = head_store.beat;
+    head_steer.store.count = head_store.count;
+    head_steer.store.be = head_store.be;
+    head_steer.store.data = head_store.data;
+  end
+
+  // C1 REGISTER
   always_ff @(posedge clk) begin
     if (core_reset) begin
       c1_valid <= 1'b0;
     end else if (advance) begin
       c1_valid <= head_valid;
+    end else if (leave) begin
+      c1_valid <= 1'b0;
     end
   end
 
@@ -175,7 +202,7 @@ module pag_ingress
   );
 
   always_ff @(posedge c1_clk) begin
-    c1_store <= head_store;
+    c1_store <= head_steer;
   end
 
 endmodule

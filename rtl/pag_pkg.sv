@@ -52,6 +52,15 @@ package pag_pkg;
     logic [DATA_W-1:0]   data;
   } bank_store_t;
 
+  typedef struct packed {
+    logic                fence;
+    logic                unmatched;
+    logic                drop;                 // unmatched or no byte enabled
+    logic [2:0]          bank;
+    logic [7:0]          bank_select;          // one-hot copy of bank
+    bank_store_t         store;
+  } steer_store_t;
+
   // FLUSHES
   typedef enum logic [1:0] {
     CAUSE_FULL    = 2'd0,

@@ -26,9 +26,11 @@ module pag_ring_node
   // SLOT DECODE
   ring_msg_t incoming;
   logic      addressed;
-  logic      free;
-  logic      consume;
+  logic      waiting;
+  logic      in_flight;
+  logic      take;
   logic      refuse;
+  logic      raise;
   logic      slot_open;
   logic      insert;
   logic      reply_taken;
@@ -37,43 +39,49 @@ module pag_ring_node
   assign incoming = ring_in_data;
   assign addressed = ring_in_valid & ~incoming.reply & (incoming.node == ring_id);
 
-  // The node is free again only once the responder has dropped its acknowledge, so a new request never
-  // overlaps the end of the previous handshake, after a reset included.
-  assign free = ~request & ~acknowledge_sync;
-  assign consume = addressed & free;
-  assign refuse = addressed & ~free;
-  assign slot_open = ~ring_in_valid | consume;
+  // A request is refused only while another is in flight, from the slot that took it until its reply is captured.
+  // One taken while the acknowledge of the previous handshake is still high waits for it to fall before the request
+  // is raised.
+  assign in_flight = waiting | request;
+  assign take = addressed & ~in_flight & ~ring_reset;
+  assign refuse = addressed & in_flight;
+  assign raise = (take | waiting) & ~acknowledge_sync;
+  assign slot_open = ~ring_in_valid | take;
   assign insert = reply_pending & slot_open;
   assign reply_taken = request & acknowledge_sync;
 
   // REQUEST BUNDLE
+  // No reset, and the reset does not open the gate, so the bundle never moves under a responder that may be
+  // capturing it. It loads only in a slot that takes a request, while the request is low.
   logic request_clock;
 
   pag_clock_gate u_request_gate (
     .clk       (ring_clk),
-    .enable    (consume),
-    .reset     (ring_reset),
+    .enable    (take),
+    .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (request_clock)
   );
 
   always_ff @(posedge request_clock) begin
-    if (ring_reset) begin
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-    end else begin
-      request_write <= incoming.write;
-      request_address <= incoming.address;
-      request_data <= incoming.data;
-    end
+    request_write <= incoming.write;
+    request_address <= incoming.address;
+    request_data <= incoming.data;
   end
 
   // HANDSHAKE
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= (take | waiting) & acknowledge_sync;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
       request <= 1'b0;
-    end else if (consume) begin
+    end else if (raise) begin
       request <= 1'b1;
     end else if (reply_taken) begin
       request <= 1'b0;
@@ -151,7 +159,7 @@ module pag_ring_node
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
-      ring_out_valid <= (ring_in_valid & ~consume) | insert;
+      ring_out_valid <= (ring_in_valid & ~take) | insert;
       ring_out_data <= outgoing;
     end
   end

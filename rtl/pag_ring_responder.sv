@@ -30,13 +30,25 @@ module pag_ring_responder
 );
 
   // STATE
-  logic deciding;
-  logic table_wait;
-  logic idle;
-  logic start;
+  logic       deciding;
+  logic       table_wait;
+  logic [2:0] reset_tail;     // clk cycles left before a request is taken after a ring reset
+  logic       idle;
+  logic       start;
 
-  assign idle = ~deciding & ~table_wait & ~acknowledge;
+  assign idle = ~deciding & ~table_wait & ~acknowledge & (reset_tail == '0);
   assign start = idle & request_sync;
+
+  // The node drops its request only when its own reset starts, which for the shortest ring reset is about when
+  // this side leaves reset. The request is therefore ignored for seven clk cycles after the reset, so that an
+  // aborted access is never started again. A new request is only delayed by it.
+  always_ff @(posedge clk) begin
+    if (ring_reset_core) begin
+      reset_tail <= '1;
+    end else if (reset_tail != '0) begin
+      reset_tail <= reset_tail - 3'd1;
+    end
+  end
 
   // REQUEST CAPTURE
   logic capture_clock;
@@ -128,24 +140,21 @@ module pag_ring_responder
     end
   end
 
+  // No reset, and the reset does not open the gate, so the bundle changes only when a reply is loaded. The ring
+  // reset reaches this side before the node, which can still be capturing the bundle.
   logic reply_clock;
 
   pag_clock_gate u_reply_gate (
     .clk       (clk),
     .enable    (reply_load),
-    .reset     (ring_reset_core),
+    .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (reply_clock)
   );
 
   always_ff @(posedge reply_clock) begin
-    if (ring_reset_core) begin
-      reply_status <= STATUS_OK;
-      reply_data <= '0;
-    end else begin
-      reply_status <= next_status;
-      reply_data <= next_data;
-    end
+    reply_status <= next_status;
+    reply_data <= next_data;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Store steering: bank hash, in-order issue of the C2 pair against the bank queue credits, fence and clash holds.
+// Store steering: in-order issue of the C1 pair against the bank queue credits, fence and clash holds.
 module pag_steer
   import pag_pkg::*;
 #(
@@ -10,10 +10,11 @@ module pag_steer
 
   // C1 PAIR
   input  logic                 a_valid,
-  input  store_t               a_store,
+  input  steer_store_t         a_store,
   input  logic                 b_valid,
-  input  store_t               b_store,
+  input  steer_store_t         b_store,
   output logic                 advance,
+  output logic                 a_leave,
   output logic                 hold_b,
 
   // CROSSBAR LANES
@@ -32,55 +33,7 @@ module pag_steer
   output logic [1:0]           drop_count
 );
 
-  localparam int BANK_BITS = $clog2(NUM_BANKS);
   localparam int CLASH_LIMIT = 16;
-
-  typedef struct packed {
-    logic                 fence;
-    logic                 unmatched;
-    logic                 drop;                // unmatched or no byte enabled
-    logic [2:0]           bank;
-    logic [NUM_BANKS-1:0] bank_select;         // one-hot copy of bank
-    bank_store_t          store;
-  } slot_t;
-
-  function automatic slot_t make_slot(input store_t store);
-    slot_t slot;
-    slot.fence = store.fence;
-    slot.unmatched = ~store.matched;
-    slot.drop = ~store.matched | (store.count == '0);
-    slot.bank = bank_of(store.peer, store.page, BANK_BITS);
-    slot.bank_select = '0;
-    slot.bank_select[slot.bank[BANK_BITS-1:0]] = 1'b1;
-    slot.store.set = set_of(store.peer, store.page, BANK_BITS);
-    slot.store.peer = store.peer;
-    slot.store.page = store.page;
-    slot.store.beat = store.beat;
-    slot.store.count = store.count;
-    slot.store.be = store.be;
-    slot.store.data = store.data;
-    return slot;
-  endfunction
-
-  // C2 PAIR REGISTER
-  logic  c2_a_valid;
-  logic  c2_b_valid;
-  slot_t c2_a;
-  slot_t c2_b;
-  logic  c2_clk;
-
-  pag_clock_gate u_c2_gate (
-    .clk       (clk),
-    .enable    (advance),
-    .reset     (core_reset),
-    .scan_en   (scan_en),
-    .gated_clk (c2_clk)
-  );
-
-  always_ff @(posedge c2_clk) begin
-    c2_a <= make_slot(a_store);
-    c2_b <= make_slot(b_store);
-  end
 
   // CREDITS
   // Each bank's count is a thermometer: credit[bank][k] is set while more than k credits are home.
@@ -96,10 +49,11 @@ module pag_steer
   end
 
   // ISSUE DECISION
-  // A store leaves C2 when it issues or is dropped. B never leaves ahead of A, and a fence leaves only without its partner.
+  // A store leaves C1 when it issues or is dropped. B never leaves ahead of A, and a fence leaves only without its partner.
   // The per-bank take terms come straight from the one-hot bank, so the credit update needs no bank multiplexer.
+  logic [NUM_BANKS-1:0] a_select;
+  logic [NUM_BANKS-1:0] b_select;
   logic                 a_ready;
-  logic                 a_leave;
   logic                 a_issue;
   logic [NUM_BANKS-1:0] a_take;
   logic                 b_after_a;
@@ -110,35 +64,27 @@ module pag_steer
   logic                 b_issue;
   logic [NUM_BANKS-1:0] b_take;
 
-  assign a_ready = c2_a_valid & ~fence_hold & (~c2_a.fence | credits_full);
-  assign a_take = {NUM_BANKS{a_ready & ~c2_a.drop}} & c2_a.bank_select & credit_one;
-  assign a_issue = |a_take;
-  assign a_leave = a_ready & (c2_a.drop | (|(c2_a.bank_select & credit_one)));
+  assign a_select = a_store.bank_select[NUM_BANKS-1:0];
+  assign b_select = b_store.bank_select[NUM_BANKS-1:0];
 
-  assign b_after_a = ~c2_a_valid | (a_leave & ~c2_a.fence & ~c2_b.fence);
-  assign b_ready = c2_b_valid & ~fence_hold & (~c2_b.fence | credits_full);
+  assign a_ready = a_valid & ~fence_hold & (~a_store.fence | credits_full);
+  assign a_take = {NUM_BANKS{a_ready & ~a_store.drop}} & a_select & credit_one;
+  assign a_issue = |a_take;
+  assign a_leave = a_ready & (a_store.drop | (|(a_select & credit_one)));
+
+  assign b_after_a = ~a_valid | (a_leave & ~a_store.fence & ~b_store.fence);
+  assign b_ready = b_valid & ~fence_hold & (~b_store.fence | credits_full);
   assign b_room = (a_take & credit_two) | (~a_take & credit_one);
-  assign b_want = {NUM_BANKS{b_ready & ~c2_b.drop}} & c2_b.bank_select & b_room;
+  assign b_want = {NUM_BANKS{b_ready & ~b_store.drop}} & b_select & b_room;
   assign b_take = {NUM_BANKS{b_after_a}} & b_want;
   assign b_issue = |b_take;
-  assign b_leave = b_ready & b_after_a & (c2_b.drop | (|(c2_b.bank_select & b_room)));
+  assign b_leave = b_ready & b_after_a & (b_store.drop | (|(b_select & b_room)));
 
-  assign advance = (~c2_a_valid | a_leave) & (~c2_b_valid | b_leave);
+  // When A leaves alone, ingress A clears its C1 valid and B waits in place.
+  assign advance = (~a_valid | a_leave) & (~b_valid | b_leave);
 
-  assign fence_issued = (a_leave & c2_a.fence) | (b_leave & c2_b.fence);
-  assign drop_count = {1'b0, a_leave & c2_a.unmatched} + {1'b0, b_leave & c2_b.unmatched};
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      c2_a_valid <= 1'b0;
-      c2_b_valid <= 1'b0;
-    end else if (advance) begin
-      c2_a_valid <= a_valid;
-      c2_b_valid <= b_valid;
-    end else begin
-      c2_a_valid <= c2_a_valid & ~a_leave;
-    end
-  end
+  assign fence_issued = (a_leave & a_store.fence) | (b_leave & b_store.fence);
+  assign drop_count = {1'b0, a_leave & a_store.unmatched} + {1'b0, b_leave & b_store.unmatched};
 
   // CREDIT COUNTS
   // Both outcomes of B are formed ahead, and b_after_a, the latest signal, only selects between them.
@@ -199,17 +145,17 @@ module pag_steer
   end
 
   // CLASH HOLD
-  // When lane A issues to the bank that the B store in C2 needs too, port B stops until lane A leaves that bank, so two
+  // When lane A issues to the bank that the B store in C1 needs too, port B stops until lane A leaves that bank, so two
   // streams that meet settle one bank apart. The hold is set on the meeting, not on a double issue, and a B store left
-  // alone in C2 does not end it, because one credit return per cycle would otherwise keep the streams locked together.
+  // alone in C1 does not end it, because one credit return per cycle would otherwise keep the streams locked together.
   // A meeting during a hold does not restart it, so sb_ready is never low for more than CLASH_LIMIT cycles in a row.
   logic                           clash;
   logic                           clash_release;
   logic [2:0]                     clash_bank;
   logic [$clog2(CLASH_LIMIT)-1:0] clash_cycles;
 
-  assign clash = |(a_take & c2_b.bank_select) & c2_b_valid & ~c2_b.drop;
-  assign clash_release = (a_issue & (c2_a.bank != clash_bank)) | (~c2_a_valid & ~c2_b_valid) | (clash_cycles == '1);
+  assign clash = |(a_take & b_select) & b_valid & ~b_store.drop;
+  assign clash_release = (a_issue & (a_store.bank != clash_bank)) | (~a_valid & ~b_valid) | (clash_cycles == '1);
 
   // After a hold ends at the limit, port B gets the same number of cycles without one, so a bank slowed by evictions
   // cannot shut port B out.
@@ -228,7 +174,7 @@ module pag_steer
     if (hold_b) begin
       clash_cycles <= clash_cycles + 1'b1;
     end else begin
-      clash_bank <= c2_a.bank;
+      clash_bank <= a_store.bank;
       clash_cycles <= '0;
     end
   end
@@ -282,13 +228,13 @@ module pag_steer
   );
 
   always_ff @(posedge lane_a_clk) begin
-    lane_a_bank <= c2_a.bank;
-    lane_a_store <= c2_a.store;
+    lane_a_bank <= a_store.bank;
+    lane_a_store <= a_store.store;
   end
 
   always_ff @(posedge lane_b_clk) begin
-    lane_b_bank <= c2_b.bank;
-    lane_b_store <= c2_b.store;
+    lane_b_bank <= b_store.bank;
+    lane_b_store <= b_store.store;
   end
 
 endmodule
