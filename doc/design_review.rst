@@ -144,8 +144,8 @@ sign-off's faults check expects the named bench run to fail with it (``signoff/p
      - Already handled: the ports accept in pairs that keep their order to C2, C2 issues in order, A first, and a bank
        queue written by both lanes in one cycle takes A's entry first.
      - ``banks`` and ``fence``: S1 on A to a bank with no credit, S2 on A and S3 on B to one byte of another bank in
-       the next cycle (asserted: cycles t, t+1, t+1), with 3 to 5 filler stores; with S2 a fence, the next B store is
-       accepted in the cycle after it (asserted with four fillers) and must not pass it
+       the next cycle (asserted: cycles t, t+1, t+1), with 2 to 4 filler stores; with S2 a fence, the next B store is
+       accepted in the cycle after it (asserted with three fillers) and must not pass it
      - ``stall_order_queue``, ``stall_order_fence``
    * - DR-19
      - high

@@ -35,6 +35,7 @@ module pag_tb;
   logic [47:0]   ring_in_data = '0;
   logic [3:0]    ring_id = 4'd5;
   logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
   logic [16:0]   scan_in = '0;
   wire           sa_ready;
   wire           sb_ready;
@@ -78,6 +79,7 @@ module pag_tb;
     .ring_out_data  (ring_out_data),
     .ring_id        (ring_id),
     .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
@@ -200,7 +202,8 @@ module pag_tb;
     int              beats;
     bit [15:0]       signal;
     bit [47:0]       address;
-    longint unsigned first_cycle;
+    longint unsigned first_cycle;              // first edge with the first beat presented
+    longint unsigned taken_cycle;              // edge at which the first beat is taken
     longint unsigned end_cycle;
     bit              reset_hit;
   } seen_t;
@@ -210,6 +213,7 @@ module pag_tb;
   bit              in_packet = 0;
   int              beats_presented = 0;
   int              beats_taken = 0;
+  longint unsigned sop_taken_cycle = 0;
   bit              egress_held = 0;
   bit              held_sop;
   bit              held_eop;
@@ -314,6 +318,7 @@ module pag_tb;
           packet.be[beats_taken] = eg_be;
         end
         beats_taken++;
+        if (beats_taken == 1) sop_taken_cycle = cycle;
         if (beats_taken == 1 && !acts) model.packet_counted(packet);
         if (eg_eop || beats_taken >= 4) begin
           seen_t entry;
@@ -326,6 +331,7 @@ module pag_tb;
           entry.signal = packet.signal;
           entry.address = packet.header[47:0];
           entry.first_cycle = packet.first_cycle;
+          entry.taken_cycle = sop_taken_cycle;
           entry.end_cycle = cycle;
           entry.reset_hit = packet.reset_hit;
           if (packet.reset_hit) packets_cut++;
@@ -434,8 +440,10 @@ module pag_tb;
   // The node is the only one on the ring, so the master drives ring_in and takes every slot of ring_out.
   typedef struct {
     bit [47:0] message;
-    int        id;                             // request number, or -1 for a message that passes
+    int        id;                             // request number, -1 for a message that passes, EMPTY_SLOT for none
   } slot_t;
+
+  localparam int EMPTY_SLOT = -2;
 
   // Register accesses of the test sequence run one at a time from this script.
   typedef enum int {EXPECT_DONE, CHECK_MODEL, KEEP_VALUE} script_kind_t;
@@ -475,6 +483,7 @@ module pag_tb;
   longint unsigned request_cycle [int];
   longint unsigned passed_messages = 0;
   longint unsigned busy_replies = 0;
+  longint unsigned shared_slot_replies = 0;
   longint unsigned lost_requests = 0;
   longint unsigned ring_reset_end = 0;
 
@@ -494,6 +503,13 @@ module pag_tb;
     reply_done[slot.id] = 0;
     ring_queue.push_back(slot);
     return slot.id;
+  endfunction
+
+  function automatic void ring_idle(int slots);
+    slot_t slot;
+    slot.id = EMPTY_SLOT;
+    slot.message = '0;
+    repeat (slots) ring_queue.push_back(slot);
   endfunction
 
   function automatic void script_done(int status, bit [31:0] data);
@@ -566,14 +582,22 @@ module pag_tb;
       if (slot_d2_valid && slot_d2.id >= 0) deliver(slot_d2.id, STATUS_LOST, 0);
     end else if (ring_started) begin
       if (slot_d2_valid && !slot_d2.message[47] && slot_d2.message[43:40] == ring_id) begin
-        if (outstanding >= 0) begin
+        // A reply that is not busy in this slot is the previous reply leaving, and the request is taken.
+        if (outstanding >= 0 && ring_out_valid && ring_out_data[47] && ring_out_data[45:44] != 2'd2) begin
+          shared_slot_replies++;
+          check_reply(outstanding, ring_out_data, 0);
+          outstanding = slot_d2.id;
+        end else if (outstanding >= 0) begin
           if (!ring_out_valid) fail($sformatf("request %h while busy got no reply in its slot", slot_d2.message));
           else begin
             busy_replies++;
             check_reply(slot_d2.id, ring_out_data, 1);
           end
+        end else if (ring_out_valid) begin
+          fail($sformatf("request %h, which arrived after the previous reply had left, answered %h in its own slot",
+                         slot_d2.message, ring_out_data));
+          deliver(slot_d2.id, ring_out_data[45:44], ring_out_data[31:0]);
         end else begin
-          if (ring_out_valid) fail($sformatf("slot of taken request %h left as %h", slot_d2.message, ring_out_data));
           outstanding = slot_d2.id;
         end
       end else if (slot_d2_valid) begin
@@ -613,7 +637,7 @@ module pag_tb;
     slot_d1_valid = 0;
     if (inject && ring_queue.size() > 0) begin
       next_slot = ring_queue.pop_front();
-      slot_d1_valid = 1;
+      slot_d1_valid = next_slot.id != EMPTY_SLOT;
     end else if (inject && ring_background > 0 && $urandom_range(99) < ring_background) begin
       next_slot.id = -1;
       next_slot.message = {1'($urandom_range(1)), 3'($urandom_range(7)), 4'($urandom_range(15)), 8'($urandom),
@@ -954,20 +978,53 @@ module pag_tb;
   endtask
 
   // FLUSH LATENCY
-  // Counted from the acceptance edge of the filling store to the edge at which eg_valid and eg_sop rise.
-  int worst_latency = 0;
+  // Counted from the edge that accepts the filling store to the edge that takes the packet's first beat (eg_valid,
+  // eg_sop and eg_ready high), with egress idle and eg_ready high.
+  localparam int FLUSH_LIMIT = 10;
+  int    worst_latency = 0;
+  int    group_fills = 0;
+  int    group_over = 0;
+  int    group_worst = 0;
+  string group_first_over;
 
+  function automatic void judge_fill(string what, int tag, int first, int beats);
+    int latency;
+    if (seen.size() <= first || !tag_cycle.exists(tag)) return;
+    latency = int'(seen[first].taken_cycle - tag_cycle[tag]);
+    if (seen[first].cause != 0) fail($sformatf("%s: filled page left with cause %0d", what, seen[first].cause));
+    if (seen[first].beats != beats) fail($sformatf("%s: %0d beats, expected %0d", what, seen[first].beats, beats));
+    group_fills++;
+    if (latency > group_worst) group_worst = latency;
+    if (latency > worst_latency) worst_latency = latency;
+    if (latency > FLUSH_LIMIT) begin
+      if (group_over == 0) group_first_over = $sformatf("%s, %0d cycles", what, latency);
+      group_over++;
+    end
+  endfunction
+
+  function automatic void latency_group_end(string group);
+    $display("NOTE %s: %0d fills, worst flush latency %0d cycles", group, group_fills, group_worst);
+    if (group_over > 0)
+      fail($sformatf("%s: first beat taken more than %0d cycles after the filling store in %0d of %0d fills %s",
+                     group, FLUSH_LIMIT, group_over, group_fills, $sformatf("(worst %0d, first %s)", group_worst,
+                                                                             group_first_over)));
+    group_fills = 0;
+    group_over = 0;
+    group_worst = 0;
+  endfunction
+
+  // Mode 0 fills from A, 1 from B, 2 from both ports in turn.
   task automatic measure_fill(int mode, int bank, int store_bytes);
     bit [40:0] page;
     int tag;
     int port;
     int count;
     int first;
-    int latency;
     page = page_in(PEER_A, bank, -1, 41'h4000 + 41'(64 * bank + 8 * mode + 512 * store_bytes));
     wait_quiet("latency");
     wait_cycles(4);
     count = 128 / store_bytes;
+    first = seen.size();
     for (int i = 0; i < count; i++) begin
       bit [47:0] offset;
       port = (mode == 2) ? (i % 2) : mode;
@@ -978,24 +1035,66 @@ module pag_tb;
       end
       tag = put(port, model.address_for(0, offset), random_data(), bytes_enabled(offset[4:0], store_bytes));
     end
-    first = seen.size();
     wait_packets(packets_seen + 1, 400, "latency");
-    if (seen.size() > first) begin
-      latency = int'(seen[first].first_cycle - 1 - tag_cycle[tag]);
-      if (seen[first].cause != 0) fail($sformatf("filled page left with cause %0d", seen[first].cause));
-      if (latency > worst_latency) worst_latency = latency;
-      if (latency > 10)
-        $display("NOTE fill mode %0d bank %0d by %0d-byte stores: flush latency %0d cycles", mode, bank,
-                 store_bytes, latency);
-    end
+    judge_fill($sformatf("mode %0d bank %0d by %0d-byte stores", mode, bank, store_bytes), tag, first, 4);
+  endtask
+
+  // A context three quarters written, 40 idle cycles, then the store that fills it on the given port. Kind 0 writes
+  // beats 0 to 2 and then beat 3, kind 1 uses sixteen 8-byte stores, and kind 2 writes one beat four times.
+  task automatic measure_fill_after_idle(int kind, int port, int bank);
+    bit [40:0] page;
+    int opening_port;
+    int beat;
+    int count;
+    int first;
+    int tag;
+    page = page_in(PEER_A, bank, -1, 41'h2000 + 41'(256 * kind + 32 * bank + 8 * port));
+    opening_port = port ^ (bank % 2);
+    beat = bank % 4;
+    count = (kind == 1) ? 16 : 4;
+    wait_quiet("latency after idle");
+    for (int i = 0; i < count - 1; i++)
+      case (kind)
+        0: void'(put(opening_port, address_of(0, page, i), random_data(), '1));
+        1: void'(put(opening_port, address_of(0, page, i / 4, 8 * (i % 4)), random_data(), 32'hFF << (8 * (i % 4))));
+        default: void'(put(opening_port, address_of(0, page, beat), random_data(), '1));
+      endcase
+    wait_ports();
+    wait_cycles(40);
+    first = seen.size();
+    case (kind)
+      0: tag = put(port, address_of(0, page, 3), random_data(), '1);
+      1: tag = put(port, address_of(0, page, 3, 24), random_data(), 32'hFF00_0000);
+      default: tag = put(port, address_of(0, page, beat), random_data(), '1);
+    endcase
+    wait_packets(packets_seen + 1, 400, "latency after idle");
+    judge_fill($sformatf("bank %0d, filling store on port %s after 40 idle cycles", bank, port ? "B" : "A"), tag,
+               first, (kind == 2) ? beat + 1 : 4);
   endtask
 
   task automatic run_latency();
+    string kinds[3] = '{"beats 0 to 2, idle, beat 3", "fifteen 8-byte stores, idle, the sixteenth",
+                        "one beat written three times, idle, a fourth time"};
     setup_standard();
     ready_mode = READY_HIGH;
     for (int mode = 0; mode < 3; mode++)
       for (int bank = 0; bank < (1 << bank_bits); bank++) measure_fill(mode, bank, 32);
-    for (int bank = 0; bank < 2; bank++) measure_fill(0, bank, 8);
+    latency_group_end("fills by 32-byte stores");
+    for (int mode = 0; mode < 2; mode++)
+      for (int bank = 0; bank < (1 << bank_bits); bank++) measure_fill(mode, bank, 8);
+    latency_group_end("fills by 8-byte stores");
+
+    // fills after an idle gap, with the timeout disabled
+    reg_write(REG_TIMEOUT, 0);
+    ring_sync();
+    foreach (kinds[kind]) begin
+      for (int bank = 0; bank < (1 << bank_bits); bank++)
+        for (int port = 0; port < 2; port++) measure_fill_after_idle(kind, port, bank);
+      latency_group_end(kinds[kind]);
+    end
+    reg_write(REG_TIMEOUT, 64);
+    ring_sync();
+
     $display("FIGURE full_flush_latency %0d", worst_latency);
     drain("latency");
     run_back_to_back();
@@ -1012,6 +1111,8 @@ module pag_tb;
     for (int round = 0; round < 3; round++) begin
       page = 41'h6000 + 41'(round);
       wait_quiet("back to back");
+      // The fence of the last drain may still hold the ports for a few cycles after it is taken.
+      wait_cycles(16);
       tags.delete();
       for (int i = 0; i < 16; i++) begin
         bit [47:0] offset;
@@ -1105,7 +1206,7 @@ module pag_tb;
     run_collisions();
     run_same_byte_cases();
     run_full_set_miss();
-    for (int fillers = 3; fillers <= 5; fillers++) run_stall_order(fillers, 0);
+    for (int fillers = 2; fillers <= 4; fillers++) run_stall_order(fillers, 0);
     run_conflict_eviction();
     run_aligned_streams();
     check_counters();
@@ -1292,9 +1393,9 @@ module pag_tb;
     else if (tag_cycle[tag_s2] != tag_cycle[tag_s1] + 1 || tag_cycle[tag_s3] != tag_cycle[tag_s2])
       fail($sformatf("stall order (%0d fillers): S1, S2 and S3 accepted in cycles %0d, %0d and %0d, not t, t+1, t+1",
                      fillers, tag_cycle[tag_s1], tag_cycle[tag_s2], tag_cycle[tag_s3]));
-    // With four fillers the next B store is accepted in the cycle after the fence, as in the case; with five the
+    // With three fillers the next B store is accepted in the cycle after the fence, as in the case; with four the
     // skid buffers are full and it waits at the port.
-    if (fence_case && fillers == 4 && (!tag_cycle.exists(tag_later) || tag_cycle[tag_later] != tag_cycle[tag_s2] + 1))
+    if (fence_case && fillers == 3 && (!tag_cycle.exists(tag_later) || tag_cycle[tag_later] != tag_cycle[tag_s2] + 1))
       fail($sformatf("stall order (%0d fillers): the store after the fence was not accepted in the next cycle",
                      fillers));
     if (fence_case && tag_cycle.exists(tag_later))
@@ -1450,8 +1551,8 @@ module pag_tb;
     for (int round = 0; round < 4; round++) run_fence_basic(round);
     run_fence_same_cycle();
     run_fence_behind_eviction();
-    run_stall_order(5, 1);
     run_stall_order(4, 1);
+    run_stall_order(3, 1);
     check_counters();
     ring_sync();
   endtask
@@ -1568,7 +1669,103 @@ module pag_tb;
       else wait_ports();
       drain("egress");
     end
+    run_packet_trains();
     check_counters();
+    ring_sync();
+  endtask
+
+  // QUEUED PACKETS BACK TO BACK
+  // Twenty-four pages are closed while eg_ready is low, and then eg_ready is held high. A packet must follow the one
+  // before it with no idle cycle, except that one idle cycle may follow a one-beat packet, because a packet starts at
+  // most every second cycle. Length 0 gives a random mix of 1 to 4 beats. Pages of one peer are closed by a fence
+  // (full at 4 beats), and pages of two peers are closed full by rewriting their last beat.
+  localparam int TRAIN_PAGES = 24;
+  real train_rate[5] = '{1.0, 1.0, 1.0, 1.0, 1.0};
+
+  task automatic packet_train(int length, bit two_peers, int round);
+    bit [40:0] pages[TRAIN_PAGES];
+    int apertures[TRAIN_PAGES];
+    int lengths[TRAIN_PAGES];
+    bit sets_used[int];
+    int first;
+    int gap;
+    int forbidden;
+    int total_beats;
+    longint unsigned cycles;
+    string first_gap;
+    string name;
+    real rate;
+
+    // Consecutive pages from a 64-page boundary give each page a set of its own.
+    for (int i = 0; i < TRAIN_PAGES; i++) begin
+      int key;
+      apertures[i] = two_peers ? i % 2 : 0;
+      pages[i] = 41'h58000 + 41'(round * 256) + 41'(two_peers ? i / 2 + 16 * apertures[i] : i);
+      lengths[i] = (length == 0) ? $urandom_range(1, 4) : length;
+      key = 8 * bank_of_page(apertures[i] ? PEER_B : PEER_A, pages[i]) + set_of_page(apertures[i] ? PEER_B : PEER_A,
+                                                                                   pages[i]);
+      if (sets_used.exists(key)) fail($sformatf("packet train set-up: page %h shares a set", pages[i]));
+      sets_used[key] = 1;
+    end
+
+    ready_mode = READY_LOW;
+    wait_cycles(2);
+    for (int i = 0; i < TRAIN_PAGES; i++)
+      for (int store = 0; store < (two_peers ? 4 : lengths[i]); store++)
+        void'(put(i % 2, address_of(apertures[i], pages[i], store < lengths[i] ? store : lengths[i] - 1),
+                  random_data(), '1));
+    wait_ports();
+    if (!two_peers) begin
+      void'(put(0, UNMAPPED, '0, 32'h0, 1'b1));
+      wait_ports();
+    end
+
+    // every packet queued before egress may start
+    wait_cycles(100);
+    first = seen.size();
+    if (!eg_valid) fail($sformatf("packet train of length %0d: nothing presented after the pages closed", length));
+    ready_mode = READY_HIGH;
+    wait_packets(packets_seen + TRAIN_PAGES, 2000, "packet train");
+    if (seen.size() < first + TRAIN_PAGES) begin
+      drain("packet train");
+      return;
+    end
+
+    forbidden = 0;
+    total_beats = 0;
+    for (int i = first; i < seen.size(); i++) begin
+      total_beats += seen[i].beats;
+      if (i == first) continue;
+      gap = int'(seen[i].taken_cycle - seen[i-1].end_cycle) - 1;
+      if (gap > (seen[i-1].beats == 1 ? 1 : 0)) begin
+        if (forbidden == 0)
+          first_gap = $sformatf("packet %0d waited %0d idle cycles after one of %0d beats", i - first, gap,
+                                seen[i-1].beats);
+        forbidden++;
+      end
+    end
+    cycles = seen[seen.size() - 1].end_cycle - seen[first].taken_cycle + 1;
+    rate = real'(total_beats) / real'(cycles);
+    if (rate < train_rate[length]) train_rate[length] = rate;
+    name = (length == 0) ? "mixed" : $sformatf("%0d-beat", length);
+    $display("NOTE %s packets of %0d peer(s) back to back: %0d beats in %0d cycles", name, two_peers ? 2 : 1,
+             total_beats, cycles);
+    if (forbidden > 0)
+      fail($sformatf("%s packets of %0d peer(s) back to back: %0d idle gaps not allowed, first: %s", name,
+                     two_peers ? 2 : 1, forbidden, first_gap));
+    drain("packet train");
+  endtask
+
+  task automatic run_packet_trains();
+    int round = 0;
+    reg_write(REG_TIMEOUT, 0);
+    ring_sync();
+    for (int length = 0; length <= 4; length++)
+      for (int two_peers = 0; two_peers < 2; two_peers++) packet_train(length, two_peers[0], round++);
+    for (int length = 1; length <= 4; length++)
+      $display("FIGURE back_to_back_beats_per_cycle_%0d %0.3f", length, train_rate[length]);
+    $display("FIGURE back_to_back_beats_per_cycle_mix %0.3f", train_rate[0]);
+    reg_write(REG_TIMEOUT, 6);
     ring_sync();
   endtask
 
@@ -1659,6 +1856,7 @@ module pag_tb;
       reg_check(REG_PRESCALE);
       ring_sync();
     end
+    run_ring_spacing();
 
     // messages for other nodes, and a dense ring
     ring_background = 50;
@@ -1688,6 +1886,58 @@ module pag_tb;
     run_short_packets();
     check_counters();
     ring_sync();
+  endtask
+
+  // Two reads for this node, the second from the slot after the first up to several slots after the first reply has
+  // left, on an otherwise empty ring. The ring master judges each slot, allowing busy only before that reply has left,
+  // and every reply that is not busy must carry the register's value.
+  task automatic run_ring_spacing();
+    bit [7:0] addresses[2] = '{REG_PRESCALE, REG_CONFIG};
+    bit [7:0] address;
+    bit [31:0] expected;
+    int first;
+    int second;
+    int longest = 0;
+    int busy = 0;
+    int taken = 0;
+    int arrival;
+    string outcomes;
+    for (int i = 0; i < 8; i++) begin
+      first = ring_send(1'b0, REG_PRESCALE, 0);
+      ring_wait(first);
+      if (int'(reply_ring_cycle[first] - request_ring_cycle[first]) > longest)
+        longest = int'(reply_ring_cycle[first] - request_ring_cycle[first]);
+      wait_ring_cycles(1 + i % 3);
+    end
+
+    // Outcomes are listed as spacing/arrival/answer, where arrival counts slots from the one in which the first reply
+    // left (negative before it).
+    for (int round = 0; round < 4; round++) begin
+      outcomes = "";
+      for (int spacing = 1; spacing <= longest + 4; spacing++) begin
+        address = addresses[(round + spacing) % 2];
+        expected = model.read_value(address) & model.field_mask(address);
+        first = ring_send(1'b0, address, 0);
+        ring_idle(spacing - 1);
+        second = ring_send(1'b0, address, 0);
+        ring_wait(first);
+        ring_wait(second);
+        if (reply_status[first] != 0 || (reply_data[first] & model.field_mask(address)) != expected)
+          fail($sformatf("read of %h, followed %0d slots later by another: status %0d data %h, expected %h", address,
+                         spacing, reply_status[first], reply_data[first], expected));
+        if (reply_status[second] == 2) busy++;
+        else if (reply_status[second] != 0 || (reply_data[second] & model.field_mask(address)) != expected)
+          fail($sformatf("read of %h %0d slots after another: status %0d data %h, expected %h", address, spacing,
+                         reply_status[second], reply_data[second], expected));
+        else taken++;
+        arrival = int'(request_ring_cycle[second] + 1) - int'(reply_ring_cycle[first] - 1);
+        outcomes = {outcomes, $sformatf(" %0d/%0d/%s", spacing, arrival, reply_status[second] == 2 ? "busy" : "done")};
+        wait_ring_cycles(1 + round);
+      end
+      $display("NOTE request spacing, round %0d:%s", round, outcomes);
+    end
+    $display("NOTE request spacing 1 to %0d slots (longest reply %0d ring cycles): %0d second requests busy, %0d taken",
+             longest + 4, longest, busy, taken);
   endtask
 
   // Eight apertures over one window, each with its own peer: the lowest enabled one takes every store.
@@ -2393,6 +2643,73 @@ module pag_tb;
       reg_write(REG_PRESCALE, 15);
       ring_sync();
     end
+    run_ring_reset_reads();
+  endtask
+
+  // Reads of ID, CONFIG and TIMEOUT cut by a ring reset alone, which falls 0 to 6 ring cycles after the node took the
+  // request, at several points inside a ring cycle, and lasts 3 to 5 ring cycles. A cut read either gets no reply or
+  // gets status 0 with the register's value. A read taken in the first ring cycle after the reset must be answered in
+  // full.
+  localparam int CUT_DETAILS = 6;
+
+  task automatic run_ring_reset_reads();
+    bit [7:0] addresses[3] = '{REG_ID, REG_CONFIG, REG_TIMEOUT};
+    real phases[5] = '{0.1, 0.7, 2.0, 3.3, 3.9};
+    bit [7:0] address;
+    bit [7:0] next_address;
+    bit [31:0] mask;
+    int id;
+    int after;
+    int length;
+    int performed = 0;
+    int lost = 0;
+    int wrong = 0;
+    string wrong_cases;
+    ring_background = 0;
+    ring_sync();
+    foreach (addresses[a])
+      for (int delay = 0; delay <= 6; delay++)
+        foreach (phases[p]) begin
+          address = addresses[a];
+          next_address = addresses[(a + 1 + delay) % 3];
+          length = 3 + (delay + p) % 3;
+          id = ring_send(1'b0, address, 0);
+          while (!request_time.exists(id)) @(negedge ring_clk);
+
+          // The node takes the request at the ring edge after the one that drives it.
+          #(request_time[id] + 4.0 * (1 + delay) + phases[p] - $realtime);
+          ring_rst_n = 1'b0;
+          #(4.0 * length);
+          ring_rst_n = 1'b1;
+          after = ring_send(1'b0, next_address, 0);
+          ring_wait(id);
+          ring_wait(after);
+
+          mask = model.field_mask(address);
+          if (reply_status[id] == STATUS_LOST) lost++;
+          else if (reply_status[id] == 0 && (reply_data[id] & mask) == (model.read_value(address) & mask)) performed++;
+          else begin
+            wrong++;
+            wrong_cases = {wrong_cases, $sformatf(" %h/%0d/%0.1f", address, delay, phases[p])};
+            if (wrong <= CUT_DETAILS)
+              fail($sformatf("read of %h cut by a ring reset %0d ring cycles after it was taken, %0.1f ns %s", address,
+                             delay, phases[p], $sformatf("after the edge: status %0d data %h, register holds %h",
+                                                         reply_status[id], reply_data[id],
+                                                         model.read_value(address))));
+          end
+          mask = model.field_mask(next_address);
+          if (reply_status[after] != 0
+              || (reply_data[after] & mask) != (model.read_value(next_address) & mask))
+            fail($sformatf("read of %h right after a ring reset: status %0d data %h, register holds %h", next_address,
+                           reply_status[after], reply_data[after], model.read_value(next_address)));
+          if (request_ring_cycle[after] > ring_reset_end + 1)
+            fail("the read after a ring reset was not taken in the first ring cycle");
+          wait_ring_cycles(1 + delay % 2);
+        end
+    $display("NOTE reads cut by a ring reset: %0d answered with the register's value, %0d lost, %0d wrong", performed,
+             lost, wrong);
+    if (wrong > CUT_DETAILS)
+      fail($sformatf("%0d reads cut by a ring reset answered wrongly (address/ring cycles/ns):%s", wrong, wrong_cases));
   endtask
 
   // AFTER A SCAN TEST
@@ -2412,6 +2729,7 @@ module pag_tb;
   int scan_unknown [SCAN_CHAINS];
   int scan_unknown_listed = 0;
   bit unknown_watch = 0;
+  bit scan_reads_unknown = 0;
 
   // UNKNOWN OUTPUTS
   // The monitors keep what they see in two-state variables, where an unknown reads as 0, so a four-state run looks at
@@ -2487,7 +2805,10 @@ module pag_tb;
 
   // CAPTURE
   // Every functional input takes a random value. The core domain captures first and the ring domain one period later,
-  // so that no path between the two races in the zero-delay netlist.
+  // so that no path between the two races in the zero-delay netlist. Both resets are asserted again for the shift,
+  // as scan_mode may only fall while they are.
+  // A tester knows no macro's contents, so scan_reads_unknown asks the scan checks to force every macro's read data
+  // unknown over both capture edges.
   task automatic scan_capture();
     bit [3:0] node;
     node = ring_id;
@@ -2510,23 +2831,28 @@ module pag_tb;
     ring_id = 4'($urandom);
     $display("SCAN capture: rst_n %b ring_rst_n %b sa_valid %b sb_valid %b eg_ready %b ring_in_valid %b ring_id %0d",
              rst_n, ring_rst_n, sa_valid, sb_valid, eg_ready, ring_in_valid, ring_id);
+    scan_reads_unknown = 1'b1;
     scan_pulse(1'b1, 1'b0);
     scan_pulse(1'b0, 1'b1);
+    scan_reads_unknown = 1'b0;
     scan_en = 1'b1;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     ring_id = node;
   endtask
 
   // Patterns as a tester applies them: random state shifted in, one capture, and the unload shifting in the next
   // pattern. The block then starts as at power-up. Random state seldom sets the peer table's write enable, so one
   // pattern writes only part of the table, and sixteen are applied. +keep_peer_table leaves out the rewrite of the peer
-  // table that must follow a scan test.
+  // table that must follow a scan test. scan_mode rises after both resets and falls before their release, or with
+  // +scan_mode_late once they have been released.
   task automatic run_after_scan();
     int edges;
     int patterns;
     int stores;
     int failing;
+    int early_store;
+    bit late;
     longint unsigned register_file_edges;
     longint unsigned peer_table_edges;
     edges = 0;
@@ -2540,6 +2866,7 @@ module pag_tb;
     edges += SCAN_EXTRA_CYCLES;
     if (!$value$plusargs("scan_patterns=%d", patterns)) patterns = 16;
     if (!$value$plusargs("stores=%d", stores)) stores = 1000;
+    late = $test$plusargs("scan_mode_late");
     unknown_watch = 1;
 
     // The model keeps these rows through the resets, as the block keeps its table through a core reset, while the scan
@@ -2549,14 +2876,21 @@ module pag_tb;
     ring_sync();
 
     // SCAN TEST
-    // The ports hold scan state until both resets have acted, so the bench stops judging them.
+    // The ports hold scan state until both resets have acted, so the bench stops judging them. The resets stay
+    // asserted through the shifts, while the design's reset flops hold scan data, so ports_defined is held low and
+    // the bench's copies of those flops start again as at power-up once the clocks run.
     started = 0;
     ring_started = 0;
-    ports_defined = 0;
+    force ports_defined = 1'b0;
     scan_clocks_stop();
     register_file_edges = fakeregfile_64x64_check::bitmap_write_edges + fakeregfile_64x64_check::payload_write_edges
                           + fakeregfile_64x64_check::read_edges;
     peer_table_edges = fakeram7_128x64_check::edges;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(SCAN_HALF_PERIOD_NS);
+    scan_mode = 1'b1;
+    #(SCAN_HALF_PERIOD_NS);
     scan_en = 1'b1;
     scan_shift(-1, edges);
     for (int pattern = 0; pattern < patterns; pattern++) begin
@@ -2566,6 +2900,13 @@ module pag_tb;
     scan_en = 1'b0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    if (!late) begin
+      #(SCAN_HALF_PERIOD_NS);
+      scan_mode = 1'b0;
+    end
+    {core_sync1, core_sync2, ring_core_sync1, ring_core_sync2} = '1;
+    both_edges = 0;
+    release ports_defined;
     release clk;
     release ring_clk;
 
@@ -2587,7 +2928,16 @@ module pag_tb;
     if (failing > 0) fail($sformatf("scan test: %0d chains with mismatches or unknown bits", failing));
 
     // RECOVERY
+    // A store waits at port A through the resets and is taken in the first cycle after them. No aperture is enabled
+    // before the set-up, so the model drops and counts it.
+    $display("NOTE scan_mode falls %s the resets' release", late ? "after" : "before");
+    early_store = put(0, 64'h0000_0100_0000_0000, random_data(), '1);
     power_up();
+    if (!tag_cycle.exists(early_store)) fail("the store presented through the resets was not taken");
+    if (late) begin
+      @(negedge clk);
+      scan_mode = 1'b0;
+    end
     if ($test$plusargs("keep_peer_table")) begin
       setup_aperture(0, 64'h0000_0100_0000_0000, WINDOW_MASK, 48'h0, PEER_A, 1);
       setup_aperture(1, 64'h0000_0200_0000_0000, WINDOW_MASK, 48'h1200_0000_0000, PEER_B, 1);
@@ -2633,8 +2983,8 @@ module pag_tb;
     if (in_packet) fail("run ended inside a packet");
     $display("NOTE %0d packets (%0d cut by a reset, %0d dropped by both resets), %0d stores on A, %0d on B",
              packets_seen, packets_cut, packets_dropped, accepted_total[0], accepted_total[1]);
-    $display("NOTE ring: %0d messages passed, %0d busy replies, %0d requests lost", passed_messages, busy_replies,
-             lost_requests);
+    $display("NOTE ring: %0d messages passed, %0d busy replies, %0d replies in a request's slot, %0d requests lost",
+             passed_messages, busy_replies, shared_slot_replies, lost_requests);
     $display("FIGURE cycles %0d", cycle);
     if (gate_violations() > 0) fail($sformatf("%0d macro clock edges without an access", gate_violations()));
     if (errors == 0 && model.errors == 0) $display("BENCH PASS");

@@ -67,6 +67,7 @@ module pag_xprop_tb;
     .ring_out_data  (ring_out_data),
     .ring_id        (4'd5),
     .scan_en        (1'b0),
+    .scan_mode      (1'b0),
     .scan_in        (17'h0),
     .scan_out       (scan_out)
   );
