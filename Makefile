@@ -12,7 +12,6 @@ include tools/sim.mk
 include mk/synth.mk
 include mk/flow.mk
 include mk/model.mk
-include mk/eco.mk
 include mk/views.mk
 include mk/liberty.mk
 include mk/checks.mk
@@ -22,9 +21,8 @@ include mk/checks.mk
 all: views
 
 # CI: front-end sign-off, the flow through detailed routing, fill and GDS, early checks on the placed design, the
-# floorplan check, the scan-mode ECO on the routed database with the routed bars and its timing in both modes,
-# equivalence of the ECO's routed netlist to the RTL, and the project's own checks that need no full sign-off run,
-# the scan checks on the ECO's netlist among them.
+# floorplan check, equivalence of the routed netlist to the RTL, and the project's own checks that need no full
+# sign-off run, the scan checks among them.
 ci:
 	signoff lock
 	signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench -j 4
@@ -32,18 +30,15 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-floorplan
 	signoff run signoff/pag.toml --early $(BUILD)/flow/8_place.def --out $(BUILD)/signoff/ci-early -j 4
-	$(MAKE) scan-mode-eco-layout
-	$(MAKE) check-eco-route eco-timing
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/12_eco.v
 	$(MAKE) check-slvt check-hold-buffers check-scan check-scan-capture check-scan-traffic check-scan-traffic-late \
 		scan-capture-flops checks-selftest
 	$(MAKE) xprop
 
-# Full sign-off: every level from a clean checkout to GDS, the scan-mode ECO included, the command on the ECO's
-# configuration, then the project's own checks on the ECO's layout, which read the command's report and parasitics.
-# The release bars apply, so an item left open fails the run, and the run's figures are compared with
-# runs/signoff.csv, which a release may not write: renew it first with a run of --record.
-SIGNOFF_CONFIG ?= signoff/pag_eco.toml
+# Full sign-off: every level from a clean checkout to GDS, the command, then the project's own checks, which read the
+# command's report and parasitics. The release bars apply, so an item left open fails the run, and the run's figures
+# are compared with runs/signoff.csv, which a release may not write: renew it first with a run of --record.
+SIGNOFF_CONFIG ?= signoff/pag.toml
 SIGNOFF_FLAGS ?= --release -j 8
 
 signoff: views

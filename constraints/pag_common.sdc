@@ -34,6 +34,15 @@ if {$pag_mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# SCAN MODE
+if {$pag_mode eq "shift"} {
+  # A scan test holds scan_mode high from its first shift to its last capture.
+  set_case_analysis 1 [get_ports scan_mode]
+} else {
+  # Functional mode holds scan_mode low, which passes every scan-mode test point.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10.0 [all_outputs]

@@ -21,15 +21,12 @@ RC_SAME_LAYOUT_PCT = 95
 RC_PIN_NODE_FF = 0.13
 
 # INPUTS
-# The final layout is release 1.3's, the scan-mode ECO on the flow's routed database, signed off by its own
-# configuration; R21_DEF is the flow's own final layout, release 1.2's.
-R21_DEF ?= $(FLOW_DIR)/13_finish.def
-FINAL_DEF ?= $(ECO_DEF)
+FINAL_DEF ?= $(FLOW_DIR)/13_finish.def
 GROUTE_DEF ?= $(FLOW_DIR)/10_groute.def
 GROUTE_GUIDES ?= $(FLOW_DIR)/10_groute.guide
 GROUTE_DB ?= $(FLOW_DIR)/10_groute.odb
 STITCH_LOG ?= $(FLOW_DIR)/7_scan_stitch.log
-SIGNOFF_RUN ?= $(BUILD)/signoff/pag_eco
+SIGNOFF_RUN ?= $(BUILD)/signoff/pag
 SIGNOFF_REPORT ?= $(SIGNOFF_RUN)/report.json
 SIGNOFF_SPEF ?= $(SIGNOFF_RUN)/parasitics/SS.spef
 KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -139,36 +136,14 @@ hold-shift: $(FLOW_DIR)/9_cts.odb
 		--out $(HOLD_SHIFT_DIR)/shift.txt
 
 # SCAN LAYOUT
-# The scan checks run on release 1.3's layout, whose scan_mode input is held at 1 for the whole test, with the bench
-# patched to drive it. SCAN_LAYOUT=r21 gives release 1.2's final layout and the locked bench, with nothing held. The
-# ECO leaves the chains as they were stitched. SCAN_UNKNOWN_READS forces every macro's read outputs unknown over each
-# capture in the after_scan test, which needs the patched bench's flag, so r21 runs without it.
-SCAN_LAYOUT ?= eco
-ECO_BENCH ?= $(ECO_DIR)/tb/pag_tb.sv
-ifeq ($(SCAN_LAYOUT),r21)
-SCAN_DEF ?= $(R21_DEF)
+# The scan checks run on the final layout with scan_mode held at 1 for the whole test, as a tester holds it.
+# SCAN_UNKNOWN_READS forces every macro's read outputs unknown over each capture in the after_scan test.
+SCAN_DEF ?= $(FINAL_DEF)
 SCAN_BENCH ?= tb/pag_tb.sv
-SCAN_SHIFT_HOLD ?=
-SCAN_CAPTURE_HOLD ?=
-SCAN_ORDER ?=
-SCAN_UNKNOWN_READS ?=
-else
-SCAN_DEF ?= $(ECO_DEF)
-SCAN_BENCH ?= $(ECO_BENCH)
 SCAN_SHIFT_HOLD ?= scan_mode=1
 SCAN_CAPTURE_HOLD ?= scan_mode=1 scan_en=0
 SCAN_ORDER ?= before
 SCAN_UNKNOWN_READS ?= 1
-endif
-
-ifneq ($(ECO_DIR),)
-# The patched bench goes to standard output: patch refuses to write a file whose path crosses a symbolic link, as the
-# build folder may be.
-$(ECO_BENCH): tb/pag_tb.sv eco/pag_tb.patch
-	mkdir -p $(dir $@)
-	patch --quiet --fuzz=0 --reject-file=- -o - tb/pag_tb.sv eco/pag_tb.patch > $@.tmp || { rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-endif
 
 # $(call scan_netlist,WORK_DIR)
 define scan_netlist
@@ -191,8 +166,8 @@ check-scan:
 # inputs and unloaded, then both resets, the set-up over the ring and a short workload checked against the reference
 # model. One simulation gives two verdicts. check-scan-capture fails on any mismatch or unknown bit at the scan outputs,
 # and check-scan-traffic on any packet or output after the resets that the reference model does not expect. The
-# traffic's bad case starts without writing the peer table again. With the patched bench, scan_mode falls while both
-# resets are asserted, or with SCAN_ORDER=after once they have been released.
+# traffic's bad case starts without writing the peer table again. scan_mode falls while both resets are asserted, or
+# with SCAN_ORDER=after once they have been released.
 SCAN_TRAFFIC_SEED ?= 1
 SCAN_TRAFFIC_STORES ?= 1000
 SCAN_TRAFFIC_PLUSARG_FILES ?=
@@ -222,8 +197,7 @@ check-scan-capture: scan-traffic-simulation
 check-scan-traffic: scan-traffic-simulation
 	$(SCAN_TRAFFIC_JUDGE) --part traffic
 
-# The traffic after a scan test whose scan_mode falls only after the resets' release. The locked bench has no such
-# order, so the judge fails this on r21.
+# The traffic after a scan test whose scan_mode falls only after the resets' release.
 SCAN_LATE_DIR = $(CHECKS_DIR)/scan_traffic_late
 check-scan-traffic-late:
 	$(MAKE) --no-print-directory check-scan-traffic SCAN_ORDER=after SCAN_TRAFFIC_DIR=$(SCAN_LATE_DIR)
@@ -300,7 +274,7 @@ checks-selftest: xprop-selftest
 	@$(call expect_failure,rc_other_layout,layer RC correlation,$(SELFTEST_MAKE) check-rc \
 		RC_DIR=$(SELFTEST_DIR)/rc_other_layout GROUTE_DEF=tests/cases/rc_bad/groute.def \
 		GROUTE_GUIDES=tests/cases/rc_bad/groute.guide SIGNOFF_SPEF=tests/cases/rc_other_layout/extracted.spef RC_ESTIMATOR=)
-	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan SCAN_LAYOUT=r21 \
+	@$(call expect_failure,scan,scan shift,$(SELFTEST_MAKE) check-scan SCAN_DIR=$(SELFTEST_DIR)/scan SCAN_SHIFT_HOLD= \
 		SCAN_DEF=tests/cases/scan_bad/layout.def STITCH_LOG=tests/cases/scan_bad/stitch.log)
 	@$(call expect_failure,scan_traffic,traffic after the scan test,$(SELFTEST_MAKE) check-scan-traffic \
 		SCAN_TRAFFIC_DIR=$(SELFTEST_DIR)/scan_traffic SCAN_TRAFFIC_PLUSARG_FILES=tests/cases/scan_traffic_bad/plusargs.f)
@@ -309,9 +283,9 @@ checks-selftest: xprop-selftest
 	@$(call expect_failure,scan_capture_gate,scan capture flops,$(SELFTEST_MAKE) scan-capture-gate-bad)
 	@$(call expect_failure,scan_traffic_late,traffic after the scan test,$(SELFTEST_MAKE) scan-traffic-late-bad)
 
-# The capture checks' bad case: one bank's scan_mode mask is bypassed in a copy of the ECO's layout, so that bank's
-# read data reaches its flops again with scan_mode held. Both the capture list and the after_scan test's unload must
-# refuse it.
+# The capture checks' bad case: one bank's scan_mode test point is bypassed in a copy of the final layout, so that
+# bank's read data reaches its flops again with scan_mode held. Both the capture list and the after_scan test's unload
+# must refuse it.
 SCAN_CAPTURE_BAD_DIR = $(SELFTEST_DIR)/scan_capture_flops
 SCAN_UNLOAD_BAD_DIR = $(SELFTEST_DIR)/scan_capture
 SCAN_CAPTURE_BAD_BANK ?= 0
@@ -343,7 +317,7 @@ scan-capture-bad:
 	grep -v "^scan unload failed$$" $(SCAN_UNLOAD_BAD_DIR)/check.log; \
 	echo "FAIL the unload failed without unknown bits in $(SCAN_UNLOAD_BAD_REGISTERS)"; exit 1
 
-# The capture list's bad case of a clock gate: in a copy of the ECO's layout the packet builder's gate takes its enable
+# The capture list's bad case of a clock gate: in a copy of the final layout the packet builder's gate takes its enable
 # from a net of the peer table's read data, so the flops below it load or keep as that data says. The list's verdict
 # is passed on only where it names flops below that gate.
 SCAN_GATE_BAD_DIR = $(SELFTEST_DIR)/scan_capture_gate
@@ -366,9 +340,10 @@ scan-capture-gate-bad:
 	grep -v "^scan capture flops failed$$" $(SCAN_GATE_BAD_DIR)/check.log; \
 	echo "FAIL the list failed without flops below $(SCAN_GATE_BAD_GATE)"; exit 1
 
-# ECO-2's bad case: the rejected design, each bank's read gate enable ANDed with the inverse of scan_mode after the
-# reset OR, in a copy of the ECO's layout. With scan_mode falling after the resets' release, read_data keeps shifted
-# bits and the packets carry them, so the late traffic must fail, and on the traffic's bench errors.
+# The late traffic's bad case: the rejected ECO-2 design, each bank's read gate enable ANDed with the inverse of
+# scan_mode after the reset OR, in a copy of the final layout. With scan_mode falling after the resets' release,
+# read_data keeps shifted bits and the packets carry them, so the late traffic must fail, and on the traffic's bench
+# errors.
 SCAN_LATE_BAD_DIR = $(SELFTEST_DIR)/scan_traffic_late
 
 .PHONY: scan-traffic-late-bad

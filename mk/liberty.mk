@@ -8,7 +8,7 @@ STA ?= sta
 OPENROAD ?= openroad
 LIBCMP_DIR ?= $(BUILD)/libcmp
 LIBCMP_VIEWS ?= $(VIEWS_DIR)
-LIBCMP_SIGNOFF ?= $(BUILD)/signoff/pag_eco
+LIBCMP_SIGNOFF ?= $(BUILD)/signoff/pag
 LIBCMP_CONSTRAINTS ?= $(VIEWS_CONSTRAINTS)
 LIBCMP_NETLIST ?= $(LIBCMP_SIGNOFF)/layout/final.v
 LIBCMP_THREADS ?= 1
@@ -25,8 +25,7 @@ LIBCMP_LAYOUTS = $(addprefix liberty-layout-,$(LIBCMP_CORNERS))
 .PHONY: check-liberty check-liberty-selftest liberty-constraints $(LIBCMP_LAYOUTS)
 
 # CONSTRAINTS
-# The copy that the views' models read, made again here in the same tree and held to theirs. The release's
-# constraints (the ECO's by default) source the frozen ones beside them.
+# The copy that the views' models read, made again here in the same tree and held to theirs.
 LIBCMP_SDC_DIR = $(LIBCMP_DIR)/sdc
 LIBCMP_SDC = $(LIBCMP_SDC_DIR)/$(LIBCMP_CONSTRAINTS)/pag_func.sdc
 LIBCMP_SDC_FILES = $(sort constraints/pag_common.sdc constraints/pag_func.sdc $(LIBCMP_CONSTRAINTS)/pag_func.sdc)

@@ -35,8 +35,7 @@ $(SYNTH_DIR)/pag.sdc: constraints/pag_common.sdc
 EQUIV_NETLIST ?= $(SYNTH_DIR)/pag.v
 EQUIV_DIR ?= $(BUILD)/equiv
 
-# Release 1.3's scan-mode ECO adds scan_mode, which the RTL lacks. A netlist that has it is compared with it held at
-# its functional value, and one that lacks it is compared as before.
+# Functional mode holds scan_mode low in both designs.
 EQUIV_TEST_INPUTS ?= scan_mode=0
 
 .PHONY: equiv

@@ -1,18 +1,16 @@
 # HAND-OFF VIEWS
-# Release 1.3 hands off the scan-mode ECO's layout: every view is written from the ECO's final routed database and
-# its DEF, and the constraints are the ECO's, which read the frozen ones and hold scan_mode (low in func, high in
-# shift). Release 1.2's views come from VIEWS_SOURCE=$(FLOW_DIR)/13_finish VIEWS_GDS=$(FLOW_GDS)
-# VIEWS_CONSTRAINTS=constraints. Another stage may be named for a trial run, but only the final one is handed off.
+# Every view is written from the flow's final routed database and its DEF. Another stage may be named for a trial
+# run, but only the final one is handed off.
 VIEWS_DIR ?= $(BUILD)/views
-VIEWS_SOURCE ?= $(ECO_DIR)/scan_mode
-VIEWS_GDS ?= $(ECO_GDS)
-VIEWS_CONSTRAINTS ?= eco
+VIEWS_SOURCE ?= $(FLOW_DIR)/13_finish
+VIEWS_GDS ?= $(FLOW_GDS)
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CORNERS = slow fast
 VIEWS_MODES = func shift
 VIEWS_COMMON_SDC ?= constraints/pag_common.sdc
 VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_CORNERS="$(VIEWS_CORNERS)"
 
-# Each mode's constraints and the frozen files that they source.
+# Each mode's constraints and the files that they source.
 VIEWS_MODE_SDC = $(sort $(VIEWS_COMMON_SDC) $(foreach mode,$(VIEWS_MODES),constraints/pag_$(mode).sdc \
 	$(VIEWS_CONSTRAINTS)/pag_$(mode).sdc))
 
@@ -21,7 +19,7 @@ VIEWS_LIB = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/pag_$(corner).lib)
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/pag_$(mode).sdc)
 VIEWS = $(addprefix $(VIEWS_DIR)/,pag.odb pag.def pag.gds pag.lef pag.v) $(VIEWS_SPEF) $(VIEWS_LIB) $(VIEWS_SDC)
 
-.PHONY: views picture eco-picture
+.PHONY: views picture
 views: $(VIEWS)
 	@ls -l $(VIEWS)
 
@@ -45,8 +43,8 @@ $(VIEWS_SPEF) &: $(VIEWS_SOURCE).odb mk/extract.tcl flow/settings.tcl | $(VIEWS_
 
 # TIMING MODELS
 # The models read the functional constraints without the inputs' driving cell, whose delay would otherwise be
-# counted into every arc of the clock port. The copy keeps the tree of the sources, so that the relative source
-# lines of the ECO's constraints find the frozen ones beside them.
+# counted into every arc of the clock port. The copy keeps the tree of the sources, so that their relative source
+# lines find each other.
 VIEWS_MODEL_DIR = $(VIEWS_DIR)/model
 VIEWS_MODEL_SDC = $(VIEWS_MODEL_DIR)/$(VIEWS_CONSTRAINTS)/pag_func.sdc
 
@@ -88,23 +86,9 @@ doc/layout.png: $(VIEWS_DIR)/layout.png
 
 picture: doc/layout.png doc/congestion.png
 
-# SCAN-MODE ROUTE
-# The whole die with the ECO's scan_mode nets highlighted: the port's net and its buffered branches, the inverted
-# copies and the masked outputs of the test points.
-ECO_PICTURE_NETS = scan_mode scan_mode_[0-9]+ scan_mode_inverse_.* scan_mode_masked_.*
-
-$(VIEWS_DIR)/eco_scan_mode.png: $(VIEWS_SOURCE).odb mk/picture.tcl flow/settings.tcl | $(VIEWS_DIR)
-	$(call draw_picture,$@,$(VIEWS_DIR)/eco_picture.log,PICTURE_NETS="$(ECO_PICTURE_NETS)")
-
-doc/eco_scan_mode.png: $(VIEWS_DIR)/eco_scan_mode.png
-	cp $< $@
-
-eco-picture: doc/eco_scan_mode.png
-
 # CONGESTION MAP
 # doc/congestion.png is the wire density estimate (RUDY) over the finished layout, as flow/images.tcl draws it.
-# The map is cut from the images that the flow draws of its own stages, so it stays on release 1.2's final stage;
-# the ECO locks every placed cell and adds only the test points with their inverters and buffers.
+# The map is cut from the images that the flow draws of its own final stage.
 doc/congestion.png: $(FLOW_DIR)/13_finish.odb flow/images.tcl
 	$(call flow_images,13_finish)
 	convert $(FLOW_DIR)/images/13_finish_congestion.png -resize $(PICTURE_WIDTH)x -colors 64 $@

@@ -54,12 +54,13 @@ proc loads {net} {
   return $found
 }
 
-# Whether a net is driven from the scan_mode port through buffers and inverters
-proc from_scan_mode {net} {
+# Inversions from the scan_mode port to a net through buffers and inverters, or -1 if the net is not so driven
+proc scan_mode_parity {net} {
+  set inverted 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach terminal [$net getBTerms] {
       if {[$terminal getName] eq "scan_mode"} {
-        return 1
+        return $inverted
       }
     }
     set driver ""
@@ -69,62 +70,76 @@ proc from_scan_mode {net} {
       }
     }
     if {$driver eq ""} {
-      return 0
+      return -1
     }
-    set inputs {}
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal]} {
-        lappend inputs $pin
-      }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return -1
     }
-    if {[llength $inputs] != 1} {
-      return 0
-    }
-    set net [[lindex $inputs 0] getNet]
+    set net [[$driver findITerm A] getNet]
   }
-  return 0
+  return -1
 }
 
-# MASKS OF THE BANK
-# A mask cell belongs to the bank if its output reaches the bank's read_data or read_be flops.
-set masks {}
+# TEST POINTS OF THE BANK
+# A test point is a logic cell with an input from the scan_mode tree and another input, and it belongs to the bank if
+# its output reaches the bank's read_data or read_be flops.
+set points {}
 foreach inst [$block getInsts] {
-  if {![string match scan_mode_mask_* [$inst getName]]} {
+  set inputs {}
+  set from_scan_mode {}
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    lappend inputs $pin
+    set parity [scan_mode_parity [$pin getNet]]
+    if {$parity >= 0} {
+      lappend from_scan_mode $pin $parity
+    }
+  }
+  if {[llength $inputs] < 2 || [llength $from_scan_mode] == 0 || [clocked $inst]} {
     continue
   }
   foreach net [output_nets $inst] {
     if {[lsearch -regexp [loads $net] "^g_bank\\\[$bank\\\]\\.u_bank\\.read_(data|be)\\\["] >= 0} {
-      lappend masks $inst
+      lappend points $inst $from_scan_mode
       break
     }
   }
 }
-if {[llength $masks] == 0} {
-  error "no scan_mode_mask_* cell reaches the read data flops of bank $bank"
+if {[llength $points] == 0} {
+  error "no cell with an input from scan_mode reaches the read data flops of bank $bank"
 }
 
 # BYPASS
-# The loads of each mask's output move to its one input that does not come from scan_mode.
-foreach mask $masks {
-  set selects {}
-  foreach pin [$mask getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && ![from_scan_mode [$pin getNet]]} {
-      lappend selects [$pin getNet]
+# Each test point's inputs from the scan_mode tree are tied to the value that they take with scan_mode low, so the
+# point passes the functional select whatever scan_mode says.
+set tie_nets {}
+foreach {value master_name} {0 TIELOx1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no $master_name in the cell libraries"
+  }
+  set tie [odb::dbInst_create $block $master bad_scan_mode_tie_$value]
+  set net [odb::dbNet_create $block bad_scan_mode_tie_net_$value]
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal]} {
+      $pin connect $net
     }
   }
-  set outputs [output_nets $mask]
-  if {[llength $selects] != 1 || [llength $outputs] != 1} {
-    error "[$mask getName] has [llength $selects] inputs not from scan_mode and [llength $outputs] outputs"
-  }
-  set moved 0
-  foreach pin [[lindex $outputs 0] getITerms] {
-    if {[$pin getInst] ne $mask} {
-      $pin disconnect
-      $pin connect [lindex $selects 0]
-      incr moved
-    }
-  }
-  puts "[$mask getName]: $moved loads of [[lindex $outputs 0] getName] moved to [[lindex $selects 0] getName]"
+  dict set tie_nets $value $net
 }
+foreach {point pins} $points {
+  foreach {pin parity} $pins {
+    set old [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect [dict get $tie_nets $parity]
+    puts "[$point getName]/[[$pin getMTerm] getName]: $old tied to $parity"
+  }
+}
+puts "[expr {[llength $points] / 2}] test points of bank $bank bypassed"
 
 write_def $::env(CHECK_BAD_DEF_OUT)

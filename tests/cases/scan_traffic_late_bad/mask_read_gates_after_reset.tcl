@@ -51,14 +51,24 @@ if {[llength $gates] == 0} {
   error "no bank read gate g_bank\[N\].u_bank.u_read_gate.u_icg in $::env(CHECK_BAD_DEF_IN)"
 }
 
+# INVERSE OF SCAN_MODE
+set port [$block findBTerm scan_mode]
+if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+  error "no scan_mode port in $::env(CHECK_BAD_DEF_IN)"
+}
+set inverter_master [[ord::get_db] findMaster INVx2_ASAP7_75t_L]
+set inverter [odb::dbInst_create $block $inverter_master bad_scan_mode_inverter]
+set inverse [odb::dbNet_create $block bad_scan_mode_inverse]
+[$inverter findITerm A] connect [$port getNet]
+[$inverter findITerm Y] connect $inverse
+if {![inverse_of_scan_mode $inverse]} {
+  error "[$inverse getName] is not the inverse of scan_mode"
+}
+
 # MASK AFTER THE RESET OR
 # The enable net, already the OR of the gate's terms and the reset, becomes one input of a new AND whose other input
-# is the ECO's inverse of scan_mode for the bank.
+# is the inverse of scan_mode.
 foreach {bank gate} [lsort -stride 2 -integer $gates] {
-  set inverse [$block findNet scan_mode_inverse_bank$bank]
-  if {$inverse eq "NULL" || ![inverse_of_scan_mode $inverse]} {
-    error "bank $bank has no net scan_mode_inverse_bank$bank driven by the inverse of scan_mode"
-  }
   set enable [$gate findITerm ENA]
   set open_net [$enable getNet]
   set mask [odb::dbInst_create $block $and_master bad_read_gate_mask_bank$bank]
