@@ -29,8 +29,6 @@ module pag_ingress
   output steer_store_t                  c1_store
 );
 
-  localparam int BANK_BITS = $clog2(NUM_BANKS);
-
   typedef struct packed {
     logic              fence;
     logic [ADDR_W-1:5] addr;
@@ -67,7 +65,8 @@ module pag_ingress
   assign fire = port_valid & port_ready;
 
   // SKID SLOTS
-  // The port inputs arrive late in the cycle, so they go straight to the slot flops and only the clock enable is decoded.
+  // The port inputs arrive late in the cycle, so they go straight to the slot flops, and the slot's clock enable is
+  // formed from registers alone: the free slot loads whenever the port is ready, and skid_fired says whether it fired.
   skid_entry_t slot_entry [SKID_DEPTH];
   logic        skid_fired [SKID_DEPTH];        // this port took part in the pair of the slot
 
@@ -78,7 +77,7 @@ module pag_ingress
     skid_entry_t skid_entry;
 
     assign slot_push = pair_push & (skid_write == 1'(slot));
-    assign slot_load = fire & (skid_write == 1'(slot));
+    assign slot_load = port_ready & (skid_write == 1'(slot));
 
     always_ff @(posedge clk) begin
       if (slot_push) begin
@@ -115,13 +114,21 @@ module pag_ingress
   logic                matched;
   logic [PEER_W-1:0]   peer;
   logic [OFFSET_W-1:5] offset;
+  logic [2:0]          bank;
+  logic [7:0]          bank_select;
+  logic [2:0]          set;
 
-  pag_aperture_match u_aperture_match (
-    .addr      (head.addr),
-    .apertures (apertures),
-    .matched   (matched),
-    .peer      (peer),
-    .offset    (offset)
+  pag_aperture_match #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_aperture_match (
+    .addr        (head.addr),
+    .apertures   (apertures),
+    .matched     (matched),
+    .peer        (peer),
+    .offset      (offset),
+    .bank        (bank),
+    .bank_select (bank_select),
+    .set         (set)
   );
 
   // BYTE COUNT
@@ -168,10 +175,9 @@ module pag_ingress
     head_steer.fence = head_store.fence;
     head_steer.unmatched = ~head_store.matched;
     head_steer.drop = ~head_store.matched | (head.be == '0);
-    head_steer.bank = bank_of(head_store.peer, head_store.page, BANK_BITS);
-    head_steer.bank_select = '0;
-    head_steer.bank_select[head_steer.bank] = 1'b1;
-    head_steer.store.set = set_of(head_store.peer, head_store.page, BANK_BITS);
+    head_steer.bank = bank;
+    head_steer.bank_select = bank_select;
+    head_steer.store.set = set;
     head_steer.store.peer = head_store.peer;
     head_steer.store.page = head_store.page;
     head_steer.store.beat = head_store.beat;
