@@ -501,3 +501,80 @@ them, and timed a moved clock net. That reviewer did not see the sign-off's whol
      - The rows above, ``runs/r22_scan_mode_eco.rst``, ``runs/signoff.csv`` renewed for ``pag_eco``, the README, the
        plan's area, and the target renamed ``scan-mode-eco``.
      - release 1.3's documents and run
+
+Later review: RTL repairs (release 1.4)
+---------------------------------------
+
+DR-55 to DR-59 are faults of release 1.3's RTL and bench, each seen at the ports with ``NUM_BANKS`` 8 and 4, which
+release 1.4 mends. Once the repairs were in, a reviewer with no part in them read the RTL change against the
+requirements, the plan and the interface and worked cases through it in simulation, with monitors on the beat queue,
+``outstanding`` and both sides of the ring handshake, a stage-by-stage probe of the pipeline, and cut ring accesses.
+That reviewer ran no synthesis or layout. Its findings are DR-60 to DR-62.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - DR-55
+     - high
+     - A store that fills its context, accepted at edge A with egress idle, had its first beat taken at edge A+11,
+       against the limit of 10: steer spent a register stage on the bank and set hash before its issue decision.
+     - Steer issues from the two C1 registers. The hash moved into ingress ahead of the C1 register, and each aperture
+       hashes its own bank beside its compare, so the match only selects one.
+     - ``latency``: 88 fills on every bank from both ports, and fills after 40 idle cycles (11 before, 10 after)
+   * - DR-56
+     - high
+     - The latency run counted to the edge at which ``eg_valid`` rises, one edge before the first beat is taken, so it
+       printed 10 for a latency of 11.
+     - The count runs from the edge that accepts the filling store to the edge that takes the first beat, and the run
+       fails above 10.
+     - ``latency`` failed on release 1.3's RTL and passes on release 1.4's
+   * - DR-57
+     - medium
+     - Queued four-beat packets left 8 beats in 9 cycles, and three-beat packets in a mix also left gaps, because a grant
+       waited for ``outstanding`` to fall to 4 while the room is 8 beats.
+     - A packet of ``n`` beats is granted when ``outstanding + n <= 8`` plus the beat that the port takes in the same
+       cycle, with ``eg_ready`` selecting between two outcomes formed from registers.
+     - ``egress``: 24 queued packets of 1, 2, 3 and 4 beats and a mix (4-beat 0.897 beats per cycle before, 1.000 after)
+   * - DR-58
+     - medium
+     - A request for this node that arrived two to three ring cycles after the previous reply had left was answered busy,
+       because the node stayed busy until the responder's acknowledge had fallen.
+     - The node is busy only while its own request is in flight. A request taken while the acknowledge is still falling
+       waits in the node, which raises the request once it has fallen.
+     - ``ring``: a second read at spacings 1 to 10 (busy at spacing 5 before)
+   * - DR-59
+     - high
+     - A ring reset alone that reached the responder before the node turned a read reply into status 0 with data 0,
+       because the responder's reset cleared the reply bundle while the node could still capture it. The reverse order
+       could clear the request bundle under a capturing responder, and with the shortest reset the responder could start
+       the aborted access again.
+     - The request and reply bundles have no reset and their clock gates are not opened by it. The responder ignores
+       the request for seven ``clk`` cycles after a ring reset.
+     - ``ring_reset``: reads of ID, CONFIG and TIMEOUT cut at ring cycles 0 to 6 and five phases (8 wrong replies before)
+   * - DR-60
+     - medium
+     - A ring reset alone that meets a peer-table access (``PT_COMMAND``) before the builder has started it stops every
+       packet for the length of the reset: ``pt_request`` is cleared only by a power reset or ``pt_done``, so
+       ``ring_waiting`` holds off every grant. With one-beat packets streaming and a reset of 1.5 us, no beat was taken
+       in 2,101 cycles. The interface says that stores and packets go on unchanged through a ring reset alone.
+     - None in release 1.4: the behaviour predates the repairs, which change no other function. Listed as open.
+     - the reviewer's case only; no bench case
+   * - DR-61
+     - low
+     - The interface gave the full-flush latency of 10 for a store that finds its bank queue empty, but a store queued
+       in order behind older stores to another bank took 12.
+     - The interface adds that no older store may wait ahead of it in the pipeline.
+     - the reviewer's case; ``latency`` drains before each fill
+   * - DR-62
+     - low
+     - The interface said that a new packet starts at most every second cycle, but packets queued while ``eg_ready`` was
+       low leave on consecutive cycles, one-beat packets included.
+     - The interface now says that an idle cycle can follow a one-beat packet, and that queued packets can leave on
+       consecutive cycles.
+     - ``egress``: the back-to-back check allows an idle cycle only after a one-beat packet

@@ -5,11 +5,12 @@ The put aggregator (``pag``) is a flat ASAP7 block, and the NIC places eight of 
 notes give what the chip needs to place, time, test and feed it. What is seen at the ports is in the Interface of the
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
-Release 1.3 hands off r22, which is r21 with the scan-mode ECO (``runs/r22_scan_mode_eco.rst``): the ``scan_mode`` pin
-and 43 cells added on r21's routed database, with no start cell moved, and the new and changed nets routed again.
-Figures of r21 that concern the outline, the placement, the clock tree and the chains therefore hold for r22, and
-figures marked r22 were measured on it. Figures marked r21 were measured on r21 (``runs/r21_hold_recovery.rst``), which
-release 1.2 hands off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
+The block is laid out from the RTL, which holds ``scan_mode`` and its test points, and the figures of that layout are
+measured in its run record. Release 1.3 handed off r22, in which those test points were added by an ECO on r21's
+routed database with no start cell moved (``runs/r22_scan_mode_eco.rst``), and the ECO's scripts stay in ``eco/``,
+outside the build. Figures of r21 that concern the outline, the placement, the clock tree and the chains therefore hold
+for r22, and figures marked r22 are release 1.3's. Figures marked r21 were measured on r21
+(``runs/r21_hold_recovery.rst``), which release 1.2 hands off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
 the clock tree stage on: port branches held near their aims, scan chains ordered by the tree, hold repair without
 padding. Figures marked r20 that concern the outline, the pins, the placement, the chains' flops and the scan-enable
 tree therefore hold for r21 too. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same stage
@@ -71,7 +72,7 @@ position and layer as in r19.
      - ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, ``scan_en``, ``scan_mode``
      - M4, M6
      - 36
-     - 2.844 to 72.272
+     - 2.844 to 72.272 (r22)
      - 1.984
    * - west
      - clocks and resets
@@ -96,8 +97,8 @@ position and layer as in r19.
   of its layer. On the south edge neighbours are 0.220 um apart (median), 0.124 um at the least, and up to 1.044 um
   where a strap crosses. Pins on one layer are 0.384 um apart at the least and 0.58 um on average.
 - The north and east edges have no pins.
-- ``scan_mode`` was added by the release 1.3 ECO on the next M6 track above ``scan_en``. Every other pin keeps its
-  shape, place and order (the sign-off's ``frozen`` check, pins, on the ECO's layout).
+- In r22 ``scan_mode`` is on the next M6 track above ``scan_en``, and every other pin keeps its shape, place and order
+  (the sign-off's ``frozen`` check, pins).
 - VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
   (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
 
@@ -145,7 +146,7 @@ The buses and the west single pins lie as follows (r20).
    * - ``scan_en`` (M4)
      - 70.716
      -
-   * - ``scan_mode`` (M6, from release 1.3)
+   * - ``scan_mode`` (M6, r22)
      - 72.272
      -
    * - ``rst_n`` (M4), ``clk`` (M6)
@@ -284,23 +285,24 @@ synchronizer, so the chip needs no phase relation between the clocks. Both clock
 flop has a synchronous reset or none.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and active low. Each enters every domain that it resets
-through a two-flop synchronizer, so a domain enters reset two edges after its pin is seen low and leaves it two edges
-after the pin is seen high.
+through a two-flop synchronizer. If a domain first sees its pin low at edge ``k`` and first sees it high again at edge
+``m``, the domain is reset at edges ``k + 2`` to ``m + 1`` and works from edge ``m + 2``.
 
 - At power-up both resets must be low together for at least four ``ring_clk`` cycles. The egress packet state clears
   only while both synchronized resets are asserted in the ``clk`` domain, so without the overlap egress may start with
   unknown state.
 - After that either reset may be pulsed alone, ``rst_n`` for at least three ``clk`` cycles and ``ring_rst_n`` for at
   least three ``ring_clk`` cycles.
-- A core reset alone (``rst_n``) holds ``sa_ready`` and ``sb_ready`` low in every reset cycle, discards every store not
-  yet sent, frees every context without sending it, and clears the registers, which disables the apertures. The peer
-  table keeps its contents. A packet already started on egress is completed with zero byte enables and zero data on its
-  remaining beats, and its signal counter write-back finishes, after which ``eg_valid`` stays low until the reset ends.
-  Ring requests are answered with status 1 (core in reset) and not performed. Both store ports are ready in the first
-  cycle after the reset. The Interface of the put aggregator (Resets) gives the cycle-level detail.
+- A core reset alone (``rst_n``) discards every store not yet sent, frees every context without sending it, and clears
+  the registers, which disables the apertures. The peer table keeps its contents. ``sa_ready`` and ``sb_ready`` are
+  low from edge ``k + 1`` to ``m + 1``, so no store is taken at a reset edge, and the first store can be taken at edge
+  ``m + 2``. A packet already started on egress is completed with zero byte enables and zero data on its remaining
+  beats, and its signal counter write-back finishes. No packet starts while the core is reset. Ring requests are
+  answered with status 1 (core in reset) and not performed. The Interface of the put aggregator (Resets) gives the
+  cycle-level detail.
 - A ring reset alone (``ring_rst_n``) clears the ring node and the core-side responder, which aborts a ring access in
-  flight. That access may or may not have been performed, and its reply is lost. Stores, packets and registers are not
-  affected.
+  flight. That access may or may not have been performed. A reply that leaves after the ring reset has begun carries
+  the register's value, or no reply leaves. Stores, packets and registers are not affected.
 
 Test
 ----
@@ -380,10 +382,10 @@ once, and no chain ends on a synchronizer's first stage. The scan flops drive th
      - 130
      - no
 
-``make check-scan`` on r20, on r21 in release 1.2's run and on r22 with ``scan_mode`` held at 1 shifted the core
-chains and then the ring chain through the routed netlist and found no mismatch on any chain. The ECO of release 1.3
-left the chains as they were. ``scan_en`` drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since
-its changes are not timed, the tester should change it only with the clocks stopped.
+``make check-scan`` on r20, on r21 in release 1.2's run and on r22 (release 1.3) with ``scan_mode`` held at 1 shifted
+the core chains and then the ring chain through the routed netlist and found no mismatch on any chain. ``scan_en``
+drives a buffer tree (2,114 ``BUFx4_ASAP7_75t_L`` in three levels on r20), and since its changes are not timed, the
+tester should change it only with the clocks stopped.
 
 Every clock gate has its test enable on ``scan_en``, so in shift every gated flop sees each shift edge. The macro clock
 gates are opened by ``scan_en`` as well, so in shift every macro clock pin is clocked, and each macro reads or writes
@@ -404,10 +406,10 @@ holds it at 1 for the whole test and at 0 otherwise:
 4. Hold both resets for their power-up length, release them, and write the peer table again over the ring before
    traffic.
 
-No pattern needs a mask. While ``scan_mode`` is 1, test points that the ECO added to the routed layout clear the banks'
-``reading`` selects into ``read_data`` and ``read_be``, force the packet builder's write-back bypass, and close the
-capture gate of ``pt_read_data``, so no flop of either domain loads a macro's read data. Up to release 1.2 these 2,432
-flops loaded it through logic alone and had to be masked:
+No pattern needs a mask. While ``scan_mode`` is 1, test points in the RTL clear the banks' ``reading`` selects into
+``read_data`` and ``read_be``, force the packet builder's write-back bypass, and shut the capture gate of
+``pt_read_data``, its reset term included, so no flop of either domain loads a macro's read data. Up to release 1.2
+these 2,432 flops loaded it through logic alone and had to be masked:
 
 .. list-table:: Flops that capture macro read data with ``scan_mode`` at 0 (``make scan-capture-flops SCAN_CAPTURE_HOLD=``)
    :header-rows: 1
@@ -427,25 +429,25 @@ flops loaded it through logic alone and had to be masked:
 
 ``make scan-capture-flops`` walks the routed layout from every macro output to the first clocked cells, with the held
 inputs propagated through each cell's Liberty function (``scan_mode`` at 1 and ``scan_en`` at 0, as in capture), and
-passes an input only where it can change the cell's output. On the ECO's layout (r22) it lists no flop. Its bad case
-undoes bank 0's masks on a copy of the layout and lists 288 flops.
+passes an input only where it can change the cell's output. On r22 (release 1.3) it listed no flop, and its bad case,
+which undoes bank 0's masks on a copy of that layout, listed 288 flops.
 
 ``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
-``after_scan`` test of the bench with the ECO's patch. After two peer table rows are written, both resets are asserted
-and ``scan_mode`` rises. Sixteen scan patterns are then applied to all 17 chains at 10 ns. Each shifts in random state
-and captures once with ``scan_en`` low and random values on every functional input, the resets included, ``clk`` first
-and ``ring_clk`` one period later. Over each capture every macro's read outputs are forced unknown, because a tester
-knows nothing of a macro's contents after a shift. The unload shifts in the next pattern, and every unloaded bit must be
-known. ``scan_mode`` then falls with both resets asserted, a store is presented at port A through the resets, and the
-bench applies the resets as at power-up, writes the two rows and two apertures again over the ring, and sends 1,000
-random stores, whose packets are checked against the reference model. ``make check-scan-traffic-late`` runs the other
-order, with ``scan_mode`` falling after the resets' release and before the set-up.
+``after_scan`` test of the bench. After two peer table rows are written, both resets are asserted and ``scan_mode``
+rises. Sixteen scan patterns are then applied to all 17 chains at 10 ns. Each shifts in random state and captures once
+with ``scan_en`` low and random values on every functional input, the resets included, ``clk`` first and ``ring_clk``
+one period later. Over each capture every macro's read outputs are forced unknown, because a tester knows nothing of a
+macro's contents after a shift. The unload shifts in the next pattern, and every unloaded bit must be known.
+``scan_mode`` then falls with both resets asserted, a store is presented at port A through the resets, and the bench
+applies the resets as at power-up, writes the two rows and two apertures again over the ring, and sends 1,000 random
+stores, whose packets are checked against the reference model. ``make check-scan-traffic-late`` runs the other order,
+with ``scan_mode`` falling after the resets' release and before the set-up.
 
-On r22 (seed 1) every chain shifted without a mismatch, the 579,088 captured bits unloaded held no unknown bit, and
-all 152 packets after the resets were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to 11 once
-each: no seed unloaded an unknown bit. With bank 0's masks undone the same simulation unloads 1,888 unknown bits from
-bank 0's ``read_data`` and ``read_be``, which is the capture check's bad case. Without the forcing it unloaded none,
-because the register files are written through the shifts and their read data is seldom unknown at a capture.
+On r22 (release 1.3, seed 1) every chain shifted without a mismatch, the 579,088 captured bits unloaded held no unknown
+bit, and all 152 packets after the resets were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to
+11 once each: no seed unloaded an unknown bit. With bank 0's masks undone the same simulation unloaded 1,888 unknown
+bits from bank 0's ``read_data`` and ``read_be``, which is the capture check's bad case. Without the forcing it unloaded
+none, because the register files are written through the shifts and their read data is seldom unknown at a capture.
 
 .. list-table:: Unknown bits unloaded after sixteen patterns, by seed (``make check-scan-capture-seeds``)
    :header-rows: 1
@@ -560,10 +562,8 @@ empty cells in the GDS.
 Hand-off views
 --------------
 
-``make views`` writes these into ``build/views``, all from the final layout, which from release 1.3 is the scan-mode
-ECO's (``build/eco/scan_mode``), with the ECO's constraints (``eco/pag_func.sdc`` and ``eco/pag_shift.sdc``, which
-read the frozen ones and hold ``scan_mode`` at 0 and 1). The LEF and netlist carry ``scan_mode``, and the Liberty views
-give it no timing arc.
+``make views`` writes these into ``build/views``, all from the final layout. The LEF and netlist carry ``scan_mode``,
+and the Liberty views give it no timing arc.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +595,8 @@ give it no timing arc.
      - the reference register chosen on that layout, in r21 ``g_bank[6].u_bank.u_queue.g_entry[3].entry[148]`` for
        ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views handed off from release 1.3 are made from r22 (``make views``), those of release 1.2 from r21
-(``make views VIEWS_SOURCE=build/flow/13_finish VIEWS_GDS=build/flow/pag.gds VIEWS_CONSTRAINTS=constraints``), and
-those of releases 1.0 and 1.1 from r20.
+The views of release 1.3 were made from r22 with the ECO's constraints, which hold ``scan_mode`` at 0 in ``func`` and
+at 1 in ``shift``. Those of release 1.2 were made from r21, and those of releases 1.0 and 1.1 from r20.
 
 Liberty view against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,8 +121,7 @@ Ports
      - in
      - 1
      - static
-     - 0 in functional operation, 1 for a whole scan test; from release 1.3, added to the routed layout with its test
-       points, so the RTL has no such port (see Scan mode below)
+     - 0 in functional operation, 1 for a whole scan test (see Scan mode below)
 
 Every handshake is valid/ready. A transfer happens on a rising edge at which both are high. ``ready`` never depends on
 ``valid`` in the same cycle. A source must hold ``valid`` and its data until the transfer. The aggregator holds ``eg_valid``
@@ -133,7 +132,8 @@ Stores
 
 A store is accepted on a port when ``valid`` and ``ready`` are high at a rising edge of ``clk``. The 8 apertures map its
 address to a peer and a remote offset. Aperture ``i`` matches when it is enabled and ``((addr ^ BASE_i) & MASK_i) == 0``.
-The lowest matching aperture is used. The remote offset is
+The compare covers address bits 63:5, and bits 4:0 of ``BASE`` and ``MASK`` are ignored. The lowest matching aperture
+is used. The remote offset is
 ``(REMOTE_i & MASK_i[47:0]) | (addr[47:0] & ~MASK_i[47:0])``. The page is offset bits 47:7 and the beat is offset bits 6:5.
 
 A context collects the bytes of one (peer, page). A store whose byte enables are all zero, or which matches no aperture, is
@@ -180,19 +180,25 @@ A context is closed, and its packet queued, by the first of these events.
 
 - Full: the context's fill count reaches 128. The fill count adds the number of enabled bytes of every store of the
   context, so rewritten bytes count again, and a context can close full with fewer than 128 distinct bytes.
-- Timeout: the context's age reaches ``TIMEOUT`` ticks. A tick comes every ``PRESCALE + 1`` cycles, and the age counts
-  ticks from the store that opened the context. ``TIMEOUT = 0`` disables it.
+- Timeout: the context's age is at least ``TIMEOUT`` ticks. A tick comes every ``PRESCALE + 1`` cycles, and
+  ``TIMEOUT = 0`` disables it. The age counts ticks from the store that opened the context, also while ``TIMEOUT`` is
+  0, so lowering or enabling ``TIMEOUT`` closes at once every open context whose age has reached it. With the block
+  otherwise idle, ``eg_ready`` high and ``TIMEOUT`` and ``PRESCALE`` steady, the first beat of a context closed by
+  timeout is taken at most ``TIMEOUT x (PRESCALE + 1) + 12`` cycles after the edge at which the store that opened the
+  context was accepted.
 - Conflict eviction: a store to another page finds both contexts of its set in use and one of them open. The open one is
-  closed and the store waits until a context of the set is free.
+  closed and the store waits until a context of the set is free. If both are open, either one of them, and only one,
+  is closed.
 - Fence: see below.
 
 After closing, the next store to the same page opens a new context. Packets of one page leave in the order of their stores.
 
-Packets leave at one beat per cycle when they are back to back, except that a new packet starts at most every second
-cycle, because each packet reads and writes its peer table row through one port. Stores to a bank are taken one per
-cycle. The two ports run at one store each per cycle when their stores go to different
-banks. Consecutive pages of a peer go to consecutive banks. When the two ports meet in one bank, port B is held (``sb_ready``
-low) for up to 16 cycles, until port A moves on.
+Packets leave at one beat per cycle when they are back to back, except that an idle cycle can follow a one-beat packet,
+because packets are granted at most every second cycle, each reading and writing its peer table row through one port.
+Packets that were queued in egress while ``eg_ready`` was low can leave on consecutive cycles. A bank takes at most one
+store per cycle, and fewer while a store waits for a context. The two ports run at one store each per cycle when their
+stores go to different banks. Consecutive pages of a peer go to consecutive banks. When the two ports meet in one bank,
+port B is held (``sb_ready`` low) for up to 16 cycles, until port A moves on.
 
 Fences
 ------
@@ -227,17 +233,24 @@ Where requests meet on one address or resource, the outcome is as follows.
        every header match one serial order
    * - a ring access during a core reset
      - answered with status 1 (reset) and not performed
+   * - a ring access that meets the start of a core reset
+     - either performed and answered 0, after which a register that it wrote takes its reset value, or not performed
+       and answered 1
    * - a ring access that meets the end of a core reset
      - either performed and answered 0, or not performed and answered 1
    * - a store matching no aperture, with or without fence
      - accepted, counted as dropped, writes nothing; its fence acts
+   * - a store accepted before a ring write to an aperture that maps it
+     - mapped by the old or the new setting, since a store is matched when it leaves the port's skid buffer
 
 Latency and rate
 ----------------
 
-When egress is idle and ``eg_ready`` is high, a store that fills its context, accepted in cycle 0 into an empty bank queue,
-has its packet's first beat valid (``eg_valid`` and ``eg_sop``) in cycle 10. The specification's limit is 10 cycles. The
-testbench prints the worst measured value as ``FIGURE full_flush_latency``.
+The full-flush latency of a store that fills its context is counted from the edge at which the store is accepted to the
+edge at which its packet's first beat is taken (``eg_valid``, ``eg_sop`` and ``eg_ready`` sampled high). It is 10 cycles
+when egress is idle, ``eg_ready`` is high, no older store waits ahead of it in the pipeline and it finds its bank
+queue empty. The specification's limit is
+10 cycles. The testbench prints the worst measured value as ``FIGURE full_flush_latency``.
 
 The ``store_rate`` workload drives two independent streams, one on each port, of 8-byte stores written through sequential
 buffers, with ``eg_ready`` high. The rate is stores accepted on both ports per cycle over 2,000 cycles after warm-up, and must
@@ -272,7 +285,8 @@ The ring is a chain of nodes on ``ring_clk``. Each ring cycle a node takes one s
 A request whose node equals ``ring_id`` is taken off the ring, and its slot leaves empty. Its reply, with the same write
 and address and with node ``ring_id``, goes out in the first empty outgoing slot after the access is done. The data of a
 write's reply is 0. If a second request for this node
-arrives before that reply has left, it is answered in its own slot, one cycle later, with status 2 (busy). Every request
+arrives before that reply has left, it is answered in its own slot, one cycle later, with status 2 (busy). A request
+that arrives in the slot in which a finished reply would leave is taken, and the reply leaves in its slot. Every request
 gets exactly one reply. Other messages pass unchanged. Replies take some ring cycles and have no fixed latency.
 
 Registers
@@ -297,7 +311,7 @@ answered 0.
    * - 0x01
      - ``CONFIG``
      - RO
-     - 0x408
+     - 0x400 + ``NUM_BANKS`` (0x408 with eight banks)
      - bits 3:0 number of banks, bits 11:8 bank queue depth
    * - 0x02
      - ``TIMEOUT``
@@ -308,7 +322,7 @@ answered 0.
      - ``PRESCALE``
      - RW
      - 15
-     - bits 15:0, a tick every ``PRESCALE + 1`` cycles
+     - bits 15:0, a tick every ``PRESCALE + 1`` cycles. A write takes effect when the tick period in progress ends.
    * - 0x04
      - ``PT_ROW``
      - RW
@@ -336,7 +350,9 @@ answered 0.
      - RO
      - 0
      - stores accepted on A, on B, stores dropped for no aperture, packets sent, packets by cause full, timeout,
-       conflict eviction, fence; 32 bits, wrapping, counted when the first beat of a packet is accepted
+       conflict eviction, fence; 32 bits, wrapping, counted when the first beat of a packet is accepted. A store
+       dropped for no aperture is counted when it leaves C2, behind every older store, so this count can lag the
+       counts of accepted stores.
    * - 0x40 + 8i + 0, 1
      - ``AP_BASE`` low, high
      - RW
@@ -358,26 +374,27 @@ answered 0.
      - 0
      - bit 0 enable, bits 14:8 peer
 
-The peer table has 128 rows, one per peer, and is not reset.
+Bits outside a register's fields read 0 and ignore writes. The peer table has 128 rows, one per peer, and is not reset.
 
 Resets
 ------
 
-Both reset pins are asynchronous at the pin and pass through two-flop synchronizers. If ``rst_n`` is low at rising edge
-``k`` of ``clk``, the core is in reset from edge ``k + 2``, and leaves it two edges after the first edge at which ``rst_n``
-is seen high again. ``ring_rst_n`` acts on the ring node the same way on ``ring_clk``. ``rst_n`` must stay low for at
-least three ``clk`` cycles and ``ring_rst_n`` for at least three ``ring_clk`` cycles. At power-up both resets must be low
-together for at least four ``ring_clk`` cycles.
+Both reset pins are asynchronous at the pin and pass through two-flop synchronizers. If ``rst_n`` is first seen low at
+rising edge ``k`` of ``clk`` and first seen high again at edge ``m``, the core is reset at edges ``k + 2`` to ``m + 1``
+and works from edge ``m + 2``. ``ring_rst_n`` acts on the ring node the same way on ``ring_clk``, so the node processes
+the slot that it samples at ring edge ``m + 2``. ``rst_n`` must stay low for at least three ``clk`` cycles and
+``ring_rst_n`` for at least three ``ring_clk`` cycles. At power-up both resets must be low together for at least four
+``ring_clk`` cycles.
 
 A core reset alone (``ring_rst_n`` high):
 
-- Both store ports hold ``ready`` low in every cycle in which the core is in reset, the first one included. In the first
-  cycle after the reset, both ports are ready.
+- Both store ports hold ``ready`` low from edge ``k + 1`` to edge ``m + 1``, so no store is taken at an edge at which
+  the core is reset, and the first store can be taken at edge ``m + 2``.
 - Every store accepted and not yet sent is discarded, every context is emptied without being sent, and the apertures are
   disabled and cleared. Registers and counters return to their reset values. The peer table keeps its contents.
-- A packet whose first beat has been presented on egress is completed. Its remaining beats are sent with zero byte enables
-  and zero data, with ``eg_eop`` on its last beat, and its signal counter write-back finishes. Egress then holds
-  ``eg_valid`` low until the reset ends.
+- A packet whose first beat is presented at edge ``k + 1`` or earlier is completed. Its remaining beats are sent with
+  zero byte enables and zero data, with ``eg_eop`` on its last beat, and its signal counter write-back finishes. No
+  packet starts at edges ``k + 2`` to ``m + 1``.
 - Ring requests are answered with status 1 and not performed.
 - Up to four packets can be granted inside egress before their first beat reaches the port. Their signal counter
   write-backs are not undone, so after a core reset a peer's counter can be ahead of the packets that left by up to four.
@@ -387,7 +404,8 @@ domain at the same edge, a packet in progress is cut without its remaining beats
 lost, and ``eg_valid`` is low from the second such edge until the core reset ends.
 
 A ring reset alone (``rst_n`` high) clears the ring node and aborts any ring access in flight. Such an access may or may not
-have been performed, and its reply is lost. Stores and packets go on unchanged, and the registers keep their values.
+have been performed. A reply that leaves after the ring reset has begun carries the register's value, or no reply
+leaves. Stores and packets go on unchanged, and the registers keep their values.
 
 Scan mode
 ---------
@@ -396,7 +414,7 @@ Scan mode
 flop of either domain loads a value that depends on a macro's contents: the banks' ``read_data`` and ``read_be`` load
 zero whenever they are clocked, the packet builder's write-back registers take the bypass from their own flops, and
 ``pt_read_data`` keeps its value. Its only other effect is that function, so a scan test with ``scan_mode`` at 1
-unloads no unknown bit from a macro. With ``scan_mode`` at 0 the block behaves exactly as release 1.2.
+unloads no unknown bit from a macro. With ``scan_mode`` at 0 it has no effect.
 
 A scan test must follow this order:
 

@@ -19,17 +19,17 @@ Units
    * - ingress
      - 2
      - ``pag_ingress``
-     - two-entry skid buffer, aperture match, remote offset, byte count
+     - two-entry skid buffer, aperture match, remote offset, byte count, bank and set hash
    * - steer
      - 1
      - ``pag_steer``
-     - in-order pair issue, bank and set hash, queue credits, fence hold, clash hold
+     - in-order pair issue from the C1 registers, queue credits, fence hold, clash hold
    * - crossbar
      - 1
      - ``pag_crossbar``
      - decode of each lane's bank, fan-out to the bank queues
    * - bank
-     - ``NUM_BANKS`` (8)
+     - ``NUM_BANKS`` (8), a power of two, 4 or 8
      - ``pag_bank``
      - input queue, 16 contexts in eight two-way sets, context update, macro write, flush queue, read sequencer, four
        payload macros and one bitmap macro (``fakeregfile_64x64``)
@@ -67,10 +67,10 @@ A store that fills its context, with egress idle and its bank queue empty, goes 
      - accepted at the port into the skid buffer
    * - C1
      - ingress
-     - aperture match, remote offset, byte count
+     - aperture match, remote offset, byte count, hash to bank and set
    * - C2
      - steer
-     - hash to bank and set, credit check, fence hold, issue onto a crossbar lane
+     - credit check, fence hold, issue onto a crossbar lane
    * - C3
      - crossbar
      - transport to the bank, written into the bank's input queue
@@ -107,8 +107,8 @@ Consecutive pages of a peer go to consecutive banks, and the set is a fold of th
 
 .. code-block:: text
 
-   bank = (page[2:0] + peer[2:0]) mod NUM_BANKS
-   set  = page[5:3] ^ page[8:6] ^ peer[6:4]          (page bits above the bank bits)
+   bank = (page[2:0] + peer[2:0]) mod NUM_BANKS         (the sum's low b bits)
+   set  = page[b+2:b] ^ page[b+5:b+3] ^ peer[6:4]       (b = log2(NUM_BANKS))
 
 When lane A issues to the bank that the B store in C2 also needs, port B's ``ready`` is held low until lane A issues to
 another bank than the one they met in, C2 is empty, or 16 cycles pass. A meeting during a hold does not restart it, and
@@ -146,9 +146,10 @@ Every change from open to closed is made by C4, in the same cycle as that cycle'
   A waiting store evicts once only, so with both ways open the second stays open. With both ways closed it waits.
 - In a cycle in which the store closes nothing, C4 closes one open context whose request bit is set.
 
-The age sweeper and the fence only set request bits. The age counts prescaled ticks from allocation, and a tick every
-``PRESCALE + 1`` cycles comes from flush control. When the age reaches ``TIMEOUT`` the request bit is set with cause
-timeout. A fence sets the request bit of every open context with cause fence.
+The age sweeper and the fence only set request bits. The age counts prescaled ticks from allocation, also while
+``TIMEOUT`` is 0, and a tick every ``PRESCALE + 1`` cycles comes from flush control. While the age is at least a
+non-zero ``TIMEOUT``, the request bit is set with cause timeout. A fence sets the request bit of every open context
+with cause fence.
 
 A closed context goes on the bank's flush queue, which is first in, first out. So two packets of one page leave in store
 order. The context becomes free after its last beat has been read.
@@ -165,10 +166,13 @@ drives every byte with a zero enable as zero.
 Flush and egress
 ----------------
 
-The bank arbiter grants the head of one bank's flush queue at a time, round robin, and only when the output buffer can take
-the whole packet. The bank's read sequencer then reads the packet's beats on consecutive cycles, and the bank registers
-each beat at its foot. An idle bank drives zero read data, so the gather is an OR of the banks, built as an AND-OR chain toward the middle of the south band. The packet
-has ``N`` beats, where ``N - 1`` is the highest written beat.
+The bank arbiter grants the head of one bank's flush queue at a time, round robin. A packet of ``n`` beats is granted
+only when ``outstanding + n <= 8 + taken``, where ``outstanding`` counts the beats granted and not yet taken at the port
+(in the read path, the seven-entry beat queue and the port register) and ``taken`` is 1 when a beat is taken at the port
+in that cycle. Packets of two or more beats therefore leave back to back at one beat per cycle, and the queue never
+overflows. The bank's read sequencer then reads the packet's beats on consecutive cycles, and the bank registers each
+beat at its foot. An idle bank drives zero read data, so the gather is an OR of the banks, built as an AND-OR chain
+toward the middle of the south band. The packet has ``N`` beats, where ``N - 1`` is the highest written beat.
 
 The packet builder reads the peer's row of the peer table in C6, adds one to the signal counter, forms the header, and writes
 the row back. The table has no write mask, so a write-back rewrites the remote base too. Reads have priority over the
@@ -227,22 +231,30 @@ Every flop has a synchronous reset or none. The reset pins are asynchronous and 
 - ``ring_rst_n`` into ``ring_clk`` gives the ring reset.
 - ``ring_rst_n`` into ``clk`` resets the core-side responder of the ring.
 - The ring request enters ``clk`` and the acknowledge enters ``ring_clk`` through two-flop synchronizers, as a four-phase
-  level handshake. The request and reply bundles are held in flops that only change while the handshake keeps them stable.
+  level handshake. The request bundle in the node and the reply bundle in the responder have no reset, no reset opens
+  their clock gates, and they change only when the handshake loads them, so a ring reset that reaches one side before
+  the other can neither clear nor disturb a bundle in flight.
 
 The core-side responder is reset by the ring reset, not by the core reset. While the core is in reset it still answers each
 request, with status reset, and performs none. It decides in one cycle whether the core is in reset, so a request that meets
 the end of a core reset is either performed and answered done, or not performed and answered reset.
 
 A core reset alone empties the pipelines, frees every context without sending it and clears the registers, which disables
-the apertures. The peer table keeps its contents. Both ports hold ``ready`` low in every reset cycle, because ``ready`` is
-the skid buffer's registered room ANDed with the synchronized reset. A packet already started on egress is completed, with
-zero byte enables on its remaining beats, and its counter write-back finishes. Egress packet state must survive the core
-reset for that, and must not depend on the ring reset alone either, so it is cleared only when both synchronized resets are
-high in the ``clk`` domain. Both resets must therefore overlap at power-up, which the integration notes state.
+the apertures. The peer table keeps its contents. Both ports take no store at an edge at which the core is reset,
+because ``ready`` is the skid buffer's registered room ANDed with the synchronized reset. A packet already started on
+egress is completed, with zero byte enables on its remaining beats, and its counter write-back finishes. Egress packet
+state must survive the core reset for that, and must not depend on the ring reset alone either, so it is cleared only
+when both synchronized resets are high in the ``clk`` domain. Both resets must therefore overlap at power-up, which the
+integration notes state.
 
-A ring reset alone clears the ring node and the core-side responder, which aborts a handshake in flight on both sides. After
-any reset the ring side starts a request only when its synchronized acknowledge is low, and the responder drops the
-acknowledge only after it has seen the request low.
+A ring reset alone clears the handshake state of the ring node and the core-side responder, which aborts a handshake in
+flight on both sides. A reply that leaves after the ring reset has begun carries the register's value, or no reply
+leaves. The node answers busy only while a request of its own is in flight, from taking it until its reply leaves. A
+request that arrives while the previous handshake is still ending (request low, acknowledge still seen high) is taken
+and its bundle loaded, and the node raises request once its synchronized acknowledge is low. The responder drops the
+acknowledge only after it has seen the request low, so the four-phase handshake is kept, after a reset too. After a
+ring reset the responder ignores the request for seven ``clk`` cycles. With the shortest ring reset the node may still
+hold its request when the responder leaves reset, and an aborted access must not be started a second time.
 
 Derivations
 -----------
@@ -562,9 +574,17 @@ The RTL is frozen at the egress port register change (``runs/r07``), the last ch
 holds the die at the r06 size of 331.992 x 152.010 um, rounded down to whole sites and rows, whatever the netlist gives. A later RTL change needs a reason from a report, a review or a failing test, recorded
 with the run that shows it.
 
-One change after freeze: the macro clock gates (Clock and power, Macro clock gates), for the sign-off's power and static
-drop on r19 (``runs/r19_final_layout.rst``). It adds a gate for each macro clock pin and a four-way enable decode for
-each bank, and changes no function at the ports.
+Changes after freeze:
+
+- The macro clock gates (Clock and power, Macro clock gates), for the sign-off's power and static drop on r19
+  (``runs/r19_final_layout.rst``). They add a gate for each macro clock pin and a four-way enable decode for each bank,
+  and change no function at the ports.
+- The ``scan_mode`` input and its test points (Scan mode), added by an ECO in release 1.3 and written in the RTL from
+  release 1.4.
+- Release 1.4's four repairs, each from a failing bench case (``runs/r23_rtl_repairs.rst``): steer issues from the C1
+  registers, with the hash moved into C1, so the first beat is taken at the tenth edge (Pipeline); the egress grant
+  counts the room that the port frees in the same cycle (Flush and egress); the ring node answers busy only while its
+  own request is in flight; and the ring crossing's bundles have no reset (Clocks and resets).
 
 Floorplan
 ---------
@@ -736,9 +756,8 @@ Scan mode (release 1.3)
 Up to release 1.2 the capture of a scan test loads macro read data into 2,432 flops: the banks' ``read_data`` (2,048)
 and ``read_be`` (256), and the packet builder's ``pt_read_data`` (64), ``writeback_base`` (48) and ``writeback_signal``
 (16). A macro's contents are unknown to a tester after power-up and after every shift, so those flops had to be masked.
-Release 1.3 adds the static input ``scan_mode`` (interface, Scan mode), held at 1 for a whole scan test. While it is 1 no
-flop of either domain loads a value that depends on a macro's contents, and while it is 0 the function is release
-1.2's.
+The static input ``scan_mode`` (interface, Scan mode) is held at 1 for a whole scan test. While it is 1 no flop of
+either domain loads a value that depends on a macro's contents, and while it is 0 it changes nothing.
 
 The masks sit on the select terms that already exist, not on the clock gates' enables. ``pag_clock_gate`` ORs the
 domain's synchronized reset into the enable, and the reset synchronizers are scanned, so about half of all captures open
@@ -747,69 +766,18 @@ the reset that ends a scan test, and the gather ORs every bank, so packets would
 been read once.
 
 - In each bank, ``read_data`` and ``read_be`` load the macro outputs through AND gates whose other input is the
-  ``reading`` term (with ``beat_written`` for ``read_be``). The mask clears that term, so the registers load zero
+  ``reading`` term (with ``beat_written`` for ``read_be``). ``scan_mode`` clears that term, so the registers load zero
   whenever they are clocked and a reset still clears them.
-- In the packet builder, the mask forces the write-back bypass select to 1, so ``writeback_base`` and
+- In the packet builder, ``scan_mode`` forces the write-back bypass select to 1, so ``writeback_base`` and
   ``writeback_signal`` load from their own flops (plus one for the counter), never from the table.
-- ``pt_read_data`` is loaded by its own clock gate (``u_capture_gate``). The mask clears the gate's enable after the
-  reset OR, so in capture ``pt_read_data`` keeps its shifted value. It has no reset, so nothing else changes.
+- ``pt_read_data`` is loaded by its own clock gate (``u_capture_gate``). ``scan_mode`` shuts that gate, its reset term
+  included, so in capture ``pt_read_data`` keeps its shifted value. It has no reset, so nothing else changes.
 
-The change is a functional ECO on release 1.2's routed database before fill (``build/flow/12_eco.odb``). The RTL,
-constraints and flow of release 1.2 stay as they are, so ``make`` still rebuilds that database, and ``eco/scan_mode.tcl``
-then changes it. The script locks every start cell, finds the select nets by query from the register names, adds the
-port and the test points, buffers ``scan_mode`` for slew, legalizes the new cells alone, routes the new and changed
-nets, and checks that no start cell moved or changed. ``eco/finish.tcl`` refills, writes the database, DEF, netlist and
-the flow's own extraction, and times the result.
-
-Test points
-~~~~~~~~~~~
-
-The netlist has no net that keeps an RTL name, so the script walks back from the registers. For the banks it takes the
-AND gate in front of each ``read_data`` and ``read_be`` flop (through any buffers), checks that one input comes straight
-from a macro, and walks up from the other input through buffers and inverters while the net above feeds only those
-gates. The mask goes where the walk stops. Where a net of the tree also feeds other logic (in bank 0 the ``reading``
-buffers also drive ``read_loaded``), the mask takes only that net's clean loads. An even number of inversions below the
-mask gives an AND with the local inverse of ``scan_mode``, an odd number an OR with ``scan_mode``. For the bypass the
-script holds ``bypass_valid`` at 0 in the timer and takes the net in the write-back registers' input cone that is then
-0, reaches a table output at one of its loads and is not derived from another such net: the AND4 output ``_068398_``
-(bypass valid and the row compare). The mask drive follows its load count (x2 up to 16 loads, x4 up to 40, x6 beyond).
-
-.. list-table::
-   :header-rows: 1
-
-   * - place
-     - mask points (select nets)
-     - cells added
-   * - each bank
-     - three in banks 0 to 4 and 6, five in bank 5 and four in bank 7: where the ``reading`` term's buffer tree splits
-       into branches that feed other logic too, each clean branch gets its own mask; one more on the ``read_be``
-       select
-     - the masks (``AND2`` or ``OR2``) and 1 inverter
-   * - write-back bypass
-     - ``_068398_`` (19 loads)
-     - ``OR2x4``
-   * - ``pt_read_data`` capture gate
-     - its ``ENA`` net ``_068036_``
-     - ``AND2x2`` and 1 inverter
-   * - ``scan_mode``
-     - port on M6 at y = 72.272 um on the west edge, the next track above ``scan_en``
-     - 5 ``BUFx4`` about 75 um apart from the pin eastward, each feeding the test points of its stretch (23 loads)
-
-That is 43 cells (29 masks, 9 inverters, 5 buffers), 4.0 um\ :sup:`2`. ``eco/scan_mode.tcl`` writes the list with each
-cell's select net and place to ``reports/1_test_points.txt``. None of them is clocked, so the clock tree's cells,
-places and sinks, the scan chains and the port budgets stay as they were. The router moved the wires of eight clock
-nets to make room, which moved the clock arrival at their 45 sinks by at most 0.9 ps (``runs/r22_scan_mode_eco.rst``).
-
-Timing
-~~~~~~
+These test points are part of the RTL and go through synthesis and layout with the rest of it. Release 1.3 added them
+by an ECO on release 1.2's routed database, and the ECO's scripts stay in ``eco/``, outside the build.
 
 ``scan_mode`` is held by case analysis in both modes (0 in ``func``, 1 in ``shift``), so it starts no timed path. A mask
-adds one gate on its select path. On the flow's own extraction, the worst setup slack through each select net at SS
-went from r21 to the ECO's layout (r22) as follows: the bank selects keep 39 to 406 ps, the write-back bypass
-29.6 to 13.0 ps (the ``OR2x4`` and its wire on a path that ends in the counter's increment), and the capture gate's
-enable 303.8 to 283.3 ps. Hold through every test point keeps at least 67.8 ps at FF. ``reports/2_test_point_slack.txt``
-lists each cell.
-
-The router moves neighbouring wires to make room, which an incremental route cannot avoid. The ECO keeps the flow's ECO
-hold margin of 8 ps on every net that it added, rewired or whose wires moved (``reports/2_moved_wire_hold.txt``), judged
-at the net's driver, which bounds every endpoint behind it.
+adds one gate on its select path. On release 1.3's layout (r22), with the flow's own extraction, the worst setup slack
+at SS through the bank selects was 39 to 406 ps, through the write-back bypass 13.0 ps on a path that ends in the
+counter's increment (29.6 ps in r21), and through the capture gate's enable 283.3 ps (303.8 ps in r21). Hold through
+every test point kept at least 67.8 ps at FF.
