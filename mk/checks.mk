@@ -166,8 +166,9 @@ check-scan:
 # inputs and unloaded, then both resets, the set-up over the ring and a short workload checked against the reference
 # model. One simulation gives two verdicts. check-scan-capture fails on any mismatch or unknown bit at the scan outputs,
 # and check-scan-traffic on any packet or output after the resets that the reference model does not expect. The
-# traffic's bad case starts without writing the peer table again. scan_mode falls while both resets are asserted, or
-# with SCAN_ORDER=after once they have been released.
+# traffic's bad case starts without writing the peer table again, after 32 patterns, because the 281 table writes of
+# sixteen patterns on r23's netlist (seeds 1 to 3) missed both of the traffic's peer rows. scan_mode falls while both
+# resets are asserted, or with SCAN_ORDER=after once they have been released.
 SCAN_TRAFFIC_SEED ?= 1
 SCAN_TRAFFIC_STORES ?= 1000
 SCAN_TRAFFIC_PLUSARG_FILES ?=
