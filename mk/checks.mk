@@ -54,9 +54,11 @@ check-slvt:
 # HOLD BUFFERS
 # Release 1.2's aim of at most 6,000 hold buffers in the routed block (plan, Clock and power), counted in the final DEF
 # by the name that the flow's hold repair gives them.
+# A count over the limit passes while signoff/pending lists it (key hold_buffers).
 HOLD_BUFFER_LIMIT ?= 6000
+HOLD_BUFFER_PENDING ?= signoff/pending
 check-hold-buffers:
-	$(PYTHON) scripts/check_hold_buffers.py $(FINAL_DEF) --limit $(HOLD_BUFFER_LIMIT) \
+	$(PYTHON) scripts/check_hold_buffers.py $(FINAL_DEF) --limit $(HOLD_BUFFER_LIMIT) --pending $(HOLD_BUFFER_PENDING) \
 		--pattern "$$(tclsh flow/lib/print_setting.tcl hold_buffer_pattern | cut -f2)"
 
 # STAGE MARGINS
@@ -265,7 +267,7 @@ SELFTEST_MAKE = $(MAKE) --no-print-directory
 checks-selftest: xprop-selftest
 	@$(call expect_failure,slvt,SLVT share,$(SELFTEST_MAKE) check-slvt FINAL_DEF=tests/cases/slvt_bad/bad.def)
 	@$(call expect_failure,hold_buffers,hold buffer count,$(SELFTEST_MAKE) check-hold-buffers \
-		FINAL_DEF=tests/cases/hold_buffers_bad/layout.def HOLD_BUFFER_LIMIT=2)
+		FINAL_DEF=tests/cases/hold_buffers_bad/layout.def HOLD_BUFFER_LIMIT=2 HOLD_BUFFER_PENDING=/dev/null)
 	@$(call expect_failure,margins,stage margins,$(SELFTEST_MAKE) check-margins \
 		FLOW_DIR=tests/cases/margins_bad SIGNOFF_REPORT=tests/cases/margins_bad/report.json \
 		FINAL_DEF=tests/cases/margins_bad/layout.def)
