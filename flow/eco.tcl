@@ -91,6 +91,147 @@ if {[llength $unbuffered]} {
 set_dont_touch $kept
 puts "[llength $kept] port buffers kept, [llength $unbuffered] restored"
 
+# PORT REGISTER CLOCKS
+# The sign-off holds every port register within 5% of the period of the mean register arrival, and the routed wires
+# put some further out than the tree stage saw: in r23c 86 of 1,841 port registers were over 35.7 ps at SS, the egress
+# registers of one leaf at +38 ps and eg_data[206], on a leaf of bank 2's flush queue, at +57.9 ps. On the routed
+# wires, each port register of the free tree that lies more than port_register_window from the mean at some corner
+# takes its clock from the free-tree leaf within port_register_reach whose registers lie nearest its group's aim and
+# within port_register_aim_window at every corner, and both clock nets are routed again. A leaf takes at most
+# port_register_leaf_takes of them in a round, because each adds its load (with no bound, 60 moved to one leaf of the
+# egress port and made its registers 30 ps later), and the next round measures the routed result again.
+proc on_free_tree {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq $::core_clock_port}]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![is_passing_cell $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc clock_offsets {pins means} {
+  set offsets {}
+  dict for {corner reference} $means {
+    set times {}
+    foreach pin $pins {
+      set time [clock_arrival $pin $corner $::core_clock_port]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      return {}
+    }
+    dict set offsets $corner [expr {[mean $times] - $reference}]
+  }
+  return $offsets
+}
+
+proc largest_offset {offsets} {
+  return [tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset)}}]]
+}
+
+proc register_clock_pins {net limit} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/CLK"
+      if {[llength $pins] >= $limit} break
+    }
+  }
+  return $pins
+}
+
+set register_moves {}
+for {set round 1} {$round <= $port_register_rounds} {incr round} {
+  if {$round > 1} {
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef [file join $flow_dir 12_eco_port_registers.spef]
+    read_extraction [file join $flow_dir 12_eco_port_registers.spef]
+  }
+  set means {}
+  foreach corner [dict keys $corner_libs] {
+    dict set means $corner [mean_register_arrival $core_clock_port $corner 20]
+  }
+  set leaf_nets {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![llength [register_clock_pins $net 1]] || ![on_free_tree $net]} continue
+    set driver [driver_inst $net]
+    if {$driver eq "NULL"} continue
+    dict set leaf_nets [$net getName] [list $net [center $driver] [clock_offsets [register_clock_pins $net 4] $means]]
+  }
+  set round_moves {}
+  set leaf_takes {}
+  global_route -start_incremental
+  dict for {pattern spec} $port_branch_groups {
+    set target [dict get $spec target]
+    # The sign-off counts every register that a port of the group reaches or that reaches one, on either side.
+    set registers [dict merge [input_registers $pattern] [output_registers $pattern]]
+    foreach name [lsort [dict keys $registers]] {
+      if {[dict exists $round_moves $name]} continue
+      set inst [[block] findInst $name]
+      set clock_pin [$inst findITerm CLK]
+      set net [$clock_pin getNet]
+      if {$net eq "NULL" || ![dict exists $leaf_nets [$net getName]]} continue
+      set before [clock_offsets [list "$name/CLK"] $means]
+      if {$before eq "" || [largest_offset $before] <= $port_register_window} continue
+      lassign [center $inst] x y
+      set best {}
+      dict for {leaf entry} $leaf_nets {
+        lassign $entry leaf_net place offsets
+        lassign $place lx ly
+        if {$leaf_net eq $net || $offsets eq "" || abs($lx - $x) + abs($ly - $y) > $port_register_reach} continue
+        if {[largest_offset $offsets] > $port_register_aim_window} continue
+        if {[dict exists $leaf_takes $leaf] && [dict get $leaf_takes $leaf] >= $port_register_leaf_takes} continue
+        set miss [expr {abs([dict get $offsets $port_branch_corner] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss $leaf_net $offsets]
+        }
+      }
+      if {$best eq ""} {
+        dict set round_moves $name [list $pattern [$net getName] none $before {}]
+        continue
+      }
+      lassign $best miss leaf_net predicted
+      dict incr leaf_takes [$leaf_net getName]
+      foreach changed [list $net $leaf_net] {
+        if {[$changed getWire] ne "NULL"} {
+          odb::dbWire_destroy [$changed getWire]
+        }
+      }
+      $clock_pin disconnect
+      $clock_pin connect $leaf_net
+      dict set round_moves $name [list $pattern [$net getName] [$leaf_net getName] $before $predicted]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $violations -verbose 0
+  dict for {name entry} $round_moves {
+    dict set register_moves "$round $name" $entry
+  }
+  set moved [llength [lmap {name entry} $round_moves {expr {[lindex $entry 2] eq "none" ? [continue] : 1}}]]
+  puts "port register round $round: $moved moved, [expr {[dict size $round_moves] - $moved}] with no leaf"
+  if {$moved == 0} break
+}
+if {$port_register_rounds > 1} {
+  file delete [file join $flow_dir 12_eco_port_registers.spef]
+}
+set channel [open [file join $flow_dir reports 12_eco_port_registers.txt] w]
+puts $channel "port registers over $port_register_window ps from the mean register arrival on the routed wires, by round, ps:"
+dict for {name entry} $register_moves {
+  lassign $entry pattern old new before predicted
+  puts $channel [format "  %-52s %-5s %s -> %s, before %s, leaf's registers %s" $name $pattern $old $new \
+    [join [lmap {corner offset} $before {format "%s %.1f" $corner $offset}] " "] \
+    [join [lmap {corner offset} $predicted {format "%s %.1f" $corner $offset}] " "]]
+}
+close $channel
+
 # Hold buffers are told from setup repair's buffers by the name that repair gives them.
 set known [instance_names]
 if {[file exists [file join tools hooks routed_repair.tcl]]} {

@@ -129,6 +129,12 @@ set port_branch_window 20.0            ;# ps from the mean, at most, for a moved
                                        ;# moved the south band's registers 8 to 12 ps further out (r20, r21l), and the
                                        ;# budgets allow 30
 set port_branch_corner slow
+set port_register_window 28.0          ;# ps from the mean, at most, for a port register on the routed wires at every corner,
+                                       ;# against the sign-off's 35.7 (5% of the period)
+set port_register_aim_window 15.0      ;# ps from the mean, at most, for the registers of a leaf that takes a port register
+set port_register_reach 80.0           ;# um from a port register, for leaves that may take its clock
+set port_register_leaf_takes 4         ;# port registers that one leaf may take in a round
+set port_register_rounds 3             ;# rounds of moves, each measured on the routed wires of the one before
 set port_branch_tries 6                ;# places tried for each head, those predicted nearest the aim first
 set port_branch_wire 20.0              ;# ps that the wire to a head may add to its place's predicted arrival
 set port_branch_reach 100.0            ;# um from the head, for tree cells that may take its clock input

@@ -91,3 +91,93 @@ proc port_register_skew {groups clock sample_step} {
   }
   return $report
 }
+
+# Registers whose data pins an input port reaches through logic alone
+proc input_registers {pattern} {
+  set found {}
+  set seen {}
+  set nets {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [string match $pattern [$bterm getName]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+      if {[$master findMTerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ne "SI"} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Registers whose outputs reach an output port through logic alone
+proc output_registers {pattern} {
+  set found {}
+  set seen {}
+  set pins {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  while {[llength $pins]} {
+    set iterm [lindex $pins end]
+    set pins [lrange $pins 0 end-1]
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master findMTerm CLK] ne "NULL"} {
+      if {![string match ICG* [$master getName]]} {
+        dict set found [$inst getName] 1
+      }
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        set driver [driver_inst [$input getNet]]
+        if {$driver ne "NULL"} {
+          lappend pins [output_iterm $driver]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean clock arrival of every step-th register of a clock at a corner
+proc mean_register_arrival {clock corner step} {
+  set times {}
+  set index 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_register_clock == true"] {
+    if {[incr index] % $step} continue
+    set time [clock_arrival [get_full_name $pin] $corner $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return [mean $times]
+}
