@@ -72,8 +72,8 @@ position and layer as in r19.
      - ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to ``scan_out[16]``, ``scan_en``, ``scan_mode``
      - M4, M6
      - 36
-     - 2.844 to 72.272 (r22)
-     - 1.984
+     - 2.844 to 70.736
+     - 1.940
    * - west
      - clocks and resets
      - ``rst_n``, ``clk``, ``ring_rst_n``, ``ring_clk``
@@ -97,12 +97,11 @@ position and layer as in r19.
   of its layer. On the south edge neighbours are 0.220 um apart (median), 0.124 um at the least, and up to 1.044 um
   where a strap crosses. Pins on one layer are 0.384 um apart at the least and 0.58 um on average.
 - The north and east edges have no pins.
-- In r22 ``scan_mode`` is on the next M6 track above ``scan_en``, and every other pin keeps its shape, place and order
-  (the sign-off's ``frozen`` check, pins).
+- ``scan_mode`` follows ``scan_en`` at the north end of the scan group.
 - VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
   (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
 
-The buses and the west single pins lie as follows (r20).
+The buses and the west single pins lie as follows (r23).
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +138,15 @@ The buses and the west single pins lie as follows (r20).
      - 330.300
    * - ``scan_in[16:0]``
      - 2.844
-     - 35.100
+     - 33.420
    * - ``scan_out[16:0]``
-     - 36.816
-     - 69.072
+     - 35.984
+     - 67.472
    * - ``scan_en`` (M4)
-     - 70.716
+     - 69.132
      -
-   * - ``scan_mode`` (M6, r22)
-     - 72.272
+   * - ``scan_mode`` (M6)
+     - 70.736
      -
    * - ``rst_n`` (M4), ``clk`` (M6)
      - 74.268, 75.088
@@ -429,8 +428,9 @@ these 2,432 flops loaded it through logic alone and had to be masked:
 
 ``make scan-capture-flops`` walks the routed layout from every macro output to the first clocked cells, with the held
 inputs propagated through each cell's Liberty function (``scan_mode`` at 1 and ``scan_en`` at 0, as in capture), and
-passes an input only where it can change the cell's output. On r22 (release 1.3) it listed no flop, and its bad case,
-which undoes bank 0's masks on a copy of that layout, listed 288 flops.
+passes an input only where it can change the cell's output. On r23 (release 1.4) it listed no flop, and its bad case,
+which ties the ``scan_mode`` input of bank 0's test point low on a copy of that layout, listed 288 flops (r22, release
+1.3, the same).
 
 ``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
 ``after_scan`` test of the bench. After two peer table rows are written, both resets are asserted and ``scan_mode``
@@ -443,8 +443,10 @@ applies the resets as at power-up, writes the two rows and two apertures again o
 stores, whose packets are checked against the reference model. ``make check-scan-traffic-late`` runs the other order,
 with ``scan_mode`` falling after the resets' release and before the set-up.
 
-On r22 (release 1.3, seed 1) every chain shifted without a mismatch, the 579,088 captured bits unloaded held no unknown
-bit, and all 152 packets after the resets were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to
+On r23 (release 1.4, seed 1) every chain shifted without a mismatch, the 568,048 captured bits unloaded held no
+unknown bit, and all 157 packets after the resets were correct in both orders; with bank 0's test point undone the
+unload held 1,408 unknown bits. On r22 (release 1.3, seed 1) the 579,088 bits unloaded held none, and all 152 packets
+were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to
 11 once each: no seed unloaded an unknown bit. With bank 0's masks undone the same simulation unloaded 1,888 unknown
 bits from bank 0's ``read_data`` and ``read_be``, which is the capture check's bad case. Without the forcing it unloaded
 none, because the register files are written through the shifts and their read data is seldom unknown at a capture.
@@ -492,7 +494,8 @@ none, because the register files are written through the shifts and their read d
 On r21 all unknown bits came from the packet builder (``pt_read_data`` in all eleven seeds, the write-back registers in
 nine). A random pattern seldom writes the peer table in full (one pattern wrote only 42 to 73 of its 128 rows on r20),
 so after a scan test the table holds a mix of old and unknown rows, and traffic started without writing it again sends
-packets with the wrong signal counter and remote base, which is the traffic check's bad case.
+packets with the wrong signal counter and remote base, which is the traffic check's bad case. On r23 sixteen patterns
+wrote the table 281 times but missed both of the traffic's rows, so the bad case applies 32.
 
 Power
 -----

@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends four faults of release 1.3's RTL and writes release 1.3's scan-mode test points into the RTL, so
+the block is laid out again from synthesis (r23, ``runs/r23_rtl_repairs.rst``). The scan-mode ECO's scripts, make
+include, constraints and bench patch stay in ``eco/``, outside the build and CI; they run at commit ``6980be9``.
+
+- First beat: steer issues from the two C1 registers, and the bank and set hash moved into ingress beside each
+  aperture's compare, so a filling store's first beat is taken at the tenth edge after its acceptance (was the
+  eleventh). The full-flush latency is now counted to the edge that takes the first beat; it was counted to the rise
+  of ``eg_valid`` and printed 10 for a latency of 11. Measured: 10 in every fill (DR-55, DR-56).
+- Back-to-back packets: a packet of ``n`` beats is granted when ``outstanding + n <= 8`` plus the beat that the port
+  takes in the same cycle, so packets of 2, 3 and 4 beats leave at 1.000 beats per cycle (4-beat packets were 8 beats
+  in 9 cycles) and one-beat packets one every second cycle (DR-57).
+- Ring busy: the node answers busy only while its own request is in flight; a request taken while the previous
+  acknowledge is still falling waits in the node (DR-58).
+- Ring reset: the request and reply bundles have no reset and their clock gates are not opened by one, and the
+  responder ignores the request for seven ``clk`` cycles after a ring reset, so a cut read is answered with the
+  register's value or not at all, and an aborted access is not started twice (DR-59).
+- Each repair has a bench case that failed on release 1.3's RTL and passes now (the ``latency``, ``egress``,
+  ``ring`` and ``ring_reset`` runs). The interface and plan state the reset timing by the edges at which ``rst_n`` is
+  first seen low and high, and close thirteen points at which a reader of the ports had to guess.
+- Layout: the repairs moved two paths into the store ports' slot gate enables and the C1 bank one-hot (r23b, -42.1
+  ps), mended in the RTL; the flow's ECO stage now moves port registers that the routed wires put far from the mean
+  clock arrival onto nearby leaves, after r23c failed the sign-off's port skew.
+
+@SIGNOFF@
+
+Status
+~~~~~~
+
+Closed, beyond release 1.3's list below: the four RTL faults and the latency count (DR-55 to DR-59), the interface's
+reset timing and open points, and the review of the repairs (DR-60 to DR-62) but DR-60.
+
+Open (details in ``signoff/pending`` and ``runs/``):
+
+- Layer RC, as in release 1.3 (``doc/correlation.rst``).
+- Hold buffers: @HOLDBUF@ in r23's routed block against release 1.2's aim of 6,000 (r21: 5,175), most of them on the
+  store ports' inputs into the skid slots; listed as ``hold_buffers``, and no attempt to lower the count was made.
+- The placed cell count (@CELLS@) is far over the requirements' estimate of about 82,000.
+- Weaknesses found and not removed:
+
+  - DR-60: a ring reset alone that meets a peer-table access before the builder starts it stops every packet for the
+    reset's length, against the interface; it predates the repairs and is not mended in this release.
+  - Sign-off hold at FF is @HOLDFF@ ps, on the flow's ECO margin of 8 ps, which rests on one measured gap between the
+    flow's extraction and the sign-off's.
+  - The ECO stage's port register moves are chosen from the routed arrivals of the leaves' own registers and are not
+    checked again after the last round's routing by the flow; the sign-off's clocks check judges the result.
+  - The traffic check's bad case needs 32 scan patterns on r23's netlist, because sixteen wrote neither of the
+    traffic's peer rows; whether a pattern count corrupts those rows depends on the netlist.
+  - The bench cannot tell from the ports whether a ring request arrived in the very slot of a finished reply, so that
+    case is logged and not failed.
+  - From release 1.3: a wrong scan-mode mask fails equivalence only as INCONCLUSIVE with ``scan_mode`` at 1 (now an
+    RTL gate, which the equivalence proof covers with ``scan_mode`` at 0 only); the capture check's forcing uses the
+    bench's hierarchical names; the tester's ``scan_mode`` order is not checked by the block.
+  - From release 1.2: 35 read clocks short of the macro offset, hold buffers between steer's gated branches, DRC on
+    109 of 544 windows, 10 compare points of the rtl check on random cycles, typical-only macro timing views, one RC
+    rule set for both corners.
+
 Release 1.3
 -----------
 

@@ -136,6 +136,22 @@ rel12  ECO (release 1.2 clone)   133,451  +5.5      0            +8.1      n/a  
 r22a   scan-mode ECO, x2 masks   133,494  +3.7      0            +8.1      n/a         0      23,380
 r22    scan-mode ECO             133,494  +4.8      0            +8.1      n/a         0      23,380
 rel13  scan-mode ECO (rel. 1.3)  133,494  +4.8      0            +8.1      n/a         0      23,380
+r23a   placement                 125,670  +27.0     0            -14.6     n/a         n/a    22,441
+r23a   clock tree                134,080  +8.5      0            +3.3      n/a         n/a    23,565
+r23a   global route, repaired    134,333  -101.3    -0.337       +3.5      16          n/a    23,571
+r23a   detailed route            134,333  -150.1    -0.687       -2.0      n/a         0      23,571
+r23a   ECO                       135,195  +5.8      0            +8.1      n/a         0      23,640
+r23b   placement                 124,451  +20.8     0            -14.7     n/a         n/a    22,046
+r23b   clock tree                132,179  -54.2     -1.571       +2.9      n/a         n/a    23,076
+r23b   global route, repaired    132,320  -11.6     -0.159       +3.6      43          n/a    23,098
+r23b   detailed route            132,320  -15.3     -0.259       -4.6      n/a         0      23,098
+r23b   ECO                       132,847  -42.1     -0.282       +8.1      n/a         0      23,137
+r23c   placement                 126,657  +3.5      0            -14.6     n/a         n/a    22,263
+r23c   clock tree                134,813  +0.2      0            +3.0      n/a         n/a    23,430
+r23c   global route, repaired    134,798  +16.1     0            +3.4      44          n/a    23,381
+r23c   detailed route            134,798  +4.0      0            -2.9      n/a         0      23,381
+r23c   ECO                       135,221  +6.4      0            +8.0      n/a         0      23,412
+r23    ECO, port registers moved 135,327  +6.2      0            +8.0      n/a         0      23,421
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -169,6 +185,11 @@ timing of ``eco/finish.tcl``; r22a gave every mask an x2 gate, and r22, the layo
 its load count (``runs/r22_scan_mode_eco.rst``). The rel13 row is release 1.3's release run, which rebuilt r21 and
 then r22 at commit ``2c3a325`` from an empty build folder, with the same stage and ECO reports as the working copy's
 build (``runs/r22_release_run_1_3.rst``).
+
+r23a to r23c and r23 are release 1.4's layouts from synthesis (``runs/r23_rtl_repairs.rst``): r23a the RTL with
+``scan_mode`` alone, r23b the repaired RTL, r23c with the bank hash beside each aperture's compare and the skid slot
+gates on the registered ready, and r23, the layout of release 1.4, r23c's stages again up to detailed routing (the same
+figures at every stage) with the ECO stage's moves of port registers far from the mean.
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
