@@ -598,8 +598,9 @@ and the Liberty views give it no timing arc.
      - the reference register chosen on that layout, in r21 ``g_bank[6].u_bank.u_queue.g_entry[3].entry[148]`` for
        ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views of release 1.3 were made from r22 with the ECO's constraints, which hold ``scan_mode`` at 0 in ``func`` and
-at 1 in ``shift``. Those of release 1.2 were made from r21, and those of releases 1.0 and 1.1 from r20.
+The views of release 1.4 are made from r23 with the constraints of ``constraints/``, which hold ``scan_mode`` at 0 in
+``func`` and at 1 in ``shift``. Those of release 1.3 were made from r22 with the ECO's constraints, which held it the
+same way. Those of release 1.2 were made from r21, and those of releases 1.0 and 1.1 from r20.
 
 Liberty view against the sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

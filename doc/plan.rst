@@ -662,6 +662,15 @@ moved one level up, lay 16 ps ahead at the tree stage and 33 ps ahead on the sig
 ``sa_*`` slot driver went from BUFx12 to BUFx6f (+12.0 to +2.5 ps at SS), ``sb_*`` stayed at -12.4 ps, and five egress
 leaves moved to earlier cells (``eg_*`` at most +19.7 ps, from +23.8 ps).
 
+Registers that a port reaches or that reach one but sit on a leaf of mostly other registers move with no branch, and
+the sign-off holds every one of them within 5% of the period (35.7 ps) of the mean. In r23c, 86 of 1,841 did not at SS:
+egress control registers that ``eg_ready`` reaches through the grant's room, on leaves at up to +60 ps, and one
+egress output register on a leaf of bank 2 at +57.9 ps. The ECO stage therefore measures every port register of the
+free tree on the routed wires, and one more than 28 ps from the mean takes its clock from the leaf within 80 um whose
+own registers lie nearest the group's aim and within 15 ps of the mean, at most four a leaf in a round. Each of up to
+three rounds is routed and measured again. In r23, 80 and then 27 registers moved, and none was left beyond 30.1 ps at
+SS on the flow's extraction (``runs/r23_rtl_repairs.rst``).
+
 The chains are stitched by location before the tree, with each synchronizer pair together. Once the tree is in, each
 chain keeps its flops and ports and the tree stage orders its leaf groups depth first along the tree, the later branch
 first among those under one buffer, with the groups of the chain's first and last flops kept at its ends beside the

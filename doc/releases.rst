@@ -27,7 +27,16 @@ include, constraints and bench patch stay in ``eco/``, outside the build and CI;
   ps), mended in the RTL; the flow's ECO stage now moves port registers that the routed wires put far from the mean
   clock arrival onto nearby leaves, after r23c failed the sign-off's port skew.
 
-@SIGNOFF@
+Release 1.4 has no release run from a clean checkout yet. Its sign-off is ``signoff run signoff/pag.toml --record -j 8``
+on the working copy's build of r23, whose inputs are those of commit ``dcc0c2b`` (75 minutes): **SIGNOFF PASS**, 29
+passed (frozen, antenna, rebuilt and levels not applicable, record written), goals 5 of 5, faults 10 of 10, gatesim 24
+of 24 (``runs/r23_signoff_excerpt.txt``). Beside release 1.3: setup +9.7 ps at SS (+12.2), hold +2.2 / +11.4 / +9.8 ps
+at FF / TT / SS (+5.7 / +11.2 / +11.5), standard-cell area 23,420.9 um\ :sup:`2` (23,380.1), 121.03 mW (120.98), drop
+1.22% on both rails (1.17% / 1.21%), clock skew 105.0 ps (71.8), port skew 30.5 ps (28.5), clock slew 46.0 ps (28.2).
+``make checks`` then failed on layer RC alone (80.7% to 87.1% by layer), and the hold buffer count is open and listed,
+so release 1.4 is not signed off by the requirements' test. ``.ci/run`` in a fresh clone of ``9e4abd2`` with an empty
+``HOME`` passed in 1,324 s, and its synthesized netlist and every flow stage report through the ECO stage equalled the
+working copy's.
 
 Status
 ~~~~~~
@@ -38,17 +47,20 @@ reset timing and open points, and the review of the repairs (DR-60 to DR-62) but
 Open (details in ``signoff/pending`` and ``runs/``):
 
 - Layer RC, as in release 1.3 (``doc/correlation.rst``).
-- Hold buffers: @HOLDBUF@ in r23's routed block against release 1.2's aim of 6,000 (r21: 5,175), most of them on the
+- Hold buffers: 6,936 in r23's routed block against release 1.2's aim of 6,000 (r21: 5,175), most of them on the
   store ports' inputs into the skid slots; listed as ``hold_buffers``, and no attempt to lower the count was made.
-- The placed cell count (@CELLS@) is far over the requirements' estimate of about 82,000.
+- The placed cell count (135,327) is far over the requirements' estimate of about 82,000.
 - Weaknesses found and not removed:
 
   - DR-60: a ring reset alone that meets a peer-table access before the builder starts it stops every packet for the
     reset's length, against the interface; it predates the repairs and is not mended in this release.
-  - Sign-off hold at FF is @HOLDFF@ ps, on the flow's ECO margin of 8 ps, which rests on one measured gap between the
+  - Sign-off hold at FF is +2.2 ps, on the flow's ECO margin of 8 ps, which rests on one measured gap between the
     flow's extraction and the sign-off's.
   - The ECO stage's port register moves are chosen from the routed arrivals of the leaves' own registers and are not
     checked again after the last round's routing by the flow; the sign-off's clocks check judges the result.
+  - The moves raised the clock slew from 20.8 to 46.0 ps (registers up to 80 um from their new leaf), and the clock
+    skew reads 105.0 ps against release 1.3's 71.8 ps; neither was analysed further.
+  - Power is 121.03 mW against release 1.2's aim of 121.387 mW, 0.36 mW of margin.
   - The traffic check's bad case needs 32 scan patterns on r23's netlist, because sixteen wrote neither of the
     traffic's peer rows; whether a pattern count corrupts those rows depends on the netlist.
   - The bench cannot tell from the ports whether a ring request arrived in the very slot of a finished reply, so that

@@ -197,4 +197,6 @@ figures on r20 and again on r21, since a release run compares with the record an
 rows, the ECO's configuration, were written on r22 by ``signoff run signoff/pag_eco.toml --only
 bench,size,placement,slack,power,routing,sdc,constrained,exceptions --record -j 8`` (every figure that a whole run of
 that configuration records, the audits' counts among them): setup +12.15 ps, hold +5.66 ps, 23,380 um\ :sup:`2`,
-120.98 mW. The sign-off's ``record`` check compares later runs with it.
+120.98 mW. The ``pag`` rows were written again on r23 by a whole run of ``signoff run signoff/pag.toml --record -j 8``
+(setup +9.71 ps, hold +2.23 ps, 23,421 um\ :sup:`2`, 121.03 mW), after the repairs moved every figure. The sign-off's
+``record`` check compares later runs with it.

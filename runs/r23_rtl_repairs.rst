@@ -172,3 +172,50 @@ folder of their own:
   without a leaf. Four a leaf within 80 um in up to three rounds, each measured on the routed wires of the last, moved
   80 and then 27 registers and left none over 35.7 ps by the probe (worst -30.1 ps, a skid slot behind its gate), with
   setup +6.2 ps, hold +8.0 ps and no router violation. This is the flow's ECO stage from r23d.
+
+r23's sign-off
+--------------
+
+``make finish`` from synthesis gave r23c's stage reports up to detailed routing (the port register finders moved into
+the clock library, which every stage reads), and the ECO stage moved 80 and then 27 port registers (``12_eco.txt``:
+135,327 cells, +6.2 ps, +8.0 ps, no router violation, no wiring fault). ``signoff run signoff/pag.toml --record -j 8``
+on it (75 minutes) ended **SIGNOFF PASS** with 29 checks passed and renewed ``runs/signoff.csv``
+(``runs/r23_signoff_excerpt.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - r22, release 1.3
+     - r23c
+     - r23
+   * - setup at SS
+     - +12.2 ps
+     - +14.8 ps
+     - +9.7 ps (``eg_ready`` to ``eg_data[206]``)
+   * - hold at FF / TT / SS
+     - +5.7 / +11.2 / +11.5 ps
+     - +2.1 / +10.7 / +7.1 ps
+     - +2.2 / +11.4 / +9.8 ps
+   * - port skew at SS
+     - 28.5 ps
+     - 57.9 ps, 86 registers over 35.7: failed
+     - 30.5 ps, none over
+   * - clock skew, clock slew
+     - 71.8 ps, 28.2 ps
+     - 104.8 ps, 20.8 ps
+     - 105.0 ps, 46.0 ps
+   * - power at TT, standard-cell area
+     - 120.98 mW, 23,380.1 um\ :sup:`2`
+     - 120.85 mW, 23,412.2 um\ :sup:`2`
+     - 121.03 mW, 23,420.9 um\ :sup:`2`
+   * - static drop VDD / VSS
+     - 1.17% / 1.21%
+     - 1.22% / 1.22%
+     - 1.22% / 1.22%
+
+``make checks`` on r23: SLVT 14.8%, stage margins met (global route 6.4 ps better than the sign-off, against 15),
+every scan check passed (no unknown bit on seeds 1 to 11), the hold buffer count open (6,936, listed), and layer RC
+failed (81.4%, 80.7%, 87.1%, 82.4%, 85.9% and 80.9% on M2 to M7, against 90%). The clock slew rose from 20.8 to 46.0 ps
+with the moves, because some registers now hang on leaves up to 80 um away; it was not analysed further. Hold at FF
+keeps 2.2 ps, at a beat queue entry into ``eg_be[27]``, on the ECO stage's margin of 8 ps on the flow's extraction.

@@ -9,59 +9,59 @@ sends each page as a put-with-signal packet of up to four 256-bit beats, with it
 
 ![layout](doc/layout.png)
 
-The picture is the finished layout of r22, release 1.3's (`make picture`); `doc/eco_scan_mode.png` (`make eco-picture`) shows
-the ECO's `scan_mode` net and test points, and `doc/congestion.png` is r21's wire density map.
+The picture is the finished layout of r23, release 1.4's (`make picture`), and `doc/congestion.png` is its wire
+density map.
 
 ## Targets and measured results
 
-The final layout is r22 (`runs/r22_scan_mode_eco.rst`): release 1.2's routed block r21 (`runs/r21_hold_recovery.rst`)
-with the input `scan_mode` and 43 cells of test points added by a functional ECO on its routed database, no start cell
-moved. Its figures below come from release 1.3's run of `make signoff` in a fresh clone of commit `2c3a325`
-(`runs/r22_release_run_1_3.rst`), which built synthesis, the flow, the ECO, the GDS and the views from an empty build
-folder and ran `signoff run signoff/pag_eco.toml --release -j 8` and `make checks`. Every stage report of the flow and
-the ECO equalled those of the working copy's build of r21 and r22. The status lines are in
-`runs/r22_release_1_3_excerpt.txt`. Rows marked release 1.2 are that release's aims, measured again on r22. The macros have typical-only timing views with a 10% derate,
-so every figure that rests on them is an estimate.
+The final layout is r23 (`runs/r23_rtl_repairs.rst`), laid out by the flow from synthesis of release 1.4's RTL, which
+holds the input `scan_mode` and its test points. Its figures below come from `signoff run signoff/pag.toml --record -j 8`
+and `make checks` on the working copy's build at commit `dcc0c2b`, whose status lines are in `runs/r23_signoff_excerpt.txt`.
+Rows marked release 1.2 are that release's aims, measured again on r23. The macros have typical-only timing views with a
+10% derate, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +12.2 ps (func, SS), met (r21: +11.7 ps) | sign-off `slack` |
-| hold at every corner | >= 0 | +5.7 ps (FF), +11.2 ps (TT), +11.5 ps (SS) in both modes, met (r21 the same to 0.1 ps) | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +9.7 ps (func, SS), met | sign-off `slack` |
+| hold at every corner | >= 0 | +2.2 ps (FF), +11.4 ps (TT), +9.8 ps (SS) in both modes, met | sign-off `slack` |
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals` |
-| `full_flush_latency` | <= 10 cycles | 10 | bench `+test=latency`, sign-off `goals` |
+| `full_flush_latency` | <= 10 cycles | 10, counted from the edge that accepts the filling store to the edge that takes the first beat | bench `+test=latency`, sign-off `goals` |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
+| back-to-back packets | one beat per cycle, a new packet at most every second cycle | 1.000 beats per cycle for queued packets of 2, 3 and 4 beats, one-beat packets one every second cycle | bench `+test=egress` |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off `drc`, `lvs` |
-| router violations, wiring faults | 0 | 0 and 0 after the flow's ECO stage and after the scan-mode ECO | flow, `make check-eco-route`; sign-off `routing` |
+| router violations, wiring faults | 0 | 0 and 0 after the flow's ECO stage | flow, `make check-route`; sign-off `routing` |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical` |
-| clocks | built tree, clock slew, port registers near the mean arrival | 16 of 16 items passed: latency 400.6 ps, skew 71.8 ps (derates included; r21 71.3 ps), port skew 28.5 ps, clock slew 28.2 ps | sign-off `clocks` |
+| clocks | built tree, clock slew, port registers within 5% of the period of the mean arrival | 16 of 16 items passed: latency 400.2 ps, skew 105.0 ps (derates included), port skew 30.5 ps (0 of 1,841 port registers over 35.7 ps), clock slew 46.0 ps | sign-off `clocks` |
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed | sign-off `sdc`, `constrained`, `exceptions` |
-| static IR drop per rail | <= 2.5% | 1.17% (VDD), 1.21% (VSS) at 121.0 mW (r21 the same), the specification's macro power added to the macros' own | sign-off `ir` |
-| hold buffers (release 1.2) | at most 6,000 in the routed block | 5,175 (r20: 11,695); the ECO added none | `make check-hold-buffers` |
-| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,380.1 um2 (r21: 23,376.1; the ECO's 43 cells 4.0 um2) | sign-off `goals` |
-| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 120.98 mW at TT on the workload, 63.8 mW of it in the macros (r21: 120.97 mW, r20: 121.39 mW) | sign-off `power`, `goals` |
-| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | with `scan_mode` at 1: 17 chains shift without a mismatch; after sixteen scan patterns with every macro's read data unknown at capture, 0 unknown bits of 579,088 unloaded on seed 1 and on each of seeds 2 to 11 (r21: 664 on seed 1); no flop loads a macro's output in capture (2,432 with `scan_mode` at 0); all 152 packets correct after the resets in both orders of `scan_mode`'s fall and the resets' release | `make check-scan`, `check-scan-capture`, `check-scan-capture-seeds`, `scan-capture-flops`, `check-scan-traffic`, `check-scan-traffic-late` |
-| SLVT share of cells | <= 28% | 12.3% (16,464 of 133,494) | `make check-slvt` |
-| placed WNS at SS | within 5% of the period (-36 ps) | +22.4 ps, with a 30 ps allowance for the tree's skew | flow |
-| stage margins | flow at most 15 ps better than sign-off | placement +22.4 ps, tree +1.2 ps and global route -52.8 ps against +12.2 ps: met, placement by 4.8 ps | `make check-margins` |
-| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 82.2% to 88.4% of nets within, by layer: missed | `make check-rc` |
-| Liberty views against the sign-off | | every data port group within 1.0 ps of the sign-off's port slack at both corners but `eg_ready` hold, 7.3 ps pessimistic in the view at SS; reset setup up to 20.2 ps pessimistic | `make check-liberty` |
-| cells | about 82,000 placed (estimate) | 108,656 cells and 41 macros synthesized, 133,494 placed and routed (133,451 in r21 and 43 added by the scan-mode ECO), 5,175 of them hold buffers (r20: 140,188 and 11,695) | synthesis, flow |
-| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 65.1% after placement, 67.1% finished | sign-off `goals`, flow |
+| static IR drop per rail | <= 2.5% | 1.22% (VDD), 1.22% (VSS) at 121.0 mW, the specification's macro power added to the macros' own | sign-off `ir` |
+| hold buffers (release 1.2) | at most 6,000 in the routed block | 6,936, missed (r21: 5,175); listed as `hold_buffers` | `make check-hold-buffers` |
+| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,420.9 um2 | sign-off `goals` |
+| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 121.03 mW at TT on the workload, 63.9 mW of it in the macros | sign-off `power`, `goals` |
+| full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | with `scan_mode` at 1: 17 chains shift without a mismatch; after sixteen scan patterns with every macro's read data unknown at capture, 0 unknown bits of 568,048 unloaded on seed 1 and on each of seeds 2 to 11; no flop loads a macro's output in capture; all 157 packets correct after the resets in both orders of `scan_mode`'s fall and the resets' release | `make check-scan`, `check-scan-capture`, `check-scan-capture-seeds`, `scan-capture-flops`, `check-scan-traffic`, `check-scan-traffic-late` |
+| SLVT share of cells | <= 28% | 14.8% (19,978 of 135,327) | `make check-slvt` |
+| placed WNS at SS | within 5% of the period (-36 ps) | +3.5 ps, with a 30 ps allowance for the tree's skew | flow |
+| stage margins | flow at most 15 ps better than sign-off | placement +3.5 ps, tree +0.2 ps and global route +16.1 ps against +9.7 ps: met, global route by 8.6 ps | `make check-margins` |
+| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 80.7% to 87.1% of nets within, by layer: missed (r21: 82.2% to 88.4%) | `make check-rc` |
+| Liberty views against the sign-off | | passed at both corners: every data port group within 3.6 ps of the sign-off's port slack, the view never the better; reset setup 4.0 ps better in the view at SS (tolerance 10 ps) and 6.5 ps worse at FF | `make check-liberty` |
+| cells | about 82,000 placed (estimate) | 108,463 cells and 41 macros synthesized, 135,327 placed and routed, 6,936 of them hold buffers | synthesis, flow |
+| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 64.8% after placement, 67.2% finished | sign-off `goals`, flow |
 
 ## Status
 
-- Sign-off: release 1.3's run ended **SIGNOFF PASS** under `--release` on the ECO's configuration
-  `signoff/pag_eco.toml` (31 checks passed, `frozen` 9 of 9, `equiv` and `rtl` with `scan_mode` held at 0, goals 8 of 8,
-  record 20 of 20), but `make checks` fails on layer RC, so the block is not signed off by the requirements' own test.
+- Sign-off: the run on r23 ended **SIGNOFF PASS** (29 checks passed, goals 5 of 5, faults 10 of 10), but `make checks`
+  fails on layer RC, so the block is not signed off by the requirements' own test. The run renewed `runs/signoff.csv`
+  and was made on the working copy's build, not by a release run from a clean checkout; `.ci/run` in a fresh clone
+  rebuilt synthesis and every flow stage report through the ECO stage identically.
 - Closed: the RTL at full size and its specification, the design review, the testbench, layout to GDS, static IR drop
   and power, the project's own checks and the hand-off views ([doc/plan.rst](doc/plan.rst),
   [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst),
-  [doc/integration.rst](doc/integration.rst)); release 1.2's aims: 5,175 hold buffers, area and power below r20's;
-  release 1.3's scan mode: with `scan_mode` at 1 no scan capture depends on a macro's contents, so a tester masks no
-  flop (`scan_capture` is off [signoff/pending](signoff/pending)).
-- Open: layer RC ([doc/correlation.rst](doc/correlation.rst)), listed in [signoff/pending](signoff/pending); the placed
-  cell count is far over the requirements' estimate ([doc/plan.rst](doc/plan.rst), Size).
-- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.3, Status).
+  [doc/integration.rst](doc/integration.rst)); area and power below r20's; scan mode, with no scan capture depending
+  on a macro's contents; release 1.4's four RTL repairs, each with a bench case that failed before it (DR-55 to DR-59).
+- Open, listed in [signoff/pending](signoff/pending): layer RC ([doc/correlation.rst](doc/correlation.rst)) and the hold
+  buffer count (6,936 against release 1.2's aim of 6,000). The placed cell count is far over the requirements'
+  estimate ([doc/plan.rst](doc/plan.rst), Size). A ring reset during a peer-table access stops packets for the reset's
+  length (DR-60), against the interface.
+- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.4, Status).
 
 ## Releases
 
@@ -87,11 +87,11 @@ Each release's notes are in [doc/releases.rst](doc/releases.rst).
 | `tb/`, `model/` | the self-checking testbench (12 runs, and the gate-level `after_scan` test) and its transaction-level reference model |
 | `murphi/` | the two ordering models (`make model`, outside CI) |
 | `constraints/` | `func` and `shift` constraints, by clock and interface |
-| `eco/` | release 1.3's scan-mode ECO on the routed database: its layout scripts, constraints and bench patch |
+| `eco/` | release 1.3's scan-mode ECO on release 1.2's routed database: its make include, layout scripts, constraints and bench patch, outside the build and CI; they run at commit `6980be9` |
 | `flow/` | the layout flow: a small library (`flow/lib/`), this block's stage scripts and settings, and `flow/tech/`, which generates the ASAP7 set-up at build time (`flow/README.rst`) |
 | `mk/`, `Makefile` | make includes for synthesis, layout, views, checks and models |
 | `scripts/` | the project's own checks and small generators |
-| `signoff/` | sign-off configurations (`pag.toml` for the flow's layout, `pag_eco.toml` for the ECO's), the locked limits, supply feed points and the pending list |
+| `signoff/` | sign-off configurations (`pag.toml` for the flow's layout; `pag_eco.toml`, release 1.3's for its ECO, runs at commit `6980be9`), the locked limits, supply feed points and the pending list |
 | `doc/` | the plan, the interface, the integration notes, the correlation tables, the design review and the release notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -109,9 +109,7 @@ The project needs the sign-off command `signoff`, the synthesis, layout, simulat
 | `make synth` | flat netlist in `build/synth/` |
 | `make sim`, `make xprop` | the testbench runs, and the four-state power-up run |
 | `make route`, `make eco`, `make finish` | the layout to detailed routing, the flow's ECO stage, fill and GDS (`build/flow/`) |
-| `make scan-mode-eco` | release 1.3's ECO on the flow's routed database: `scan_mode`, its test points, routing, fill, GDS and timing reports (`build/eco/`) |
-| `make eco-timing`, `make eco-timing-r21` | the ECO's layout in both modes, and release 1.2's, by path class and at the sinks of the clock nets that the ECO moved |
-| `make views` | hand-off views of the ECO's layout in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
+| `make views` | hand-off views of the final layout in `build/views/`: GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC per mode, database |
 | `make signoff` | everything from a clean checkout, the full sign-off run and the project's own checks |
 | `make checks` | the project's own checks that read a sign-off run or the layout: SLVT share, hold buffer count, stage margins, layer RC, scan shift, scan capture over eleven seeds, the flops that capture macro data with `scan_mode` at 1, traffic after a scan test in both orders of `scan_mode` and the resets, and the Liberty views against the sign-off's port slack with its bad case |
 | `make rc-spread` | the layer RC check's nets binned by fanout, length and routed layer |
@@ -124,12 +122,11 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff lock`, `signoff run signoff/pag.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed routing, the ECO stage, fill and GDS with the routed-stage bars (`make check-route`), the floorplan check, the
-early sign-off on the placed design, the scan-mode ECO with the same bars (`make check-eco-route`) and its timing in
-both modes (`make eco-timing`), equivalence of the ECO's routed netlist to the RTL with `scan_mode` at 0, the SLVT, hold
-buffer and scan checks on the ECO's netlist (shift, capture, traffic in both orders of `scan_mode` and the resets, and
-the flops that capture macro data), the self-test checks, and the four-state run. The full sign-off (`make signoff`,
-which runs `signoff run signoff/pag_eco.toml --release -j 8` on the ECO's layout) is not part of CI: from a clean
-checkout it took 93 minutes for release 1.2, 95 minutes for release 1.1 and about two and a half hours for release 1.0
-on the machines of their release runs, and three hours on another, most of it in the timing audits. A release
+early sign-off on the placed design, equivalence of the routed netlist to the RTL with `scan_en` and `scan_mode` at 0,
+the SLVT, hold buffer and scan checks (shift, capture, traffic in both orders of `scan_mode` and the resets, and the
+flops that capture macro data), the self-test checks, and the four-state run. The full sign-off (`make signoff`, which
+runs `signoff run signoff/pag.toml --release -j 8`) is not part of CI: from a clean checkout it took 104 minutes for
+release 1.3, 93 minutes for release 1.2 and about two and a half hours for release 1.0 on the machines of their
+release runs, most of it in the timing audits. A release
 compares its figures with `runs/signoff.csv` and may not write it, so after a change that moves them the record is
 renewed first with a run of `--record` on the configuration that the release signs off.
