@@ -27,7 +27,7 @@ Rows marked release 1.2 are that release's aims, measured again on r23. The macr
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals` |
 | `full_flush_latency` | <= 10 cycles | 10, counted from the edge that accepts the filling store to the edge that takes the first beat | bench `+test=latency`, sign-off `goals` |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
-| back-to-back packets | one beat per cycle, a new packet at most every second cycle | 1.000 beats per cycle for queued packets of 2, 3 and 4 beats, one-beat packets one every second cycle | bench `+test=egress` |
+| back-to-back packets | one beat per cycle, an idle cycle only after a one-beat packet | 1.000 beats per cycle for queued packets of 2, 3 and 4 beats, one-beat packets one every second cycle | bench `+test=egress` |
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off `drc`, `lvs` |
 | router violations, wiring faults | 0 | 0 and 0 after the flow's ECO stage | flow, `make check-route`; sign-off `routing` |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical` |
