@@ -42,7 +42,7 @@ Status
 ~~~~~~
 
 Closed, beyond release 1.3's list below: the four RTL faults and the latency count (DR-55 to DR-59), the interface's
-reset timing and open points, and the review of the repairs (DR-60 to DR-62) but DR-60.
+reset timing and open points, and DR-61 and DR-62 from the review of the repairs.
 
 Open (details in ``signoff/pending`` and ``runs/``):
 
@@ -61,6 +61,8 @@ Open (details in ``signoff/pending`` and ``runs/``):
   - The moves raised the clock slew from 20.8 to 46.0 ps (registers up to 80 um from their new leaf), and the clock
     skew reads 105.0 ps against release 1.3's 71.8 ps; neither was analysed further.
   - Power is 121.03 mW against release 1.2's aim of 121.387 mW, 0.36 mW of margin.
+  - ``make model`` was not run for release 1.4. Its pipeline model follows the plan's stages C2 to C8, which the
+    repaired RTL now keeps, and leaves out the ring node and its crossing, which the repairs changed.
   - The traffic check's bad case needs 32 scan patterns on r23's netlist, because sixteen wrote neither of the
     traffic's peer rows; whether a pattern count corrupts those rows depends on the netlist.
   - The bench cannot tell from the ports whether a ring request arrived in the very slot of a finished reply, so that
