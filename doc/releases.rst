@@ -36,7 +36,7 @@ at FF / TT / SS (+5.7 / +11.2 / +11.5), standard-cell area 23,420.9 um\ :sup:`2`
 ``make checks`` then failed on layer RC alone (80.7% to 87.1% by layer), and the hold buffer count is open and listed,
 so release 1.4 is not signed off by the requirements' test. ``.ci/run`` in a fresh clone of ``9e4abd2`` with an empty
 ``HOME`` passed in 1,324 s, and its synthesized netlist and every flow stage report through the ECO stage equalled the
-working copy's.
+working copy's; in a fresh clone of ``88891b8``, which adds the records, it passed in 1,201 s.
 
 Status
 ~~~~~~
