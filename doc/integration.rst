@@ -294,11 +294,11 @@ through a two-flop synchronizer. If a domain first sees its pin low at edge ``k`
   least three ``ring_clk`` cycles.
 - A core reset alone (``rst_n``) discards every store not yet sent, frees every context without sending it, and clears
   the registers, which disables the apertures. The peer table keeps its contents. ``sa_ready`` and ``sb_ready`` are
-  low from edge ``k + 1`` to ``m + 1``, so no store is taken at a reset edge, and the first store can be taken at edge
-  ``m + 2``. A packet already started on egress is completed with zero byte enables and zero data on its remaining
-  beats, and its signal counter write-back finishes. No packet starts while the core is reset. Ring requests are
-  answered with status 1 (core in reset) and not performed. The Interface of the put aggregator (Resets) gives the
-  cycle-level detail.
+  low at edges ``k + 2`` to ``m + 1``, so no store is taken at a reset edge, and the first store can be taken at edge
+  ``m + 2``. A packet whose first beat is presented by edge ``k + 2`` is completed, with zero byte enables and zero
+  data on its remaining beats and with its signal counter write-back, and no other packet starts until the core works
+  again. Ring requests are answered with status 1 (core in reset) and not performed. The Interface of the put
+  aggregator (Resets) gives the cycle-level detail.
 - A ring reset alone (``ring_rst_n``) clears the ring node and the core-side responder, which aborts a ring access in
   flight. That access may or may not have been performed. A reply that leaves after the ring reset has begun carries
   the register's value, or no reply leaves. Stores, packets and registers are not affected.

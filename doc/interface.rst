@@ -388,13 +388,14 @@ the slot that it samples at ring edge ``m + 2``. ``rst_n`` must stay low for at 
 
 A core reset alone (``ring_rst_n`` high):
 
-- Both store ports hold ``ready`` low from edge ``k + 1`` to edge ``m + 1``, so no store is taken at an edge at which
-  the core is reset, and the first store can be taken at edge ``m + 2``.
+- Both store ports hold ``ready`` low at edges ``k + 2`` to ``m + 1``, so no store is taken at an edge at which the
+  core is reset. A store taken at edge ``k + 1`` is discarded, and the first store after the reset can be taken at edge
+  ``m + 2``.
 - Every store accepted and not yet sent is discarded, every context is emptied without being sent, and the apertures are
   disabled and cleared. Registers and counters return to their reset values. The peer table keeps its contents.
-- A packet whose first beat is presented at edge ``k + 1`` or earlier is completed. Its remaining beats are sent with
+- A packet whose first beat is presented at edge ``k + 2`` or earlier is completed. Its remaining beats are sent with
   zero byte enables and zero data, with ``eg_eop`` on its last beat, and its signal counter write-back finishes. No
-  packet starts at edges ``k + 2`` to ``m + 1``.
+  packet starts at edges ``k + 3`` to ``m + 2``.
 - Ring requests are answered with status 1 and not performed.
 - Up to four packets can be granted inside egress before their first beat reaches the port. Their signal counter
   write-backs are not undone, so after a core reset a peer's counter can be ahead of the packets that left by up to four.
