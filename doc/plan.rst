@@ -248,7 +248,8 @@ when both synchronized resets are high in the ``clk`` domain. Both resets must t
 integration notes state.
 
 A ring reset alone clears the handshake state of the ring node and the core-side responder, which aborts a handshake in
-flight on both sides. A reply that leaves after the ring reset has begun carries the register's value, or no reply
+flight on both sides. It also clears the peer-table command request, at the same edge as the packet builder's side of
+that handshake, so a table access aborted before the builder has started it holds off no packet. A reply that leaves after the ring reset has begun carries the register's value, or no reply
 leaves. The node answers busy only while a request of its own is in flight, from taking it until its reply leaves. A
 request that arrives while the previous handshake is still ending (request low, acknowledge still seen high) is taken
 and its bundle loaded, and the node raises request once its synchronized acknowledge is low. The responder drops the

@@ -133,7 +133,7 @@ module pag_registers
     .gated_clk (high_clock)
   );
 
-  // A ring write wins over the read result of a table access left over from a ring reset.
+  // A ring write takes priority over a table read result.
   always_ff @(posedge low_clock) begin
     if (core_reset) begin
       table_low <= '0;
@@ -155,8 +155,9 @@ module pag_registers
   end
 
   // PEER TABLE COMMAND
-  // The command is held in its own flops and cleared only at power-up, when both resets are high, so
-  // an access that has started always completes its handshake with egress, through a core reset too.
+  // The request is cleared by the ring reset, which returns the packet builder's side of the handshake to idle at the
+  // same edge, so an access aborted by a ring reset holds off no packet. The core reset alone does not clear it, so an
+  // access that has started completes its handshake with egress through a core reset.
   logic power_reset;
   logic launch;
   logic command_clock;
@@ -166,7 +167,7 @@ module pag_registers
   assign table_busy = pt_request;
 
   always_ff @(posedge clk) begin
-    if (power_reset) begin
+    if (ring_reset_core) begin
       pt_request <= 1'b0;
     end else if (launch) begin
       pt_request <= 1'b1;

@@ -80,7 +80,7 @@ module pag_ring_responder
   logic table_reply;
   logic reply_load;
 
-  // A table command waits while an access of an earlier, aborted request still holds the table.
+  // A table command waits while the table still holds an earlier command's access.
   assign table_blocked = table_command & table_busy;
   assign perform = deciding & ~core_reset & ~table_blocked;
   assign reply_now = deciding & (core_reset | (perform & ~table_command));
