@@ -2,8 +2,8 @@
 """Write the deliberate design faults of tests/faults/, one patch each.
 
 Each fault but the last plants, in a copy of the RTL, the failure of one case of the plan's second review
-(doc/design_review.rst, DR-18 to DR-22), or of the later case DR-33 on the signal counter across a core reset. The
-last leaves one macro clock gate open, which changes no function and is caught only by the macro models' clock edge
+(doc/design_review.rst, DR-18 to DR-22), or of the later cases DR-33 on the signal counter across a core reset and
+DR-60 on a peer-table command cut by a ring reset. The last leaves one macro clock gate open, which changes no function and is caught only by the macro models' clock edge
 check. The sign-off's faults check applies each patch to a copy of the
 project and expects the named bench run (or the four-state run) to fail. Run from the repository's root:
 python3 scripts/make_faults.py
@@ -47,6 +47,11 @@ faults = {
    "    end else if (update) begin\n",
    "a core reset clears the signal counter in the write-back register, which the next packet of that peer reads "
    "through the bypass"),
+ 'ring_reset_command': ('rtl/pag_registers.sv',
+   "    if (ring_reset_core) begin\n      pt_request <= 1'b0;\n",
+   "    if (power_reset) begin\n      pt_request <= 1'b0;\n",
+   "a ring reset alone leaves a launched peer-table command pending while the packet builder is held idle, so no "
+   "packet is granted until the ring reset ends"),
  'payload_gate_open': ('rtl/pag_bank.sv',
    "    .write_clock_enable (payload_write[0]),\n",
    "    .write_clock_enable (1'b1),\n",

@@ -92,8 +92,8 @@ names = ["sa_addr[0]", "sa_addr[1]", "sa_addr[2]", "sa_addr[3]", "sa_addr[4]", "
 reason = "a store addresses a 32-byte block, so address bits 4:0 are ignored by the interface"
 
 # FAULTS
-# Each plants the failure of one case of the plan's second review (doc/design_review.rst, DR-18 to DR-22, and DR-33)
-# in a copy of the project; the named bench run must then fail. The patches are written by scripts/make_faults.py.
+# Each plants the failure of one case of the design review (doc/design_review.rst, DR-18 to DR-22, DR-33 and DR-60) in
+# a copy of the project; the named bench run must then fail. The patches are written by scripts/make_faults.py.
 [[fault]]
 patch = "tests/faults/stall_order_queue.patch"
 fails = "bench:run/test=banks"
@@ -131,6 +131,10 @@ fails = "bench:run/test=fence"
 [[fault]]
 patch = "tests/faults/writeback_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/ring_reset_command.patch"
+fails = "bench:run/test=ring_reset_table"
 
 [[fault]]
 name = "payload_gate_open"

@@ -2712,6 +2712,180 @@ module pag_tb;
       fail($sformatf("%0d reads cut by a ring reset answered wrongly (address/ring cycles/ns):%s", wrong, wrong_cases));
   endtask
 
+  // RING RESET DURING A PEER TABLE COMMAND
+  // Port A fills the even pages and port B the odd ones of one window, four full beats each, so that closed contexts
+  // always wait for egress. Meanwhile a read or write of a row that no packet uses is cut by a ring reset alone of
+  // 1 us. The node takes the command at ring edge R, and ring_rst_n falls 0 to 1.5 ns after edge R + 1.
+  localparam int        CUT_ROW = 77;
+  localparam int        CUT_OFFSETS = 30;
+  localparam int        CUT_RING_CYCLES = 250;
+  localparam bit [40:0] STREAM_BASE = 41'hD0000;
+  localparam int        STREAM_PAGES = 1024;      // reused, since a page comes round long after its packet has left
+
+  // Four-beat packets back to back leave with no idle cycle. The limit allows for a peer table command placed between
+  // two packets, after which the next packet reaches the port within the 10-cycle full-flush latency.
+  localparam int        EGRESS_GAP_LIMIT = 10;
+
+  bit              stream_on = 0;
+  bit              gap_watch = 0;
+  bit [40:0]       stream_next [2];
+  longint unsigned stream_stores [2];
+  longint unsigned stream_packets = 0;
+  int              gap_run = 0;
+  int              gap_worst = 0;
+
+  always @(posedge clk) begin
+    bit waiting;
+    if (stream_on)
+      for (int p = 0; p < 2; p++)
+        while (port_queue[p].size() < 8) begin
+          void'(fill_page(p, 0, STREAM_BASE + stream_next[p]));
+          stream_next[p] = (stream_next[p] + 41'd2) % STREAM_PAGES;
+        end
+
+    // closed pages whose packet has not ended
+    if (ports_defined && sa_valid && sa_ready) stream_stores[0]++;
+    if (ports_defined && sb_valid && sb_ready) stream_stores[1]++;
+    if (eg_valid && eg_ready && eg_eop) stream_packets++;
+    waiting = stream_stores[0] / 4 + stream_stores[1] / 4 > stream_packets;
+
+    if (gap_watch && waiting && !(eg_valid && eg_ready)) gap_run++;
+    else gap_run = 0;
+    if (gap_run > gap_worst) gap_worst = gap_run;
+  end
+
+  task automatic run_ring_reset_table();
+    bit write;
+    string command_name;
+    bit [63:0] old_row;
+    bit [63:0] new_row;
+    bit [63:0] staged;
+    bit [63:0] registers;
+    bit [63:0] row;
+    bit done;
+    real offset;
+    int id;
+    int worst = -1;
+    string worst_case;
+    string name;
+    int over = 0;
+    string over_cases;
+    int performed [2] = '{0, 0};
+    int not_performed [2] = '{0, 0};
+    int replies = 0;
+
+    setup_standard();
+    setup_peer(CUT_ROW, 48'h0C07_0000_0000, 16'h0700);
+    reg_write(REG_TIMEOUT, 0);
+    ring_sync();
+    ready_mode = READY_HIGH;
+    ring_background = 0;
+    wait_cycles(80);
+
+    // STREAM
+    stream_next = '{41'd0, 41'd1};
+    stream_stores = '{0, 0};
+    stream_packets = 0;
+    stream_on = 1;
+    wait_cycles(300);
+    gap_watch = 1;
+
+    for (int index = 0; index < CUT_OFFSETS; index++)
+      for (int command = 0; command < 2; command++) begin
+        write = command[0];
+        command_name = write ? "write" : "read";
+        offset = 0.02 + 0.05 * index;
+        name = $sformatf("PT_COMMAND %s cut %0.2f ns after ring edge R + 1", command_name, offset);
+        old_row = model.peer_table[CUT_ROW];
+        new_row = {16'h0800 + 16'(2 * index + command), 16'h0C07, 32'(index + 1) << 12};
+        staged = write ? new_row : ~old_row;
+        reg_write(REG_PT_ROW, CUT_ROW);
+        reg_write(REG_PT_LOW, staged[31:0]);
+        reg_write(REG_PT_HIGH, staged[63:32]);
+        ring_sync();
+
+        // CUT COMMAND
+        gap_worst = 0;
+        apply_writes = 0;
+        id = ring_send(1'b1, REG_PT_COMMAND, write ? 32'd1 : 32'd2);
+        while (!request_time.exists(id)) @(negedge ring_clk);
+        #(request_time[id] + 8.0 + offset - $realtime);
+        ring_rst_n = 1'b0;
+        #(4.0 * CUT_RING_CYCLES);
+        ring_rst_n = 1'b1;
+        ring_wait(id);
+
+        // STAGING REGISTERS, THEN THE ROW
+        reg_check(REG_PT_ROW);
+        reg_keep(REG_PT_LOW);
+        reg_keep(REG_PT_HIGH);
+        ring_sync();
+        registers = {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]};
+        reg_write(REG_PT_COMMAND, 2);
+        reg_keep(REG_PT_LOW);
+        reg_keep(REG_PT_HIGH);
+        ring_sync();
+        row = {read_values[REG_PT_HIGH], read_values[REG_PT_LOW]};
+        apply_writes = 1;
+        wait_cycles(20);
+
+        // OUTCOME
+        if (write) begin
+          done = row == new_row;
+          if (registers != staged)
+            fail($sformatf("%s: PT_HIGH, PT_LOW changed from %h to %h", name, staged, registers));
+          if (row != old_row && row != new_row)
+            fail($sformatf("%s: row %0d holds %h, neither the old %h nor the new %h", name, CUT_ROW, row, old_row,
+                           new_row));
+        end else begin
+          done = registers == old_row;
+          if (registers != staged && registers != old_row)
+            fail($sformatf("%s: PT_HIGH, PT_LOW hold %h, neither the staged %h nor row %0d, %h", name, registers,
+                           staged, CUT_ROW, old_row));
+          if (row != old_row) fail($sformatf("%s: row %0d changed from %h to %h", name, CUT_ROW, old_row, row));
+        end
+        if (done) performed[command]++;
+        else not_performed[command]++;
+        if (reply_status[id] != STATUS_LOST) begin
+          replies++;
+          if (reply_status[id] != 0 || reply_data[id] != 0)
+            fail($sformatf("%s: answered status %0d data %h", name, reply_status[id], reply_data[id]));
+          else if (!done) fail($sformatf("%s: answered status 0 but not performed", name));
+        end
+        model.peer_table[CUT_ROW] = row;
+        model.pt_low = row[31:0];
+        model.pt_high = row[63:32];
+        model.pt_high_signal_known = 1;
+
+        // EGRESS GAP
+        if (gap_worst > worst) begin
+          worst = gap_worst;
+          worst_case = name;
+        end
+        if (gap_worst > EGRESS_GAP_LIMIT) begin
+          over++;
+          over_cases = {over_cases, $sformatf(" %s/%0.2f/%0d", command_name, offset, gap_worst)};
+          if (over <= CUT_DETAILS)
+            fail($sformatf("%s: egress took no beat for %0d cycles while closed contexts waited, limit %0d", name,
+                           gap_worst, EGRESS_GAP_LIMIT));
+        end
+      end
+
+    gap_watch = 0;
+    stream_on = 0;
+    $display("NOTE egress gap through ring resets: worst %0d cycles at %s, %0d of %0d resets over %0d", worst,
+             worst_case, over, 2 * CUT_OFFSETS, EGRESS_GAP_LIMIT);
+    $display("NOTE PT_COMMAND cut by a ring reset: reads %0d performed and %0d not, writes %0d and %0d, %0d replies",
+             performed[0], not_performed[0], performed[1], not_performed[1], replies);
+    if (over > CUT_DETAILS)
+      fail($sformatf("%0d ring resets stopped egress for more than %0d cycles (command/ns/cycles):%s", over,
+                     EGRESS_GAP_LIMIT, over_cases));
+    wait_ports();
+    drain("ring reset table");
+    check_counters();
+    ring_sync();
+  endtask
+
   // AFTER A SCAN TEST
   // Only the routed netlist has chains, so this test runs there, four-state, with the length of chain N given as
   // +scan_length_N=FLOPS. The RTL ties scan_out low.
@@ -2976,6 +3150,7 @@ module pag_tb;
       "counter_reset":     run_counter_reset();
       "reset_ring_access": run_reset_ring_access();
       "ring_reset":        run_ring_reset();
+      "ring_reset_table":  run_ring_reset_table();
       "after_scan":        run_after_scan();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
