@@ -13,7 +13,7 @@ SIM_BINARY := $(SIM_DIR)/obj/pag_tb
 
 # One entry for each run: the test name, and after a colon its seed.
 SIM_RUNS ?= workload latency banks timeout fence egress ring peer_table core_reset reset_ring_access \
-            ring_reset random:7
+            ring_reset ring_reset_table random:7
 
 sim_plusargs = +test=$(word 1,$(subst :, ,$(1))) $(if $(word 2,$(subst :, ,$(1))),+seed=$(word 2,$(subst :, ,$(1))))
 
@@ -41,8 +41,13 @@ sim: $(SIM_BINARY)
 	done; \
 	exit $$failed
 
+# One run, judged by its last line as in sim.
+SIM_ONE_LOG = $(SIM_DIR)/$(subst :,_,$(TEST)).log
+
 sim-one: $(SIM_BINARY)
-	$(SIM_BINARY) $(call sim_plusargs,$(TEST)) $(if $(SEED),+seed=$(SEED)) +period_ns=$(SIM_PERIOD)
+	$(SIM_BINARY) $(call sim_plusargs,$(TEST)) $(if $(SEED),+seed=$(SEED)) +period_ns=$(SIM_PERIOD) \
+	  > $(SIM_ONE_LOG) 2>&1; cat $(SIM_ONE_LOG)
+	@test "$$(grep -v '^- ' $(SIM_ONE_LOG) | tail -1)" = "BENCH PASS" && ! grep -q 'BENCH FAIL' $(SIM_ONE_LOG)
 
 # Four-state run from power-up: no control output may be unknown once both resets have ended.
 XPROP_RTL ?= $(SIM_RTL)
