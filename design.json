@@ -74,7 +74,6 @@
       "+test=core_reset",
       "+test=reset_ring_access",
       "+test=ring_reset",
-      "+test=ring_reset_table",
       "+test=random +seed=7"
     ],
     "timescale": "1ns/1ps"

@@ -134,7 +134,7 @@ fails = "bench:run/test=core_reset"
 
 [[fault]]
 patch = "tests/faults/ring_reset_command.patch"
-fails = "bench:run/test=ring_reset_table"
+fails = "bench:run/test=ring_reset"
 
 [[fault]]
 name = "payload_gate_open"

@@ -2644,6 +2644,7 @@ module pag_tb;
       ring_sync();
     end
     run_ring_reset_reads();
+    run_ring_reset_table();
   endtask
 
   // Reads of ID, CONFIG and TIMEOUT cut by a ring reset alone, which falls 0 to 6 ring cycles after the node took the
