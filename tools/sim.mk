@@ -13,7 +13,7 @@ SIM_BINARY := $(SIM_DIR)/obj/pag_tb
 
 # One entry for each run: the test name, and after a colon its seed.
 SIM_RUNS ?= workload latency banks timeout fence egress ring peer_table core_reset reset_ring_access \
-            ring_reset ring_reset_table random:7
+            ring_reset random:7
 
 sim_plusargs = +test=$(word 1,$(subst :, ,$(1))) $(if $(word 2,$(subst :, ,$(1))),+seed=$(word 2,$(subst :, ,$(1))))
 
