@@ -509,7 +509,7 @@ DR-55 to DR-59 are faults of release 1.3's RTL and bench, each seen at the ports
 release 1.4 mends. Once the repairs were in, a reviewer with no part in them read the RTL change against the
 requirements, the plan and the interface and worked cases through it in simulation, with monitors on the beat queue,
 ``outstanding`` and both sides of the ring handshake, a stage-by-stage probe of the pipeline, and cut ring accesses.
-That reviewer ran no synthesis or layout. Its findings are DR-60 to DR-62.
+That reviewer ran no synthesis or layout. Its findings are DR-60 to DR-62, and release 1.5 mends DR-60.
 
 .. list-table::
    :header-rows: 1
@@ -563,8 +563,10 @@ That reviewer ran no synthesis or layout. Its findings are DR-60 to DR-62.
        packet for the length of the reset: ``pt_request`` is cleared only by a power reset or ``pt_done``, so
        ``ring_waiting`` holds off every grant. With one-beat packets streaming and a reset of 1.5 us, no beat was taken
        in 2,101 cycles. The interface says that stores and packets go on unchanged through a ring reset alone.
-     - None in release 1.4: the behaviour predates the repairs, which change no other function. Listed as open.
-     - the reviewer's case only; no bench case
+     - Mended in release 1.5. The ring reset clears ``pt_request`` at the same edge as the builder's ring state, so
+       an aborted command holds off no grant. The core reset alone still leaves it set.
+     - ``ring_reset``: reads and writes of ``PT_COMMAND`` cut by a 1 us ring reset at 30 offsets while both ports
+       stream full pages, longest egress gap at most 10 cycles (fault ``ring_reset_command``)
    * - DR-61
      - low
      - The interface gave the full-flush latency of 10 for a store that finds its bank queue empty, but a store queued

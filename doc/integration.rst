@@ -6,11 +6,12 @@ notes give what the chip needs to place, time, test and feed it. What is seen at
 put aggregator, and the floorplan and clocking are in the Put aggregator plan.
 
 The block is laid out from the RTL, which holds ``scan_mode`` and its test points, and the figures of that layout are
-measured in its run record. Release 1.3 handed off r22, in which those test points were added by an ECO on r21's
-routed database with no start cell moved (``runs/r22_scan_mode_eco.rst``), and the ECO's scripts stay in ``eco/``,
-outside the build. Figures of r21 that concern the outline, the placement, the clock tree and the chains therefore hold
-for r22, and figures marked r22 are release 1.3's. Figures marked r21 were measured on r21
-(``runs/r21_hold_recovery.rst``), which release 1.2 hands off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
+measured in its run record. Release 1.5 hands off r24 (``runs/r24_ring_reset_command.rst``), and release 1.4 handed off
+r23. Release 1.3 handed off r22, in which those test points were added by an ECO on r21's routed database with no start
+cell moved (``runs/r22_scan_mode_eco.rst``), and the ECO's scripts stay in ``eco/``, outside the build. Figures of r21
+that concern the outline, the placement, the clock tree and the chains therefore hold for r22, and figures marked r22
+are release 1.3's. Figures marked r21 were measured on r21 (``runs/r21_hold_recovery.rst``), which release 1.2 hands
+off. r21 is r20 (``runs/r20_macro_clock_gates.rst``) up to placement, stage report for stage report, and differs from
 the clock tree stage on: port branches held near their aims, scan chains ordered by the tree, hold repair without
 padding. Figures marked r20 that concern the outline, the pins, the placement, the chains' flops and the scan-enable
 tree therefore hold for r21 too. The release runs of 1.0 and 1.1 rebuilt r20 from clean clones and gave the same stage
@@ -101,7 +102,7 @@ position and layer as in r19.
 - VDD and VSS are pins on the M9 straps, 55 of each, 1.92 um wide, from y = 1.071 um to 151.040 um (VDD) and 150.669 um
   (VSS). VSS straps are centred at x = 3.08 + 6k um and VDD straps at x = 6.08 + 6k um, for k = 0 to 54.
 
-The buses and the west single pins lie as follows (r23).
+The buses and the west single pins lie as follows (r24, where the pins stage placed every pin as in r23).
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +429,9 @@ these 2,432 flops loaded it through logic alone and had to be masked:
 
 ``make scan-capture-flops`` walks the routed layout from every macro output to the first clocked cells, with the held
 inputs propagated through each cell's Liberty function (``scan_mode`` at 1 and ``scan_en`` at 0, as in capture), and
-passes an input only where it can change the cell's output. On r23 (release 1.4) it listed no flop, and its bad case,
-which ties the ``scan_mode`` input of bank 0's test point low on a copy of that layout, listed 288 flops (r22, release
-1.3, the same).
+passes an input only where it can change the cell's output. On r24 (release 1.5) it listed no flop, and its bad case,
+which ties the ``scan_mode`` input of bank 0's test point low on a copy of that layout, listed 288 flops (r23 and r22 the
+same).
 
 ``make check-scan-capture`` and ``make check-scan-traffic`` judge one four-state simulation of the routed netlist, the
 ``after_scan`` test of the bench. After two peer table rows are written, both resets are asserted and ``scan_mode``
@@ -443,9 +444,9 @@ applies the resets as at power-up, writes the two rows and two apertures again o
 stores, whose packets are checked against the reference model. ``make check-scan-traffic-late`` runs the other order,
 with ``scan_mode`` falling after the resets' release and before the set-up.
 
-On r23 (release 1.4, seed 1) every chain shifted without a mismatch, the 568,048 captured bits unloaded held no
+On r24 (release 1.5, seed 1) every chain shifted without a mismatch, the 568,048 captured bits unloaded held no
 unknown bit, and all 157 packets after the resets were correct in both orders; with bank 0's test point undone the
-unload held 1,408 unknown bits. On r22 (release 1.3, seed 1) the 579,088 bits unloaded held none, and all 152 packets
+unload held 1,664 unknown bits (r23: 1,408). On r22 (release 1.3, seed 1) the 579,088 bits unloaded held none, and all 152 packets
 were correct in both orders. ``make check-scan-capture-seeds`` ran seeds 2 to
 11 once each: no seed unloaded an unknown bit. With bank 0's masks undone the same simulation unloaded 1,888 unknown
 bits from bank 0's ``read_data`` and ``read_be``, which is the capture check's bad case. Without the forcing it unloaded
@@ -598,8 +599,8 @@ and the Liberty views give it no timing arc.
      - the reference register chosen on that layout, in r21 ``g_bank[6].u_bank.u_queue.g_entry[3].entry[148]`` for
        ``clk`` and ``u_ring.u_node.ring_out_data[16]`` for ``ring_clk``
 
-The views of release 1.4 are made from r23 with the constraints of ``constraints/``, which hold ``scan_mode`` at 0 in
-``func`` and at 1 in ``shift``. Those of release 1.3 were made from r22 with the ECO's constraints, which held it the
+The views of release 1.5 are made from r24, and those of release 1.4 from r23, with the constraints of
+``constraints/``, which hold ``scan_mode`` at 0 in ``func`` and at 1 in ``shift``. Those of release 1.3 were made from r22 with the ECO's constraints, which held it the
 same way. Those of release 1.2 were made from r21, and those of releases 1.0 and 1.1 from r20.
 
 Liberty view against the sign-off

@@ -197,8 +197,8 @@ Packets leave at one beat per cycle when they are back to back, except that an i
 because packets are granted at most every second cycle, each reading and writing its peer table row through one port.
 Packets that were queued in egress while ``eg_ready`` was low can leave on consecutive cycles. A ring access to the
 peer table is made between two packets and can leave idle cycles on egress (three at most in the testbench's
-``ring_reset_table`` run, with four-beat packets streaming). A bank takes at most one store per cycle, and fewer while
-a store waits for a context. The two ports run at one store each per cycle when their stores go to different banks.
+``ring_reset`` run, with four-beat packets streaming). A bank takes at most one store per cycle, and fewer while a
+store waits for a context. The two ports run at one store each per cycle when their stores go to different banks.
 Consecutive pages of a peer go to consecutive banks. When the two ports meet in one bank, port B is held (``sb_ready``
 low) for up to 16 cycles, until port A moves on.
 

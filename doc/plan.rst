@@ -670,7 +670,7 @@ egress output register on a leaf of bank 2 at +57.9 ps. The ECO stage therefore 
 free tree on the routed wires, and one more than 28 ps from the mean takes its clock from the leaf within 80 um whose
 own registers lie nearest the group's aim and within 15 ps of the mean, at most four a leaf in a round. Each of up to
 three rounds is routed and measured again. In r23, 80 and then 27 registers moved, and none was left beyond 30.1 ps at
-SS on the flow's extraction (``runs/r23_rtl_repairs.rst``).
+SS on the flow's extraction (``runs/r23_rtl_repairs.rst``). In r24 two moved (``runs/r24_ring_reset_command.rst``).
 
 The chains are stitched by location before the tree, with each synchronizer pair together. Once the tree is in, each
 chain keeps its flops and ports and the tree stage orders its leaf groups depth first along the tree, the later branch

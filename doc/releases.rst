@@ -1,6 +1,53 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 mends DR-60: a ring reset alone clears the peer-table command request at the same edge as the packet
+builder's side of that handshake, so a ``PT_COMMAND`` cut by a ring reset before the builder has started it no longer
+stops egress for the length of the reset. The block is laid out again by the flow from synthesis (r24,
+``runs/r24_ring_reset_command.rst``).
+
+- The ``ring_reset`` run now ends with reads and writes of ``PT_COMMAND`` cut by a ring reset of 1 us at 30 offsets,
+  0.02 to 1.47 ns after the ring edge that follows the take, while both ports stream full pages. The longest egress
+  gap is 3 cycles (limit 10). The faults check plants the old reset term (``ring_reset_command``), which fails it.
+- The interface and integration notes give the store ports' ``ready`` and the last packet to start at a core reset by
+  the right edges (``k + 2``), and the interface adds that a ring access to the peer table between two packets can
+  leave idle cycles on egress.
+
+Release 1.5's sign-off is ``signoff run signoff/pag.toml --record -j 8`` on the working copy's build of r24, whose
+build inputs are those of commit ``8ffe596`` (71 minutes): **SIGNOFF PASS**, 29 passed (frozen, antenna, rebuilt and
+levels not applicable, record written), goals 5 of 5, faults 11 of 11, gatesim 24 of 24 (``runs/r24_signoff_excerpt.txt``).
+Beside release 1.4: setup +14.8 ps at SS (+9.7), hold +4.9 / +11.3 / +13.5 ps at FF / TT / SS (+2.2 / +11.4 / +9.8),
+standard-cell area 23,122.3 um\ :sup:`2` (23,420.9), 120.00 mW (121.03), drop 1.58% / 1.30% on VDD / VSS (1.22% on
+both), clock skew 99.8 ps (105.0), port skew 27.5 ps (30.5), clock slew 41.8 ps (46.0), 4,592 hold buffers (6,936).
+``make checks`` then failed on layer RC alone (80.9% to 87.4% by layer), so release 1.5 is not signed off by the
+requirements' test.
+
+Status
+~~~~~~
+
+Closed, beyond release 1.4's list below: DR-60, and the hold buffer count (4,592 against release 1.2's aim of 6,000),
+which fell with the new synthesis and layout and was not lowered by any change aimed at it.
+
+Open (details in ``signoff/pending`` and ``runs/``):
+
+- Layer RC, as in release 1.4 (``doc/correlation.rst``).
+- The placed cell count (132,172) is far over the requirements' estimate of about 82,000.
+- Weaknesses found and not removed:
+
+  - The responder still waits while ``pt_request`` is high before it performs a table command. By reasoning this can no
+    longer happen, since ``pt_request`` now falls with every ring reset and a cycle after ``pt_done``, before a new
+    request can be decided; the wait is kept as an interlock and no test reaches it.
+  - The interface's bound of three idle cycles for a peer-table access between packets is the figure of one bench
+    case (four-beat packets streaming), not a derived bound.
+  - Sign-off hold at FF is +4.9 ps, on the flow's ECO margin of 8 ps.
+  - The drop on VDD rose to 1.58% at one spot beside a clock leaf buffer, under the limit, and was not analysed.
+  - Power is 120.00 mW against release 1.2's aim of 121.387 mW.
+  - Release 1.4's other weaknesses below stand, DR-60 and its power margin aside. On r24 the clock slew and skew
+    are 41.8 and 99.8 ps, against release 1.3's 28.2 and 71.8 ps.
+
 Release 1.4
 -----------
 

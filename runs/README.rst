@@ -152,6 +152,11 @@ r23c   global route, repaired    134,798  +16.1     0            +3.4      44   
 r23c   detailed route            134,798  +4.0      0            -2.9      n/a         0      23,381
 r23c   ECO                       135,221  +6.4      0            +8.0      n/a         0      23,412
 r23    ECO, port registers moved 135,327  +6.2      0            +8.0      n/a         0      23,421
+r24    placement                 125,578  +17.8     0            -14.5     n/a         n/a    22,189
+r24    clock tree                132,092  +1.7      0            +3.4      n/a         n/a    23,074
+r24    global route, repaired    131,745  +10.5     0            +3.4      33          n/a    23,091
+r24    detailed route            131,745  +9.7      0            +1.2      n/a         0      23,091
+r24    ECO, port registers moved 132,172  +10.2     0            +8.1      n/a         0      23,122
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -191,6 +196,9 @@ r23a to r23c and r23 are release 1.4's layouts from synthesis (``runs/r23_rtl_re
 gates on the registered ready, and r23, the layout of release 1.4, r23c's stages again up to detailed routing (the same
 figures at every stage) with the ECO stage's moves of port registers far from the mean.
 
+r24 is release 1.5's layout from synthesis, with the peer-table command request cleared by the ring reset
+(``runs/r24_ring_reset_command.rst``). Its ECO stage moved two port registers.
+
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'
 figures on r20 and again on r21, since a release run compares with the record and may not write it. The ``pag_eco``
@@ -198,5 +206,6 @@ rows, the ECO's configuration, were written on r22 by ``signoff run signoff/pag_
 bench,size,placement,slack,power,routing,sdc,constrained,exceptions --record -j 8`` (every figure that a whole run of
 that configuration records, the audits' counts among them): setup +12.15 ps, hold +5.66 ps, 23,380 um\ :sup:`2`,
 120.98 mW. The ``pag`` rows were written again on r23 by a whole run of ``signoff run signoff/pag.toml --record -j 8``
-(setup +9.71 ps, hold +2.23 ps, 23,421 um\ :sup:`2`, 121.03 mW), after the repairs moved every figure. The sign-off's
-``record`` check compares later runs with it.
+(setup +9.71 ps, hold +2.23 ps, 23,421 um\ :sup:`2`, 121.03 mW), after the repairs moved every figure, and again on r24
+(setup +14.75 ps, hold +4.91 ps, 23,122 um\ :sup:`2`, 120.00 mW). The sign-off's ``record`` check compares later runs
+with it.

@@ -9,19 +9,19 @@ pag,bench_full_flush_latency,10
 pag,bench_store_rate,2
 pag,bench_workload_end_ns,2334.4
 pag,bench_workload_start_ns,906.4
-pag,cell_area_um2,23420.9
+pag,cell_area_um2,23122.3
 pag,core_area_um2,49336.3
 pag,die_area_um2,50376.5
 pag,excepted_endpoints,320
 pag,exceptions,16
-pag,hold_slack_ns,0.002228
+pag,hold_slack_ns,0.004914
 pag,max_delays_ns,0.7
 pag,period_ns,0.714
-pag,power_mw,121.026
-pag,setup_slack_ns,0.009709
-pag,synth_cells,108422
+pag,power_mw,119.999
+pag,setup_slack_ns,0.014752
+pag,synth_cells,108245
 pag,timed_endpoints,152151
-pag,wire_length_um,1.61001e+06
+pag,wire_length_um,1.58867e+06
 pag_eco,bench_cycles,3899
 pag_eco,bench_full_flush_latency,10
 pag_eco,bench_store_rate,2

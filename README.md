@@ -9,21 +9,21 @@ sends each page as a put-with-signal packet of up to four 256-bit beats, with it
 
 ![layout](doc/layout.png)
 
-The picture is the finished layout of r23, release 1.4's (`make picture`), and `doc/congestion.png` is its wire
+The picture is the finished layout of r24, release 1.5's (`make picture`), and `doc/congestion.png` is its wire
 density map.
 
 ## Targets and measured results
 
-The final layout is r23 (`runs/r23_rtl_repairs.rst`), laid out by the flow from synthesis of release 1.4's RTL, which
-holds the input `scan_mode` and its test points. Its figures below come from `signoff run signoff/pag.toml --record -j 8`
-and `make checks` on the working copy's build at commit `dcc0c2b`, whose status lines are in `runs/r23_signoff_excerpt.txt`.
-Rows marked release 1.2 are that release's aims, measured again on r23. The macros have typical-only timing views with a
+The final layout is r24 (`runs/r24_ring_reset_command.rst`), laid out by the flow from synthesis of release 1.5's RTL.
+Its figures below come from `signoff run signoff/pag.toml --record -j 8` and `make checks` on the working copy's build
+at commit `8ffe596`, whose status lines are in `runs/r24_signoff_excerpt.txt`. Rows marked release 1.2 are that
+release's aims, measured again on r24. The macros have typical-only timing views with a
 10% derate, so every figure that rests on them is an estimate.
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +9.7 ps (func, SS), met | sign-off `slack` |
-| hold at every corner | >= 0 | +2.2 ps (FF), +11.4 ps (TT), +9.8 ps (SS) in both modes, met | sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C | 714 ps | setup slack +14.8 ps (func, SS), met | sign-off `slack` |
+| hold at every corner | >= 0 | +4.9 ps (FF), +11.3 ps (TT), +13.5 ps (SS) in both modes, met | sign-off `slack` |
 | `store_rate` | >= 1.95 | 2.000, and 2.000 with the two streams started 0 to 7 banks apart | bench `+test=workload` and `+test=banks`, sign-off `goals` |
 | `full_flush_latency` | <= 10 cycles | 10, counted from the edge that accepts the filling store to the edge that takes the first beat | bench `+test=latency`, sign-off `goals` |
 | one-cycle context update, back-to-back stores never stall | | met in the bench | `+test=latency`, DR-01 cases |
@@ -31,37 +31,36 @@ Rows marked release 1.2 are that release's aims, measured again on r23. The macr
 | DRC, LVS | no class of error beyond a stock block's | passed (DRC on 109 of 544 windows drawn) | sign-off `drc`, `lvs` |
 | router violations, wiring faults | 0 | 0 and 0 after the flow's ECO stage | flow, `make check-route`; sign-off `routing` |
 | slew, capacitance, port buffers | Liberty and SDC limits | 13 of 13 items passed | sign-off `electrical` |
-| clocks | built tree, clock slew, port registers within 5% of the period of the mean arrival | 16 of 16 items passed: latency 400.2 ps, skew 105.0 ps (derates included), port skew 30.5 ps (0 of 1,841 port registers over 35.7 ps), clock slew 46.0 ps | sign-off `clocks` |
+| clocks | built tree, clock slew, port registers within 5% of the period of the mean arrival | 16 of 16 items passed: latency 371.5 ps, skew 99.8 ps (derates included), port skew 27.5 ps (0 of 1,841 port registers over 35.7 ps), clock slew 41.8 ps | sign-off `clocks` |
 | constraints | every endpoint constrained, every exception matched and explained, port budgets as specified | passed | sign-off `sdc`, `constrained`, `exceptions` |
-| static IR drop per rail | <= 2.5% | 1.22% (VDD), 1.22% (VSS) at 121.0 mW, the specification's macro power added to the macros' own | sign-off `ir` |
-| hold buffers (release 1.2) | at most 6,000 in the routed block | 6,936, missed (r21: 5,175); listed as `hold_buffers` | `make check-hold-buffers` |
-| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,420.9 um2 | sign-off `goals` |
-| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 121.03 mW at TT on the workload, 63.9 mW of it in the macros | sign-off `power`, `goals` |
+| static IR drop per rail | <= 2.5% | 1.58% (VDD), 1.30% (VSS) at 120.0 mW, the specification's macro power added to the macros' own | sign-off `ir` |
+| hold buffers (release 1.2) | at most 6,000 in the routed block | 4,592, met (r23: 6,936) | `make check-hold-buffers` |
+| standard-cell area (release 1.2) | below r20's 23,867.2 um2 | 23,122.3 um2 | sign-off `goals` |
+| power (release 1.2) | below r20's 121.387 mW at TT on the workload | 120.00 mW at TT on the workload, 63.9 mW of it in the macros | sign-off `power`, `goals` |
 | full scan | every chain shifts, no unknown bit unloaded after capture, traffic correct after a scan test | with `scan_mode` at 1: 17 chains shift without a mismatch; after sixteen scan patterns with every macro's read data unknown at capture, 0 unknown bits of 568,048 unloaded on seed 1 and on each of seeds 2 to 11; no flop loads a macro's output in capture; all 157 packets correct after the resets in both orders of `scan_mode`'s fall and the resets' release | `make check-scan`, `check-scan-capture`, `check-scan-capture-seeds`, `scan-capture-flops`, `check-scan-traffic`, `check-scan-traffic-late` |
-| SLVT share of cells | <= 28% | 14.8% (19,978 of 135,327) | `make check-slvt` |
-| placed WNS at SS | within 5% of the period (-36 ps) | +3.5 ps, with a 30 ps allowance for the tree's skew | flow |
-| stage margins | flow at most 15 ps better than sign-off | placement +3.5 ps, tree +0.2 ps and global route +16.1 ps against +9.7 ps: met, global route by 8.6 ps | `make check-margins` |
-| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 80.7% to 87.1% of nets within, by layer: missed (r21: 82.2% to 88.4%) | `make check-rc` |
-| Liberty views against the sign-off | | passed at both corners: every data port group within 3.6 ps of the sign-off's port slack, the view never the better; reset setup 4.0 ps better in the view at SS (tolerance 10 ps) and 6.5 ps worse at FF | `make check-liberty` |
-| cells | about 82,000 placed (estimate) | 108,463 cells and 41 macros synthesized, 135,327 placed and routed, 6,936 of them hold buffers | synthesis, flow |
-| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 64.8% after placement, 67.2% finished | sign-off `goals`, flow |
+| SLVT share of cells | <= 28% | 13.0% (17,195 of 132,172) | `make check-slvt` |
+| placed WNS at SS | within 5% of the period (-36 ps) | +17.8 ps, with a 30 ps allowance for the tree's skew | flow |
+| stage margins | flow at most 15 ps better than sign-off | placement +17.8 ps, tree +1.7 ps and global route +10.5 ps against +14.8 ps: met, placement by 12.0 ps | `make check-margins` |
+| layer RC | estimate within 15% of extraction for 90% of nets, M2 to M7 | 80.9% to 87.4% of nets within, by layer: missed (r23: 80.7% to 87.1%) | `make check-rc` |
+| Liberty views against the sign-off | | passed at both corners: every port group within 5.9 ps of the sign-off's port slack, the view never better by more than 0.4 ps (tolerance 10 ps) | `make check-liberty` |
+| cells | about 82,000 placed (estimate) | 108,245 cells and 41 macros synthesized, 132,172 placed and routed, 4,592 of them hold buffers | synthesis, flow |
+| outline | die at most 50,377 um2, 2.2:1, 62% starting utilization | 331.992 x 151.740 um (50,376.5 um2), 64.7% after placement, 66.6% finished | sign-off `goals`, flow |
 
 ## Status
 
-- Sign-off: the run on r23 ended **SIGNOFF PASS** (29 checks passed, goals 5 of 5, faults 10 of 10), but `make checks`
+- Sign-off: the run on r24 ended **SIGNOFF PASS** (29 checks passed, goals 5 of 5, faults 11 of 11), but `make checks`
   fails on layer RC, so the block is not signed off by the requirements' own test. The run renewed `runs/signoff.csv`
-  and was made on the working copy's build, not by a release run from a clean checkout; `.ci/run` in a fresh clone
-  rebuilt synthesis and every flow stage report through the ECO stage identically.
+  and was made on the working copy's build, not by a release run from a clean checkout.
 - Closed: the RTL at full size and its specification, the design review, the testbench, layout to GDS, static IR drop
   and power, the project's own checks and the hand-off views ([doc/plan.rst](doc/plan.rst),
   [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst),
   [doc/integration.rst](doc/integration.rst)); area and power below r20's; scan mode, with no scan capture depending
-  on a macro's contents; release 1.4's four RTL repairs, each with a bench case that failed before it (DR-55 to DR-59).
-- Open, listed in [signoff/pending](signoff/pending): layer RC ([doc/correlation.rst](doc/correlation.rst)) and the hold
-  buffer count (6,936 against release 1.2's aim of 6,000). The placed cell count is far over the requirements'
-  estimate ([doc/plan.rst](doc/plan.rst), Size). A ring reset during a peer-table access stops packets for the reset's
-  length (DR-60), against the interface.
-- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.4, Status).
+  on a macro's contents; the RTL faults DR-55 to DR-60, each with a bench case that failed before its mend (DR-60, a
+  ring reset during a peer-table access, in the `ring_reset` run); the hold buffer count (4,592 against release 1.2's
+  aim of 6,000).
+- Open, listed in [signoff/pending](signoff/pending): layer RC ([doc/correlation.rst](doc/correlation.rst)). The placed
+  cell count is far over the requirements' estimate ([doc/plan.rst](doc/plan.rst), Size).
+- Weaknesses found and not removed are listed in [doc/releases.rst](doc/releases.rst) (Release 1.5, Status).
 
 ## Releases
 
