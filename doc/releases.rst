@@ -23,7 +23,9 @@ Beside release 1.4: setup +14.8 ps at SS (+9.7), hold +4.9 / +11.3 / +13.5 ps at
 standard-cell area 23,122.3 um\ :sup:`2` (23,420.9), 120.00 mW (121.03), drop 1.58% / 1.30% on VDD / VSS (1.22% on
 both), clock skew 99.8 ps (105.0), port skew 27.5 ps (30.5), clock slew 41.8 ps (46.0), 4,592 hold buffers (6,936).
 ``make checks`` then failed on layer RC alone (80.9% to 87.4% by layer), so release 1.5 is not signed off by the
-requirements' test.
+requirements' test. The release run, ``make signoff`` in a fresh clone of ``293248f`` (71 minutes), rebuilt r24 byte for
+byte and ended **SIGNOFF PASS** under ``--release`` with the same figures and the record check 25 of 25, and its
+``make checks`` failed on layer RC alone (``runs/r24_release_run_1_5.rst``).
 
 Status
 ~~~~~~

@@ -157,6 +157,7 @@ r24    clock tree                132,092  +1.7      0            +3.4      n/a  
 r24    global route, repaired    131,745  +10.5     0            +3.4      33          n/a    23,091
 r24    detailed route            131,745  +9.7      0            +1.2      n/a         0      23,091
 r24    ECO, port registers moved 132,172  +10.2     0            +8.1      n/a         0      23,122
+rel15  ECO (release 1.5 clone)   132,172  +10.2     0            +8.1      n/a         0      23,122
 =====  ========================  =======  ========  ===========  ========  ==========  =====  ===========
 
 The r05 detailed-route row is void: that stage's report timed ideal wires, because the extraction was not read back
@@ -197,7 +198,9 @@ gates on the registered ready, and r23, the layout of release 1.4, r23c's stages
 figures at every stage) with the ECO stage's moves of port registers far from the mean.
 
 r24 is release 1.5's layout from synthesis, with the peer-table command request cleared by the ring reset
-(``runs/r24_ring_reset_command.rst``). Its ECO stage moved two port registers.
+(``runs/r24_ring_reset_command.rst``). Its ECO stage moved two port registers. The rel15 row is release 1.5's release
+run, which rebuilt r24 at commit ``293248f`` from an empty build folder, stage report for stage report
+(``runs/r24_release_run_1_5.rst``).
 
 ``signoff.csv`` is generated: ``signoff run signoff/pag.toml --record`` wrote it at the end of r19's whole run, and
 ``signoff run signoff/pag.toml --only bench,placement,size,slack,power,routing --record -j 8`` renewed those checks'

@@ -16,7 +16,8 @@ density map.
 
 The final layout is r24 (`runs/r24_ring_reset_command.rst`), laid out by the flow from synthesis of release 1.5's RTL.
 Its figures below come from `signoff run signoff/pag.toml --record -j 8` and `make checks` on the working copy's build
-at commit `8ffe596`, whose status lines are in `runs/r24_signoff_excerpt.txt`. Rows marked release 1.2 are that
+at commit `8ffe596`, whose status lines are in `runs/r24_signoff_excerpt.txt`; release 1.5's release run gave the same
+figures (`runs/r24_release_1_5_excerpt.txt`). Rows marked release 1.2 are that
 release's aims, measured again on r24. The macros have typical-only timing views with a
 10% derate, so every figure that rests on them is an estimate.
 
@@ -48,9 +49,10 @@ release's aims, measured again on r24. The macros have typical-only timing views
 
 ## Status
 
-- Sign-off: the run on r24 ended **SIGNOFF PASS** (29 checks passed, goals 5 of 5, faults 11 of 11), but `make checks`
-  fails on layer RC, so the block is not signed off by the requirements' own test. The run renewed `runs/signoff.csv`
-  and was made on the working copy's build, not by a release run from a clean checkout.
+- Sign-off: release 1.5's release run (`make signoff` in a fresh clone of `293248f`, `runs/r24_release_run_1_5.rst`)
+  ended **SIGNOFF PASS** under `--release` (29 checks passed, goals 5 of 5, faults 11 of 11, record 25 of 25) and
+  rebuilt r24 byte for byte, but `make checks` fails on layer RC, so the block is not signed off by the requirements'
+  own test.
 - Closed: the RTL at full size and its specification, the design review, the testbench, layout to GDS, static IR drop
   and power, the project's own checks and the hand-off views ([doc/plan.rst](doc/plan.rst),
   [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst),
@@ -75,6 +77,7 @@ checks of the design read is as the run read it. A release builds from either co
 | 1.1 | `3292f8d` | `361b07f` | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 | 1.2 | `70f8aa1` | `fc6b7b5` | `runs/r21_release_run_1_2.rst` | SIGNOFF PASS under `--release` (30 passed, goals 5 of 5, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 | 1.3 | `2c3a325` | `6d99348` | `runs/r22_release_run_1_3.rst` | SIGNOFF PASS under `--release` on `signoff/pag_eco.toml` (31 passed, frozen 9 of 9, goals 8 of 8, record 20 of 20); `make checks` failed on `check-rc` alone | `layer_rc` |
+| 1.5 | `293248f` | the commit that adds `runs/r24_release_run_1_5.rst` | `runs/r24_release_run_1_5.rst` | SIGNOFF PASS under `--release` (29 passed, goals 5 of 5, faults 11 of 11, record 25 of 25); `make checks` failed on `check-rc` alone | `layer_rc` |
 
 Each release's notes are in [doc/releases.rst](doc/releases.rst).
 
