@@ -77,7 +77,7 @@ checks of the design read is as the run read it. A release builds from either co
 | 1.1 | `3292f8d` | `361b07f` | `runs/r20_release_run_1_1.rst` | SIGNOFF PASS under `--release` (30 passed, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 | 1.2 | `70f8aa1` | `fc6b7b5` | `runs/r21_release_run_1_2.rst` | SIGNOFF PASS under `--release` (30 passed, goals 5 of 5, record 20 of 20); `make checks` failed on `check-rc` and `check-scan-capture` | `layer_rc`, `scan_capture` |
 | 1.3 | `2c3a325` | `6d99348` | `runs/r22_release_run_1_3.rst` | SIGNOFF PASS under `--release` on `signoff/pag_eco.toml` (31 passed, frozen 9 of 9, goals 8 of 8, record 20 of 20); `make checks` failed on `check-rc` alone | `layer_rc` |
-| 1.5 | `293248f` | the commit that adds `runs/r24_release_run_1_5.rst` | `runs/r24_release_run_1_5.rst` | SIGNOFF PASS under `--release` (29 passed, goals 5 of 5, faults 11 of 11, record 25 of 25); `make checks` failed on `check-rc` alone | `layer_rc` |
+| 1.5 | `293248f` | `e501bce` | `runs/r24_release_run_1_5.rst` | SIGNOFF PASS under `--release` (29 passed, goals 5 of 5, faults 11 of 11, record 25 of 25); `make checks` failed on `check-rc` alone | `layer_rc` |
 
 Each release's notes are in [doc/releases.rst](doc/releases.rst).
 
