@@ -25,7 +25,8 @@ both), clock skew 99.8 ps (105.0), port skew 27.5 ps (30.5), clock slew 41.8 ps 
 ``make checks`` then failed on layer RC alone (80.9% to 87.4% by layer), so release 1.5 is not signed off by the
 requirements' test. The release run, ``make signoff`` in a fresh clone of ``293248f`` (71 minutes), rebuilt r24 byte for
 byte and ended **SIGNOFF PASS** under ``--release`` with the same figures and the record check 25 of 25, and its
-``make checks`` failed on layer RC alone (``runs/r24_release_run_1_5.rst``).
+``make checks`` failed on layer RC alone (``runs/r24_release_run_1_5.rst``). ``.ci/run`` in a fresh clone of ``c895519``
+with an empty ``HOME`` passed in 1,067 s, and its flow stage reports equalled the working copy's.
 
 Status
 ~~~~~~
